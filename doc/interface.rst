@@ -1,0 +1,505 @@
+Shiyan-IPP interface
+====================
+
+Shiyan-IPP serves four router ports. Each port takes InfiniBand packets from its link layer as 256-bit beats,
+looks up the 64-bit DGID subnet prefix of every GRH packet in a range table, rewrites DLID, SL and hop limit,
+buffers the packet in one of four VL regions and sends it to the crossbar with a recomputed VCRC. Software
+loads the range table through an AXI4-Lite slave. This document gives every port and register of the block
+(``shiyan_ipp``) and of its port partition (``ipp_port``) in enough detail to verify them.
+
+Conventions
+-----------
+
+Byte ``i`` of a beat is bits ``8i+7`` to ``8i`` of the data bus. Byte 0 of a packet is byte 0 of its first
+beat. Multi-byte header fields are big-endian, as on the wire. A cycle is one ``core_clk`` period unless
+``cfg_clk`` is named. All signals are active high unless their name ends in ``_n``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``core_clk``
+     - in
+     - 1.0625 GHz. Clocks the four ports, the update engine and the master stores.
+   * - ``cfg_clk``
+     - in
+     - 531.25 MHz, divided from ``core_clk`` by the chip's clock controller. Its rising edges follow every
+       second rising edge of ``core_clk`` by 0 to 80 ps. Clocks the AXI4-Lite slave and its registers.
+   * - ``core_rst_n``
+     - in
+     - Asynchronous, active low. Resets the core domain.
+   * - ``cfg_rst_n``
+     - in
+     - Asynchronous, active low. Resets the cfg domain.
+
+Each reset is taken through a two-stage synchronizer in its own domain, and every register is reset
+synchronously from the synchronizer's output. The internal reset therefore starts two or three cycles of its
+clock after the port falls and ends two or three cycles after it rises.
+
+``core_rst_n`` must be held low for at least 8 ``core_clk`` cycles and ``cfg_rst_n`` for at least 4
+``cfg_clk`` cycles (8 ``core_clk`` cycles). These lengths cover the synchronizer, the registered reset fanned
+out to the partitions, and the handshake between the domains, which must see the other domain in reset for a
+whole ``cfg_clk`` cycle. Either reset may be asserted at any time, alone or together with the other.
+
+A reset of the core domain alone:
+
+* empties the range table of all four ports and of the master copy. The root becomes empty, so every lookup
+  returns the no-route result until the first insert commits, whatever the SRAMs hold;
+* discards every packet in the ports' buffers and every update in flight. No credits are returned for the
+  discarded packets; ``crdN_init`` replaces the link's credit count instead;
+* holds ``crdN_init`` and ``xbrN_abort`` at 1 from the start of the internal reset until the port is ready;
+* clears the per-port counters and the status bits of the engine;
+* makes the AXI4-Lite slave hold ``axi_awready``, ``axi_wready`` and ``axi_arready`` at 0. A read that is
+  waiting for a counter ends with SLVERR. A write already accepted completes its response, with SLVERR if it
+  was a command.
+
+A reset of the cfg domain alone:
+
+* clears ``KEY_LO``, ``KEY_HI`` and ``RESULT`` and ends every AXI4-Lite transfer in flight without a response.
+  The master must be reset with it.
+* leaves the core domain running. An insert already handed to the engine completes, and its outcome stays in
+  ``STATUS``, which is held in the core domain.
+
+No port accepts a transfer while the logic behind it is in reset. Beats on ``lnkN`` are discarded while
+``crdN_init`` is 1, and ``axi_*ready`` stay 0 while either domain is in reset.
+
+Link-layer ingress (south edge)
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - description
+   * - ``lnkN_valid``
+     - in
+     - 1
+     - A beat is on ``lnkN_data``. There is no ready: the link sends only on credits it holds.
+   * - ``lnkN_first``
+     - in
+     - 1
+     - The beat is the first of a packet.
+   * - ``lnkN_last``
+     - in
+     - 1
+     - The beat is the last of a packet. A one-beat packet has both flags set.
+   * - ``lnkN_data``
+     - in
+     - 256
+     - The beat.
+
+Packets are framed by ``lnkN_last``: the beat after a last beat starts a packet. ``lnkN_first`` is needed only
+to find the first packet after a reset of the port. From the end of the internal reset the port discards beats
+until one arrives with ``lnkN_first`` set, so a packet cut by the reset is never taken for a new one. Discarded
+beats are counted. While the port is in step, ``lnkN_first`` is not checked. ``lnkN_valid`` may be 0 in any
+cycle, inside a packet too.
+
+The port reads these fields. The link layer delivers only the data VLs 0 to 3, and the port takes the VL from
+the two low bits of the VL field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - position in the packet
+   * - VL
+     - byte 0, bits 7 to 4
+   * - SL
+     - byte 1, bits 7 to 4
+   * - LNH
+     - byte 1, bits 1 to 0. The value 3 means that a GRH follows the LRH; any other value means no GRH.
+   * - DLID
+     - bytes 2 and 3
+   * - PktLen
+     - byte 4, bits 2 to 0, and byte 5: the packet's length from the LRH through the ICRC in 4-byte words
+   * - hop limit
+     - byte 15 (byte 7 of the GRH)
+   * - DGID subnet prefix
+     - bytes 32 to 39, the first 8 bytes of the second beat. The lookup key is this field read as an unsigned
+       64-bit number, byte 32 most significant.
+
+A packet occupies ``4 * PktLen + 2`` bytes (the VCRC follows the ICRC), so it has ``ceil((4 * PktLen + 2) / 32)``
+beats. The link MTU is at most 1024 bytes, which gives at most 35 beats, 1090 bytes and 18 credits. A GRH
+packet has at least three beats.
+
+Credit return (south edge)
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - description
+   * - ``crdN_init``
+     - out
+     - 1
+     - While 1, the link holds no credits and must not send. When it falls, the link holds 32 credits on each
+       of VLs 0 to 3.
+   * - ``crdN_valid``
+     - out
+     - 1
+     - One credit of 64 bytes is returned on ``crdN_vl``.
+   * - ``crdN_vl``
+     - out
+     - 2
+     - The VL of the returned credit.
+
+Each VL has a region of 64 beats in the port's input buffer, which is 32 credits of 64 bytes. The link
+debits ``ceil(bytes / 64)`` credits for each packet it sends. The port returns one credit for every two beats
+that it reads from the region, and the last one with the packet's last beat, so a packet of ``b`` beats
+returns exactly ``ceil(b / 2)`` credits, the same number whether the packet is forwarded or dropped. A credit
+is returned within three cycles of the beat read that frees it, and at most one credit is returned per cycle.
+
+``crdN_init`` is 1 from the start of the port's internal reset and falls two cycles after it ends. Packets
+held in the buffer at the reset return no credits.
+
+A link that sends beats beyond the credits it holds on a VL overruns the region. The data of later packets on
+that VL is then undefined until the next core reset, and other VLs and ports are not affected.
+
+Crossbar egress (north edge)
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - description
+   * - ``xbrN_valid``
+     - out
+     - 1
+     - A beat is on ``xbrN_data``.
+   * - ``xbrN_ready``
+     - in
+     - 1
+     - The crossbar accepts the beat. A beat transfers in a cycle with both ``xbrN_valid`` and ``xbrN_ready``.
+   * - ``xbrN_data``
+     - out
+     - 256
+     - The beat.
+   * - ``xbrN_last``
+     - out
+     - 1
+     - The beat is the last of a packet.
+   * - ``xbrN_abort``
+     - out
+     - 1
+     - The crossbar must discard its open packet from this port. See below.
+
+``xbrN_valid`` never waits for ``xbrN_ready``, and once raised it stays up with ``xbrN_data``, ``xbrN_last``
+and ``xbrN_abort`` unchanged until the beat transfers. Packets leave one at a time, each whole before the
+next starts, in the order of arrival within a VL. The port chooses among the VLs that have a packet to send
+round-robin, a packet at a time, and sends back to back without idle cycles while packets are waiting.
+
+A forwarded packet leaves as it arrived, with these changes:
+
+* a GRH packet takes DLID (bytes 2 and 3) and SL (byte 1, bits 7 to 4) from its lookup result, and its hop
+  limit (byte 15) is decremented by one;
+* the VCRC (bytes ``4 * PktLen`` and ``4 * PktLen + 1``) is recomputed over bytes 0 to ``4 * PktLen - 1`` of
+  the packet as it leaves;
+* the bytes of the last beat after the VCRC are 0.
+
+``xbrN_abort`` is 1 in every cycle of the port's internal reset, with ``xbrN_valid`` at 0: the crossbar then
+discards any packet from the port that has not had its last beat. ``xbrN_abort`` is also 1 together with
+``xbrN_valid`` and ``xbrN_last`` on the last beat of a packet whose number of beats disagrees with its PktLen.
+Such a packet is sent as received, with the header changes but without a new VCRC, and the crossbar discards
+it. In every other cycle ``xbrN_abort`` is 0.
+
+The VCRC is the CRC-16 with polynomial 0x100B, taken LSB first. It can be computed one byte ``d`` at a time:
+start with ``c = 0xFFFF``; for each byte, ``c = c ^ d``, then eight times ``c = (c >> 1) ^ (c & 1 ? 0xD008 : 0)``.
+The VCRC is ``~c``, sent low byte first (byte ``4 * PktLen`` holds bits 7 to 0).
+
+Cut-through
+~~~~~~~~~~~
+
+A packet is read from the buffer while it is still arriving. Its descriptor enters its VL queue 9 cycles after
+its second beat was on ``lnkN_data`` (10 cycles after its first beat; a one-beat packet is handled as if a
+second beat had followed at once). With the crossbar ready and no packet waiting ahead of it, its first beat is
+on ``xbrN_data`` 3 cycles later, so 13 cycles after its first beat arrived. The read never passes the write:
+if the link pauses inside a packet, the egress waits for the missing beat.
+
+Packets that are dropped
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port drops, counts and returns the credits of:
+
+#. a GRH packet of one or two beats (short GRH), which issues no lookup;
+#. a GRH packet of three or more beats with hop limit 0 or 1, which issues no lookup;
+#. a GRH packet whose lookup result has bit 31 at 0 (no route).
+
+The first reason that applies is counted. A dropped packet keeps its place in its VL queue, and its beats are
+read at one a cycle without leaving the port, so credits return in order. Packets without a GRH are never
+dropped and issue no lookup.
+
+Update chain (partition only)
+-----------------------------
+
+The top writes the four ports' range tables through a chain. ``u_port3`` takes the chain from the top on its
+east edge, and each partition passes it on registered from its west edge to the east edge of the next
+partition down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - description
+   * - ``upd_in_valid``, ``upd_out_valid``
+     - in, out
+     - 1
+     - A message is on the chain.
+   * - ``upd_in_op``, ``upd_out_op``
+     - in, out
+     - 2
+     - 0 node write, 1 root write, 2 result write, 3 counter read.
+   * - ``upd_in_addr``, ``upd_out_addr``
+     - in, out
+     - 9
+     - Node slot (bits 6 to 0), result entry (bits 8 to 0), or for a counter read the distance in
+       partitions (bits 4 to 3) and the counter number (bits 2 to 0).
+   * - ``upd_in_data``, ``upd_out_data``
+     - in, out
+     - 512
+     - A node word, or a result word in bits 31 to 0.
+
+Every message is forwarded on ``upd_out`` one cycle after it arrives on ``upd_in``, except a counter read
+whose distance is 0, which is answered on the status chain and not forwarded. Other counter reads are
+forwarded with the distance reduced by one. The top sends at most one message every four cycles.
+
+A partition applies the writes in the order they arrive, each in the first cycle in which its memory is free
+of lookup reads: a node write in a cycle with no node-bank read, a root write in a cycle with no node-bank
+read, and a result write in a cycle with no result-table read. A write waits at most two cycles. Reads for
+lookups are never delayed by writes.
+
+Status chain (partition only)
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - description
+   * - ``sts_in_valid``, ``sts_out_valid``
+     - in, out
+     - 1
+     - An answer is on the chain.
+   * - ``sts_in_data``, ``sts_out_data``
+     - in, out
+     - 32
+     - The value of the counter that was read.
+
+The status chain runs the other way, from ``u_port0``'s west edge (tied to 0 at the top) to ``u_port3``'s
+east edge, registered in each partition. A partition puts its answer on ``sts_out`` one cycle after the read
+arrives, and otherwise forwards ``sts_in`` one cycle later. Only one read is in flight at a time, so answers
+never meet.
+
+Range table
+-----------
+
+Each port holds the same table: a sorted set of up to ``(K + 1)^3 - 1`` endpoints (511 at K = 7), each a
+64-bit key with a 32-bit result. The result of a lookup of key ``x`` is that of the largest endpoint that is
+less than or equal to ``x``. With no such endpoint, and in an empty table, the result is the no-route result
+0. Bits 15 to 0 of a result are the new DLID and bits 19 to 16 the new SL. Bit 31 set means a route; a result
+with bit 31 at 0 drops the packet. The other bits are reserved and written as 0.
+
+Tree format
+~~~~~~~~~~~
+
+The table is a three-level B-tree whose nodes hold up to K sorted keys. The root is held in flops, and levels
+1 and 2 are in a node bank of 128 slots of 512 bits: leaves in slots 0 to 63, level-1 nodes in slots 64 to
+127. Lane ``i`` of a node word is bits ``64i+63`` to ``64i``. Lanes 0 to K-1 hold the keys in ascending order,
+and lane 7 holds the control field. Only the first ``count`` keys are valid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - control bits
+     - root
+     - level 1
+     - leaf
+   * - 2 to 0
+     - key count
+     - key count
+     - key count
+   * - ``7g+9`` to ``7g+3``, gap ``g`` = 0 to 7
+     - level-1 slot (64 to 127)
+     - leaf slot (0 to 63)
+     - result entry in the leaf's block (0 to 7)
+   * - 63
+     - tree valid
+     - 0
+     - 0
+
+The gap of key ``x`` in a node is the number of valid keys less than or equal to ``x``. In the root and in
+level 1 it selects the child; in a leaf it selects the result entry. Leaf slot ``s`` owns result entries
+``8s`` to ``8s+7`` of the 512-entry result table. While the root's tree-valid bit is 0 every lookup returns
+the no-route result without reading the bank.
+
+Every key of the tree is an endpoint, internal keys included. The result of an internal key is held in gap 0
+of the leftmost leaf of its right subtree.
+
+Lookup pipeline
+~~~~~~~~~~~~~~~
+
+Counted from the cycle in which the beat carrying the DGID is on ``lnkN_data``: 0 ingress register, 1 root
+compare, 2 level-1 read, 3 level-1 compare, 4 leaf read, 5 leaf compare, 6 result read, 7 rewrite, 8 queue
+write. Lookups start at least three cycles apart, so the bank reads (cycles 2 and 4) of two lookups never
+meet, and at full rate one bank cycle in three and two result-table cycles in three are free for writes.
+
+Update protocol
+~~~~~~~~~~~~~~~
+
+The top's update engine inserts endpoints into its master copy and sends the changes down the chain so that
+every lookup returns the result of the old or of the new table for its own key, never a mix:
+
+#. First it writes what no lookup can reach: a result into a free entry, and for a split the new node and its
+   results into free slots.
+#. It then makes the change visible, top-down: root, then level 1, then leaf. A lookup reads level 1 one cycle
+   after its root compare and the leaf two cycles after level 1, so the visible writes of one insert are
+   spaced at least four cycles apart on the chain.
+#. A result entry that a commit releases is reused no earlier than six cycles after that commit, because the
+   result read follows the level-1 read by four cycles.
+
+A full node splits in one of three ways. When the new key is above every key of the node, the node stays, the
+new key goes up as separator, and a new node to its right starts with no keys and one gap. When the new key is
+below every key of the node, the node stays, the new key goes up as separator, and a new node to its left
+starts with no keys and one gap. The old node's gap 0 result then becomes the new key's result, and the new
+node's gap takes the old one. Otherwise the K + 1 keys split evenly: the lower ``floor(K/2)`` stay, the next
+goes up, and the rest move to a new node to the right. An insert that would split a full root is refused, with
+nothing written. Leaves and level-1 nodes take the lowest free slot. Slots are freed only by a core reset.
+
+An ascending or a descending load therefore fills the tree to ``(K + 1)^3 - 1`` endpoints. Other orders can be
+refused earlier, because there is no delete and no rebalancing.
+
+AXI4-Lite slave (east edge)
+---------------------------
+
+The slave follows AXI4-Lite with 32-bit data and 12-bit addresses on ``cfg_clk``: ``axi_awvalid``,
+``axi_awready``, ``axi_awaddr[11:0]``, ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``,
+``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``, ``axi_arvalid``, ``axi_arready``, ``axi_araddr[11:0]``,
+``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]`` and ``axi_rresp[1:0]``. It takes one write and one read
+at a time, accepts the address and data of a write in either order or together, and answers OKAY (0) or
+SLVERR (2). Bits 1 and 0 of an address are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - description
+   * - 0x000
+     - ``KEY_LO``
+     - RW
+     - Bits 31 to 0 of the key of the next command.
+   * - 0x004
+     - ``KEY_HI``
+     - RW
+     - Bits 63 to 32 of the key.
+   * - 0x008
+     - ``RESULT``
+     - RW
+     - The result of the next command.
+   * - 0x00C
+     - ``COMMAND``
+     - W
+     - Writing 1 to bit 0 starts an insert of (``KEY``, ``RESULT``). Reads as 0.
+   * - 0x010
+     - ``STATUS``
+     - R
+     - Bit 0 busy, bit 1 the last insert was refused, bit 2 the last insert updated an existing endpoint, bits
+       24 to 16 the number of endpoints held.
+   * - 0x014
+     - ``CAPACITY``
+     - R
+     - Bits 15 to 0 the capacity ``(K + 1)^3 - 1``, bits 19 to 16 K.
+   * - 0x100 + 0x20 p + 4 c
+     - ``COUNTER`` p, c
+     - R
+     - Counter c (0 to 7) of port p (0 to 3).
+
+Writes honour ``axi_wstrb`` byte by byte. A write to ``COMMAND`` while ``STATUS`` shows busy is ignored and
+answered SLVERR; so is a write to a read-only or unmapped address, and a read of an unmapped address returns 0
+with SLVERR. ``KEY_LO``, ``KEY_HI`` and ``RESULT`` may be written while busy, because the engine takes its own
+copy when the command starts. Busy rises in the cfg cycle after the write to ``COMMAND`` is answered, so a
+``STATUS`` read issued after the write response sees it. A read and a write of the same register that are
+accepted in the same cycle return the old value.
+
+An insert of a key that is already an endpoint replaces its result (bit 2 of ``STATUS``). An insert into a
+full root is refused (bit 1) and changes nothing. Inserts are carried out one at a time.
+
+A counter read sends a request down the update chain and waits for the answer on the status chain, which takes
+fewer than 32 ``core_clk`` cycles. The value is the counter's value in the cycle the request reaches the
+port. A counter read issued during an insert is served between the insert's chain messages, and the insert is
+not disturbed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - counts
+   * - 0
+     - packets received (at their first beat)
+   * - 1
+     - packets sent whole to the crossbar (last beat accepted, without abort)
+   * - 2
+     - lookups issued
+   * - 3
+     - GRH packets dropped for hop limit 0 or 1
+   * - 4
+     - GRH packets dropped for ending in their first or second beat
+   * - 5
+     - packets dropped for no route
+   * - 6
+     - packets sent with a length error (aborted)
+   * - 7
+     - beats discarded while out of step after a reset
+
+Counters are 32 bits wide and wrap. They are cleared by a core reset only.
+
+Scan and test
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - description
+   * - ``scan_en``
+     - in
+     - 1
+     - Shift. Also enables every clock gate.
+   * - ``test_mode``
+     - in
+     - 1
+     - Test. Resets come straight from ``core_rst_n`` and ``cfg_rst_n``, around the synchronizers.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 36 (top), 8 (partition)
+     - Chain inputs and outputs. At the top, chains 0 to 31 are those of ``u_port0`` to ``u_port3``, eight each,
+       and chains 32 to 35 the top's own.
+
+In functional use ``scan_en`` and ``test_mode`` are 0. In the RTL each ``scan_out`` bit equals its ``scan_in``
+bit; the chains are stitched into the netlist after placement.
+
+Partition ports
+---------------
+
+``ipp_port`` has ``core_clk``, a synchronous active-low reset ``rst_n`` registered at the top, the link,
+credit and crossbar ports of one port without the port number (``lnk_data``, ``crd_init``, ``xbr_ready``), the
+update and status chains above, and ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and ``scan_out[7:0]``.
