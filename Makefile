@@ -1,0 +1,85 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+PYTHON ?= python3
+PLATFORM_DIR := build/platform/asap7
+export PLATFORM_DIR
+
+.PHONY: all platform check-platform check-platform-fails lock validate bench early early-port early-top ci clean
+all: synth
+
+# memory release
+platform: build/platform/asap7.done
+build/platform/asap7.done: flow/release/make_platform.sh
+	flow/release/make_platform.sh $(PLATFORM_DIR)
+	touch $@
+
+check-platform: platform
+	flow/release/check_platform.sh $(PLATFORM_DIR)
+
+# each damaged copy must be refused
+damaged := build/platform/damaged
+check-platform-fails: platform
+	rm -rf $(damaged) && cp -a $(PLATFORM_DIR) $(damaged)
+	rm $(damaged)/lef/fakeram7_128x64.lef
+	! flow/release/check_platform.sh $(damaged)
+	rm -rf $(damaged) && cp -a $(PLATFORM_DIR) $(damaged)
+	sed -i '1s/^/\/\* edited \*\/\n/' $(damaged)/lib/NLDM/fakeram7_256x32.lib
+	! flow/release/check_platform.sh $(damaged)
+	rm -rf $(damaged) && cp -a $(PLATFORM_DIR) $(damaged)
+	cp $$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef $(damaged)/lef/
+	! flow/release/check_platform.sh $(damaged)
+	rm -rf $(damaged) && cp -a $(PLATFORM_DIR) $(damaged)
+	touch $(damaged)/lef/extra.lef
+	! flow/release/check_platform.sh $(damaged)
+	rm -rf $(damaged)
+	@echo "PASS: every damaged copy was refused"
+
+# source lists from the design descriptions
+rtl_list = $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	print("\n".join(["+incdir+" + i for i in d.get("inc") or []] + \
+	["+define+" + k + "=" + str(v) for k, v in (d.get("defines") or {}).items()] + d["files"]))'
+build/rtl/ipp_port.files: designs/ipp_port.json
+	mkdir -p $(@D)
+	$(rtl_list) $< > $@
+build/rtl/shiyan_ipp.files: design.json
+	mkdir -p $(@D)
+	$(rtl_list) $< > $@
+
+# tool steps
+include $(wildcard tools/*.mk)
+-include model/model.mk
+
+# sign-off
+lock:
+	signoff lock
+
+validate:
+	for config in signoff/*.toml; do signoff validate $$config; done
+
+BENCH_CHECKS ?= lock,design,bench
+bench:
+	signoff run signoff/ipp_port.toml --only $(BENCH_CHECKS) --out build/signoff/ipp_port.bench -j 4
+	signoff run signoff/shiyan_ipp.toml --only $(BENCH_CHECKS) --out build/signoff/shiyan_ipp.bench -j 4
+
+# the partition is judged on its placed DEF where the layout rules give one, else on its netlist
+PORT_EARLY ?= $(or $(PORT_PLACED_DEF),$(PORT_NETLIST))
+TOP_EARLY ?= $(TOP_NETLIST)
+early: early-port early-top
+early-port: $(PORT_EARLY)
+	signoff run signoff/ipp_port.toml --early $(PORT_EARLY) --out build/signoff/ipp_port.early -j 4
+early-top: $(TOP_EARLY)
+	signoff run signoff/shiyan_ipp.toml --early $(TOP_EARLY) --out build/signoff/shiyan_ipp.early -j 4
+
+# continuous integration
+CI_STEPS ?= lock validate check-platform check-platform-fails bench synth $(CI_LAYOUT) equiv-placed early $(CI_LAYOUT_CHECKS)
+ci:
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; start=$$(date +%s); \
+		$(MAKE) --no-print-directory $$step; \
+		echo "== $$step took $$(( $$(date +%s) - start )) s"; \
+	done
+
+clean:
+	rm -rf build/synth build/rtl build/equiv build/signoff/*.early build/signoff/*.bench
