@@ -1,0 +1,73 @@
+include = "signoff/shiyan_ipp.limits.toml"
+design = "design.json"
+
+# the chip's divider makes cfg_clk from core_clk, so the two keep a fixed phase
+related_clocks = [["core_clk", "cfg_clk"]]
+
+[files]
+synth = "build/synth/shiyan_ipp/shiyan_ipp.v"
+def = "build/layout/shiyan_ipp/final.def"
+gds = "build/layout/shiyan_ipp/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/shiyan_ipp.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shiyan_ipp.shift.sdc"]
+
+[[macro]]
+name = "ipp_port"
+lef = "build/layout/ipp_port/ipp_port.lef"
+gds = "build/layout/ipp_port/final.gds"
+lib = { slow = "build/layout/ipp_port/ipp_port_slow.lib", typical = "build/layout/ipp_port/ipp_port_typical.lib", fast = "build/layout/ipp_port/ipp_port_fast.lib" }
+
+[[macro]]
+name = "fakeram7_256x256"
+lef = "build/platform/asap7/lef/fakeram7_256x256.lef"
+lib = "build/platform/asap7/lib/NLDM/fakeram7_256x256.lib"
+model = ["models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "build/platform/asap7/lef/fakeram_256x64.lef"
+lib = "build/platform/asap7/lib/NLDM/fakeram_256x64.lib"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+lef = "build/platform/asap7/lef/fakeram7_128x64.lef"
+lib = "build/platform/asap7/lib/NLDM/fakeram7_128x64.lib"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+lef = "build/platform/asap7/lef/fakeram7_256x32.lef"
+lib = "build/platform/asap7/lib/NLDM/fakeram7_256x32.lib"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "build/platform/asap7/lef/fakeregfile_128x64.lef"
+lib = "build/platform/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["models/fakeregfile_128x64.sv"]
+
+# the synchronizers take the raw resets in functional use
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets of the chip's reset controller, each into a two-stage synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test_mode takes both resets around their synchronizers, and the tester holds them while the chains shift"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement; in the RTL each scan_out bit only copies its scan_in bit"
