@@ -1,0 +1,47 @@
+# equivalence of the partition's netlists with its RTL, by eqcheck
+
+# eqcheck refuses paths through a symbolic link, and build is one
+equiv_root := $(shell readlink -f build)/equiv
+equiv_libs = $(sort $(wildcard $(abspath $(PLATFORM_DIR))/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*)) \
+	$(wildcard $(abspath $(PLATFORM_DIR))/lib/NLDM/fake*.lib)
+equiv_real_libs = $(foreach lib,$(equiv_libs),$(shell readlink -f $(lib)))
+scan_outputs := scan_out
+
+# $(call equiv_job,folder,netlist): the reference and a copy of the netlist without the scan outputs,
+# which only the stitched chains drive, and the job that proves one against the other
+define equiv_job
+	rm -rf $(1) && mkdir -p $(1)/in
+	gatesyn ref --top ipp_port $(addprefix --lib ,$(equiv_real_libs)) $(addprefix --remove-port ,$(scan_outputs)) \
+		--findings $(1)/in/ref.findings --threads 4 -o $(1)/in/ref.v -f build/rtl/ipp_port.files > $(1)/ref.log 2>&1
+	$(PYTHON) tools/drop_outputs.py $(2) $(1)/in/net.v ipp_port $(scan_outputs)
+	cp -r build/synth/ipp_port/stages $(1)/in/stages
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/ref.v', 'in/ref.v.boxes']" \
+		"  - ['in/net.v', 'in/ref.v.boxes']" \
+		"verilog_design1_top: 'ipp_port'" \
+		"verilog_design2_top: 'ipp_port'" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(strip $(equiv_real_libs)))]" \
+		"mode: replace" \
+		"golden_x: free" \
+		"coarse_cells: true" \
+		"clock: ['core_clk']" \
+		"constants: {scan_en: 0}" \
+		"hints: ['in/stages']" \
+		"threads: 4" \
+		"budget_wall_s: 1800" \
+		"report_json: 'report.json'" \
+		"log_file: 'eqcheck.log'" > $(1)/job.yaml
+	cd $(1) && eqcheck --config job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	tail -5 $(1)/run.log
+endef
+comma := ,
+space := $(subst ,, )
+
+.PHONY: equiv equiv-placed
+equiv: $(PORT_NETLIST) build/rtl/ipp_port.files
+	$(call equiv_job,$(equiv_root)/ipp_port.synth,$(PORT_NETLIST))
+
+# the last netlist of the layout that continuous integration builds
+equiv-placed: $(PORT_PLACED_NETLIST) build/rtl/ipp_port.files $(PORT_NETLIST)
+	$(call equiv_job,$(equiv_root)/ipp_port.placed,$(PORT_PLACED_NETLIST))

@@ -1,0 +1,23 @@
+# synthesis of the partition alone and of the top around it, by gatesyn
+
+PORT_NETLIST := build/synth/ipp_port/ipp_port.v
+TOP_NETLIST := build/synth/shiyan_ipp/shiyan_ipp.v
+synth_sources := $(wildcard rtl/*.sv)
+
+.PHONY: synth synth-port synth-top
+synth: synth-port synth-top
+synth-port: $(PORT_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+$(PORT_NETLIST): tools/synth.tcl constraints/ipp_port.func.sdc build/rtl/ipp_port.files $(synth_sources) | build/platform/asap7.done
+	mkdir -p $(@D)
+	gatesyn tools/synth.tcl top=ipp_port files=build/rtl/ipp_port.files sdc=constraints/ipp_port.func.sdc \
+		platform=$(PLATFORM_DIR) out=$(@D) resets=rst_n > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
+	grep -E "FLOW-040|PROOF-001" $(@D).log
+
+# the partition is a black box here; its own run times it
+$(TOP_NETLIST): tools/synth.tcl constraints/shiyan_ipp.func.sdc build/rtl/shiyan_ipp.files $(synth_sources) | build/platform/asap7.done
+	mkdir -p $(@D)
+	gatesyn tools/synth.tcl top=shiyan_ipp files=build/rtl/shiyan_ipp.files sdc=constraints/shiyan_ipp.func.sdc \
+		platform=$(PLATFORM_DIR) out=$(@D) resets=core_rst_n,cfg_rst_n blackbox=ipp_port > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
+	grep -E "FLOW-040|PROOF-001" $(@D).log
