@@ -39,9 +39,10 @@ comma := ,
 space := $(subst ,, )
 
 .PHONY: equiv equiv-placed
-equiv: $(PORT_NETLIST) build/rtl/ipp_port.files
+.SECONDEXPANSION:
+equiv: $$(PORT_NETLIST) build/rtl/ipp_port.files
 	$(call equiv_job,$(equiv_root)/ipp_port.synth,$(PORT_NETLIST))
 
 # the last netlist of the layout that continuous integration builds
-equiv-placed: $(PORT_PLACED_NETLIST) build/rtl/ipp_port.files $(PORT_NETLIST)
+equiv-placed: $$(PORT_PLACED_NETLIST) $$(PORT_NETLIST) build/rtl/ipp_port.files
 	$(call equiv_job,$(equiv_root)/ipp_port.placed,$(PORT_PLACED_NETLIST))
