@@ -57,8 +57,9 @@ Crossbar
 The crossbar must accept these behaviours:
 
 * ``xbrN_abort`` asks the crossbar to discard the packet that it has open from that port. It is 1 with
-  ``xbrN_valid`` at 0 in every cycle of the port's internal reset, for a packet that the reset cut off. It is also 1 with
-  ``xbrN_valid`` and ``xbrN_last`` on the last beat of a packet whose length disagrees with its PktLen.
+  ``xbrN_valid`` at 0 in every cycle of the port's internal reset, for a packet that the reset cut off. It is
+  also 1 with ``xbrN_valid`` and ``xbrN_last`` on the last beat of a packet whose length disagrees with its
+  PktLen.
 * Packets are sent cut-through. If the link pauses inside a packet, ``xbrN_valid`` falls inside that packet
   until the missing beat arrives.
 * ``xbrN_valid`` does not wait for ``xbrN_ready``, and the beat is held until it is taken.
