@@ -26,12 +26,12 @@ First reading
      - high
      - Node and root writes use cycles with no node-bank read. Result writes use cycles with no result read,
        two in three at the full rate. No macro sees a read and a write in one cycle.
-     - pipeline model, assertion in every macro wrapper, workload run
+     - pipeline model, assertion in each macro wrapper, workload run
    * - DR-2
-     - If the new key always went to the new node, an ascending fill at K = 7 would leave every finished node
+     - If the new key always went to the new node, an ascending fill at K = 7 would leave each finished node
        with six keys and stop at 399 of 511 endpoints (78%), when the root must split.
      - high
-     - When the new key is above every key of a full node, the node stays as it is, the key goes up and the
+     - When the new key is above all keys of a full node, the node stays as it is, the key goes up and the
        new node on the right starts empty. An ascending fill then reaches 511, 342 and 215 endpoints at K =
        7, 6 and 5.
      - workload run (``capacity_pct``), reference-model fill at K = 5, 6 and 7 in the inserts run
@@ -45,7 +45,7 @@ First reading
      - inserts run (a K = 7 split with lookups of every interval in flight), pipeline model
    * - DR-4
      - After a core reset alone with 511 endpoints loaded, the root flops are empty but the SRAMs keep the
-       old tree, so gap 0 sends every key to the old level-1 slot 64 and about 7 keys in 8 are misrouted. At
+       old tree, so gap 0 sends all keys to the old level-1 slot 64 and about 7 keys in 8 are misrouted. At
        power-up the SRAMs hold random words.
      - high
      - A root whose tree-valid bit is 0 returns the no-route result without reading the bank. The first
@@ -60,7 +60,7 @@ First reading
        with SLVERR.
      - core_reset run, cfg_reset run
    * - DR-6
-     - A tree filled before the packet stream starts is full during the steady window, so every later insert
+     - A tree filled before the packet stream starts is full during the steady window, so each later insert
        is refused and no split ever meets full-rate lookups.
      - medium
      - The fill runs inside the steady window. The ``inserts`` figure counts inserts, splits included, and
@@ -78,7 +78,7 @@ First reading
        it can never be sent.
      - medium
      - The link MTU is at most 1024 bytes (35 beats, 18 credits), and the integration notes say so.
-     - packets run (maximum-size packets on every VL)
+     - packets run (maximum-size packets on each VL)
    * - DR-9
      - A malformed two-beat GRH packet followed at once by another GRH packet starts two lookups two cycles
        apart, and their bank reads meet in one cycle.
@@ -120,7 +120,7 @@ First reading
        tens of picoseconds after ``core_clk``, so a short core-to-cfg path fails hold at the fast corner while
        a sign-off with both clocks in phase passes it.
      - medium
-     - ``cfg_clk`` gets a source latency of 0 to 80 ps against ``core_clk`` in the SDC, every crossing is
+     - ``cfg_clk`` gets a source latency of 0 to 80 ps against ``core_clk`` in the SDC, each crossing is
        timed at both ends of the window, and the integration notes give the window.
      - sign-off timing in both modes at both corners, with the window
 
@@ -155,7 +155,7 @@ below.
      - backpressure run (30 short packets behind a stalled one)
    * - DR-17
      - Packet lengths came from PktLen, so a truncated packet put the VL's read pointer out of step with the
-       data and every later packet on that VL was read wrongly.
+       data and each later packet on that VL was read wrongly.
      - high
      - Each beat carries an end-of-packet flag, which gives the packet's end, the next start and the
        credits. A packet whose length disagrees with its PktLen is sent with ``xbr_abort`` on its last beat
@@ -163,7 +163,7 @@ below.
      - packets run
    * - DR-18
      - Descending loads were refused at about 217 endpoints, and at 147 where three keys were left in each
-       upper node, because a key below every key of a full node was split like any other.
+       upper node, because a key below all keys of a full node was split like any other.
      - medium
      - A descending load now fills the tree by the mirror split, with the new empty node on the left. Random
        orders can still be refused before the tree is full, because there is no rebalancing. This remains

@@ -2,7 +2,7 @@ Shiyan-IPP integration notes
 ============================
 
 Shiyan-IPP is delivered as a hard macro, ``shiyan_ipp``, that serves four router ports. It contains four
-copies of the hardened port partition ``ipp_port`` and the top's own logic, and the chip places ten copies
+copies of the hardened port partition ``ipp_port`` and the top's logic, and the chip places ten copies
 of it. The ports and registers are specified in the Shiyan-IPP interface, and the design in the Shiyan-IPP
 specification. This document lists what the chip must provide and what it receives.
 
@@ -29,7 +29,7 @@ Views are delivered for the block and for the partition.
    * - SDC
      - constraints for the modes ``func`` and ``shift``, in ps and fF
 
-The SRAMs of the kit have a typical timing view only. They are timed at every corner with a 10% derate, so
+The SRAMs of the kit have a typical timing view only. They are timed at each corner with a 10% derate, so
 the timing of paths through them is an estimate.
 
 Link layer
@@ -57,7 +57,7 @@ Crossbar
 The crossbar must accept these behaviours:
 
 * ``xbrN_abort`` asks the crossbar to discard the packet that it has open from that port. It is 1 with
-  ``xbrN_valid`` at 0 in every cycle of the port's internal reset, for a packet that the reset cut off. It is
+  ``xbrN_valid`` at 0 in each cycle of the port's internal reset, for a packet that the reset cut off. It is
   also 1 with ``xbrN_valid`` and ``xbrN_last`` on the last beat of a packet whose length disagrees with its
   PktLen.
 * Packets are sent cut-through. If the link pauses inside a packet, ``xbrN_valid`` falls inside that packet
@@ -86,14 +86,14 @@ Clocks
 
 The block is timed with ``cfg_clk`` anywhere in the 0 to 80 ps window, at both ends, and has no synchronizers
 between the two clocks. The chip's clock controller must keep the skew between the two pins inside that
-window at every corner. In ``shift`` both pins carry the scan clock at up to 100 MHz.
+window at all corners. In ``shift`` both pins carry the scan clock at up to 100 MHz.
 
 Resets
 ------
 
 ``core_rst_n`` and ``cfg_rst_n`` are asynchronous, active low, and synchronized inside the block. The minimum
 lengths are 8 ``core_clk`` cycles for ``core_rst_n`` and 4 ``cfg_clk`` cycles for ``cfg_rst_n``. Either may be
-asserted alone at any time. A reset of the cfg domain alone ends every AXI4-Lite transfer in flight without a
+asserted alone at any time. A reset of the cfg domain alone ends each AXI4-Lite transfer in flight without a
 response, so the AXI4-Lite master must be reset with it. What each reset does is given in the Shiyan-IPP
 interface, section Clocks and resets.
 
@@ -110,7 +110,7 @@ Physical
 --------
 
 The outline is a rectangle of about 2.4:1, about 530 x 225 um (estimate until RTL freeze). The link pins of
-each port are on the south edge and its crossbar pins on the north edge, each over its own partition
+each port are on the south edge and its crossbar pins on the north edge, each over its partition
 (``u_port0`` at the west end). The AXI4-Lite, clock, reset and scan pins are on the east edge.
 
 The block routes signals on M1 to M7, and M8 and M9 carry its power grid. Every third M7 track is left empty
@@ -146,7 +146,7 @@ Scan
 ----
 
 Scan is full, with 36 chains. Chains 0 to 31 run through ``u_port0`` to ``u_port3``, eight chains each, and
-chains 32 to 35 through the top. Every flop is on a chain except the first stages of the reset
+chains 32 to 35 through the top. All flops are on chains except the first stages of the reset
 synchronizers. Clock gates are enabled by ``scan_en``, and ``test_mode`` takes both resets around their
 synchronizers.
 
