@@ -1,0 +1,94 @@
+set platform_dir $::env(PLATFORM_DIR)
+set layout_dir $::env(LAYOUT_DIR)
+set design $::env(DESIGN)
+set_thread_count $::env(LAYOUT_THREADS)
+
+# library views
+set cell_flavours {R L SL}
+set cell_groups {AO INVBUF OA SEQ SIMPLE}
+set cell_dates {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+
+proc read_technology {} {
+  global platform_dir cell_flavours
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach flavour $cell_flavours {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  foreach lef [lsort [glob -nocomplain $platform_dir/lef/fake*.lef]] {
+    read_lef $lef
+  }
+}
+
+proc liberty_files {corner} {
+  global platform_dir cell_flavours cell_groups cell_dates
+  set files {}
+  foreach flavour $cell_flavours {
+    foreach group $cell_groups {
+      set stem $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_[dict get $cell_dates $group].lib
+      foreach candidate [list $stem $stem.gz] {
+        if {[file exists $candidate]} {
+          lappend files $candidate
+          break
+        }
+      }
+    }
+  }
+  # memories have one typical view, used at every corner
+  foreach lib [lsort [glob -nocomplain $platform_dir/lib/NLDM/fake*.lib]] {
+    lappend files $lib
+  }
+  return $files
+}
+
+proc read_corner {corner} {
+  foreach lib [liberty_files $corner] {
+    read_liberty $lib
+  }
+  foreach lib [split [string trim [expr {[info exists ::env(EXTRA_LIBERTY)] ? $::env(EXTRA_LIBERTY) : ""}]]] {
+    if {$lib ne ""} {
+      read_liberty $lib
+    }
+  }
+}
+
+proc load_netlist {} {
+  global design
+  read_technology
+  foreach lef [split [string trim [expr {[info exists ::env(EXTRA_LEF)] ? $::env(EXTRA_LEF) : ""}]]] {
+    if {$lef ne ""} {
+      read_lef $lef
+    }
+  }
+  read_corner SS
+  read_verilog $::env(NETLIST)
+  link_design $design
+  read_sdc $::env(SDC_FILE)
+}
+
+proc load_checkpoint {name} {
+  global layout_dir
+  read_db $layout_dir/$name.odb
+  read_corner SS
+  read_sdc $::env(SDC_FILE)
+}
+
+proc save_checkpoint {name} {
+  global layout_dir
+  write_db $layout_dir/$name.odb
+  write_def $layout_dir/$name.def
+  write_verilog $layout_dir/$name.v
+}
+
+# Wire values for estimates; the platform leaves M8 and M9 without resistance, which stops the grid analysis,
+# so they take the extraction rules' values. The derates come with the constraints.
+proc set_wire_models {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# repairs keep to the cells that the scan netlist and sign-off allow
+proc set_cell_choices {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* DFFL* DHL* DLL*}
+}

@@ -1,0 +1,29 @@
+# outline in um, about 2.4:1; the partitions repeat every 108 um, a multiple of the 5.4 um strap pitch and of
+# the M5 track pitch, so that every copy meets the top's straps and tracks alike
+set die_width 497.664
+set die_height 207.36
+set core_margin 1.08
+set partition_x 1.728
+set partition_y 8.64
+set partition_pitch 108.0
+
+# keep-out cut from the rows; half a channel, so that channels between partitions keep no rows
+set halo_x 3.888
+set halo_y 0.54
+
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_routing_layer M7
+set supply_pin_layer M9
+
+# one M7 track in three stays free for the chip's crossbar: tracks at 0.144 + 0.192 k um
+set m7_reserved_offset 0.144
+set m7_reserved_pitch 0.192
+
+set scan_chains 4
+set scan_first_chain 32
+# first stages of the reset synchronizers stay off the chains
+set scan_exclude {*reset_sync.stage_n*}
+
+# global placement target density over the free rows
+set place_density 0.55
