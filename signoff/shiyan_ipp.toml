@@ -9,6 +9,34 @@ synth = "build/synth/shiyan_ipp/shiyan_ipp.v"
 def = "build/layout/shiyan_ipp/final.def"
 gds = "build/layout/shiyan_ipp/final.gds"
 
+# budgets of the ports that the specification leaves open
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "cfg_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.940]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/shiyan_ipp.func.sdc"]
