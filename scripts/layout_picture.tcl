@@ -1,4 +1,3 @@
-# openroad -exit scripts/layout_picture.tcl, with PLATFORM_DIR, DEF_FILE, PNG_FILE and optional EXTRA_LEF
 set platform_dir $::env(PLATFORM_DIR)
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {

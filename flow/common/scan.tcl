@@ -115,45 +115,99 @@ proc scan_flops {} {
   return $flops
 }
 
-# chains by location: equal slices from west to east, each run down its west half and up its east half,
-# so that both ends lie at the north edge where the scan pins are
-proc stitch_chains {chains scan_in scan_out} {
+# the clock port behind a register, through clock gates and buffers
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[$net getBTermCount] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set driver_inst [$driver getInst]
+    set input [$driver_inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver_inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return unknown
+}
+
+# Chains by location, one clock domain a chain: equal slices from west to east, each run down its west half
+# and up its east half, so that both ends lie at the north, nearest the scan pins.
+proc stitch_chains {chains first_chain scan_in scan_out} {
   set block [ord::get_db_block]
-  set flops {}
+  set domains {}
   foreach inst [scan_flops] {
     set box [$inst getBBox]
-    lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+    dict lappend domains [clock_root $inst] \
+      [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
   }
-  set flops [lsort -integer -index 0 $flops]
-  set total [llength $flops]
-  set lengths {}
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set first [expr {$chain * $total / $chains}]
-    set last [expr {($chain + 1) * $total / $chains - 1}]
-    set slice [lrange $flops $first $last]
-    set half [expr {[llength $slice] / 2}]
-    set down [lsort -integer -decreasing -index 1 [lrange $slice 0 [expr {$half - 1}]]]
-    set up [lsort -integer -increasing -index 1 [lrange $slice $half end]]
-    set previous [port_net "$scan_in\[$chain\]"]
-    foreach entry [concat $down $up] {
-      set inst [lindex $entry 2]
-      set si [$inst findITerm SI]
-      if {[$si getNet] ne "NULL"} {
-        $si disconnect
-      }
-      $si connect $previous
-      set qn [$inst findITerm QN]
-      set previous [$qn getNet]
-      if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "[$inst getName]__scan_q"]
-        $qn connect $previous
+  set total 0
+  foreach {domain flops} $domains {
+    incr total [llength $flops]
+  }
+
+  # chains shared out by flop count, at least one a domain
+  set shares {}
+  set given 0
+  foreach {domain flops} $domains {
+    set share [expr {max(1, int(floor(double($chains) * [llength $flops] / $total)))}]
+    dict set shares $domain $share
+    incr given $share
+  }
+  while {$given < $chains} {
+    set best ""
+    foreach {domain flops} $domains {
+      set load [expr {double([llength $flops]) / [dict get $shares $domain]}]
+      if {$best eq "" || $load > $best_load} {
+        set best $domain
+        set best_load $load
       }
     }
-    set out [$block findBTerm "$scan_out\[$chain\]"]
-    $out disconnect
-    $out connect $previous
-    lappend lengths [llength $slice]
+    dict incr shares $best
+    incr given
   }
-  puts "scan: $chains chains of [join $lengths {, }] flops"
-  return $lengths
+
+  set chain $first_chain
+  set report {}
+  foreach {domain flops} $domains {
+    set flops [lsort -integer -index 0 $flops]
+    set count [dict get $shares $domain]
+    for {set part 0} {$part < $count} {incr part} {
+      set slice [lrange $flops [expr {$part * [llength $flops] / $count}] [expr {($part + 1) * [llength $flops] / $count - 1}]]
+      set half [expr {[llength $slice] / 2}]
+      set down [lsort -integer -decreasing -index 1 [lrange $slice 0 [expr {$half - 1}]]]
+      set up [lsort -integer -increasing -index 1 [lrange $slice $half end]]
+      set previous [port_net "$scan_in\[$chain\]"]
+      foreach entry [concat $down $up] {
+        set inst [lindex $entry 2]
+        set si [$inst findITerm SI]
+        if {[$si getNet] ne "NULL"} {
+          $si disconnect
+        }
+        $si connect $previous
+        set qn [$inst findITerm QN]
+        set previous [$qn getNet]
+        if {$previous eq "NULL"} {
+          set previous [odb::dbNet_create $block "[$inst getName]__scan_q"]
+          $qn connect $previous
+        }
+      }
+      set out [$block findBTerm "$scan_out\[$chain\]"]
+      $out disconnect
+      $out connect $previous
+      lappend report "$chain $domain [llength $slice]"
+      incr chain
+    }
+  }
+  foreach line $report {
+    puts "scan: chain $line flops"
+  }
 }

@@ -10,7 +10,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # a first placement orders the scan chains
 global_placement -density $place_density -skip_io
-stitch_chains $scan_chains scan_in scan_out
+stitch_chains $scan_chains 0 scan_in scan_out
 
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
