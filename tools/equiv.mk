@@ -8,7 +8,7 @@ equiv_real_libs = $(foreach lib,$(equiv_libs),$(shell readlink -f $(lib)))
 scan_outputs := scan_out
 
 # $(call equiv_job,folder,netlist): the reference and a copy of the netlist without the scan outputs,
-# which only the stitched chains drive, and the job that proves one against the other
+# which only the stitched chains drive, and the job that compares one with the other
 define equiv_job
 	rm -rf $(1) && mkdir -p $(1)/in
 	gatesyn ref --top ipp_port $(addprefix --lib ,$(equiv_real_libs)) $(addprefix --remove-port ,$(scan_outputs)) \
@@ -32,17 +32,31 @@ define equiv_job
 		"budget_wall_s: 1800" \
 		"report_json: 'report.json'" \
 		"log_file: 'eqcheck.log'" > $(1)/job.yaml
-	cd $(1) && eqcheck --config job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
-	tail -5 $(1)/run.log
 endef
-comma := ,
-space := $(subst ,, )
+equiv_run = cd $(1) && eqcheck --config job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
 
-.PHONY: equiv equiv-placed
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+.PHONY: equiv equiv-placed equiv-fails
 .SECONDEXPANSION:
 equiv: $$(PORT_NETLIST) build/rtl/ipp_port.files
 	$(call equiv_job,$(equiv_root)/ipp_port.synth,$(PORT_NETLIST))
+	$(call equiv_run,$(equiv_root)/ipp_port.synth)
+	grep Verdict $(equiv_root)/ipp_port.synth/run.log
 
 # the last netlist of the layout that continuous integration builds
 equiv-placed: $$(PORT_PLACED_NETLIST) $$(PORT_NETLIST) build/rtl/ipp_port.files
 	$(call equiv_job,$(equiv_root)/ipp_port.placed,$(PORT_PLACED_NETLIST))
+	$(call equiv_run,$(equiv_root)/ipp_port.placed)
+	grep Verdict $(equiv_root)/ipp_port.placed/run.log
+
+# the same job must find one gate of the netlist changed from AND to OR (exit 1, not an undecided 2)
+equiv-fails: $$(PORT_NETLIST) build/rtl/ipp_port.files
+	$(call equiv_job,$(equiv_root)/ipp_port.damaged,$(PORT_NETLIST))
+	cp $(equiv_root)/ipp_port.damaged/in/net.v $(equiv_root)/ipp_port.damaged/net.v.before
+	sed -i '0,/^  AND2x2_ASAP7_75t_R /s//  OR2x2_ASAP7_75t_R /' $(equiv_root)/ipp_port.damaged/in/net.v
+	! cmp -s $(equiv_root)/ipp_port.damaged/net.v.before $(equiv_root)/ipp_port.damaged/in/net.v
+	cd $(equiv_root)/ipp_port.damaged && { eqcheck --config job.yaml > run.log 2>&1 && status=0 || status=$$?; } \
+		&& grep Verdict run.log && test $$status -eq 1
