@@ -73,7 +73,7 @@ early-top: $(TOP_EARLY)
 	signoff run signoff/shiyan_ipp.toml --early $(TOP_EARLY) --out build/signoff/shiyan_ipp.early -j 4
 
 # continuous integration
-CI_STEPS ?= lock validate check-platform check-platform-fails bench synth $(CI_LAYOUT) equiv-placed early $(CI_LAYOUT_CHECKS)
+CI_STEPS ?= lock validate check-platform check-platform-fails bench synth equiv-fails $(CI_LAYOUT) equiv-placed early $(CI_LAYOUT_CHECKS)
 ci:
 	for step in $(CI_STEPS); do \
 		echo "== $$step"; start=$$(date +%s); \
