@@ -40,9 +40,13 @@ proc report_register_groups {count} {
       dict set groups $group [list $worst [incr number] $first $last]
     }
   }
-  puts [format "%-44s %9s %6s  %s" "endpoint group" "slack_ps" "ends" "worst path"]
+  set rows {}
   foreach {group entry} $groups {
-    lassign $entry worst number start end
+    lappend rows [concat [list $group] $entry]
+  }
+  puts [format "%-44s %9s %6s  %s" "endpoint group" "slack_ps" "ends" "worst path"]
+  foreach row [lrange [lsort -real -index 1 $rows] 0 39] {
+    lassign $row group worst number start end
     puts [format "%-44s %9.1f %6d  %s -> %s" $group $worst $number $start $end]
   }
 }
@@ -76,4 +80,20 @@ proc report_stage {stage} {
   puts $out "core_area_um2 [format %.1f $core]"
   puts $out "utilization_pct [format %.2f $utilization]"
   close $out
+}
+
+# every supply pin of every instance on its net
+proc check_supply_pins {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    error "[llength $open] supply pins unconnected: [join [lrange $open 0 9] {, }]"
+  }
+  puts "supply: every supply pin is connected"
 }

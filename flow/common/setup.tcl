@@ -76,7 +76,8 @@ proc save_checkpoint {name} {
   global layout_dir
   write_db $layout_dir/$name.odb
   write_def $layout_dir/$name.def
-  write_verilog $layout_dir/$name.v
+  # taps are physical only, so the netlist for equivalence and simulation leaves them out
+  write_verilog -remove_cells {TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL} $layout_dir/$name.v
 }
 
 # Wire values for estimates; the platform leaves M8 and M9 without resistance, which stops the grid analysis,

@@ -18,8 +18,10 @@ repair_design
 detailed_placement
 global_connect
 check_placement -verbose
+check_supply_pins
 check_power_grid -net VDD
 check_power_grid -net VSS
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}

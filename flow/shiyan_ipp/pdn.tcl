@@ -138,4 +138,29 @@ foreach net_name {VDD VSS} {
 puts "pdn: $landings via stacks from M6 to M8"
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# bump sites on every second M9 strap of a net, 48 um apart along it, the ground rows halfway between the power
+# rows; written as sign-off's feed points
+set bump_pitch 48.0
+set m9 [$tech findLayer M9]
+set out [open $layout_dir/bumps.toml w]
+foreach net_name {VDD VSS} first_row {12.0 36.0} {
+  set straps {}
+  foreach box [supply_boxes [$block findNet $net_name] $m9] {
+    lappend straps [expr {([lindex $box 0] + [lindex $box 2]) / 2.0 / $unit}]
+  }
+  set points {}
+  set index 0
+  foreach x [lsort -real $straps] {
+    if {$index % 2 == 0} {
+      for {set y $first_row} {$y < $die_height - $core_margin} {set y [expr {$y + $bump_pitch}]} {
+        lappend points [format {["M9", %.3f, %.3f]} $x $y]
+      }
+    }
+    incr index
+  }
+  puts $out "sources.$net_name = \[[join $points {, }]\]"
+  puts "pdn: [llength $points] $net_name bump sites"
+}
+close $out
 save_checkpoint 2_pdn
