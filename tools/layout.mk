@@ -64,7 +64,7 @@ $(PORT_LAYOUT)/3_scan.odb $(PORT_LAYOUT)/3_scan.def &: $(PORT_LAYOUT)/3_scan.sum
 	$(call port_stage,scan_swap)
 $(PORT_LAYOUT)/4_place.odb $(PORT_LAYOUT)/4_place.def $(PORT_LAYOUT)/4_place.v &: $(PORT_LAYOUT)/4_place.sums
 	$(call port_stage,place)
-	@if grep -E 'unconstrained' $(@D)/place.log; then echo "place: an endpoint is unconstrained"; exit 1; fi
+	@if grep -E 'unconstrained endpoints|PSM-9098' $(@D)/place.log; then echo "place: an endpoint is unconstrained or a supply is cut off"; exit 1; fi
 
 # abstract and one timing view a corner, each in a session of its own, from constraints without driving cells
 $(PORT_LAYOUT)/views.sdc: constraints/ipp_port.func.sdc
@@ -96,7 +96,7 @@ $(TOP_LAYOUT)/3_scan.odb $(TOP_LAYOUT)/3_scan.def &: $(TOP_LAYOUT)/3_scan.sums
 	$(call top_stage,scan_swap)
 $(TOP_LAYOUT)/4_place.odb $(TOP_LAYOUT)/4_place.def $(TOP_LAYOUT)/4_place.v &: $(TOP_LAYOUT)/4_place.sums
 	$(call top_stage,place)
-	@if grep -E 'unconstrained' $(@D)/place.log; then echo "place: an endpoint is unconstrained"; exit 1; fi
+	@if grep -E 'unconstrained endpoints|PSM-9098' $(@D)/place.log; then echo "place: an endpoint is unconstrained or a supply is cut off"; exit 1; fi
 
 # floorplan and scan targets on the placed design, and once on a deliberately wrong setting
 check_floorplan = PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -exit scripts/check_floorplan.tcl
