@@ -12,6 +12,7 @@ proc instance_area_um2 {} {
   set cells 0.0
   set macros 0.0
   set count 0
+  set slvt 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
@@ -20,9 +21,12 @@ proc instance_area_um2 {} {
     } elseif {![$master isFiller]} {
       set cells [expr {$cells + $area}]
       incr count
+      if {[string match *_SL [$master getName]]} {
+        incr slvt
+      }
     }
   }
-  return [list $cells $macros $count]
+  return [list $cells $macros $count $slvt]
 }
 
 # worst late paths, one line for each register group (the instance path up to its last level)
@@ -64,11 +68,12 @@ proc report_stage {stage} {
   set wns [expr {[sta::worst_slack_cmd max] * 1e12}]
   set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
   set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-  lassign [instance_area_um2] cells macros count
+  lassign [instance_area_um2] cells macros count slvt
   set core [core_area_um2]
   set utilization [expr {100.0 * ($cells + $macros) / $core}]
-  puts [format "%s: wns %.1f ps, tns %.1f ps, hold %.1f ps, cells %d, cell area %.1f um2, macro area %.1f um2, utilization %.1f%%" \
-    $stage [expr {min($wns, 0.0)}] $tns $hold $count $cells $macros $utilization]
+  set slvt_share [expr {100.0 * $slvt / max($count, 1)}]
+  puts [format "%s: wns %.1f ps, tns %.1f ps, hold %.1f ps, cells %d, cell area %.1f um2, macro area %.1f um2, utilization %.1f%%, SLVT %.1f%%" \
+    $stage [expr {min($wns, 0.0)}] $tns $hold $count $cells $macros $utilization $slvt_share]
   set out [open $layout_dir/$stage.metrics w]
   puts $out "wns_ps [format %.1f [expr {min($wns, 0.0)}]]"
   puts $out "worst_slack_ps [format %.1f $wns]"
@@ -79,6 +84,7 @@ proc report_stage {stage} {
   puts $out "macro_area_um2 [format %.1f $macros]"
   puts $out "core_area_um2 [format %.1f $core]"
   puts $out "utilization_pct [format %.2f $utilization]"
+  puts $out "slvt_pct [format %.2f $slvt_share]"
   close $out
 }
 

@@ -12,6 +12,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -density $place_density -skip_io
 stitch_chains $scan_chains $scan_first_chain scan_in scan_out
 
+# a buffer on every port, which sign-off asks for
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
@@ -29,3 +31,6 @@ report_checks -path_delay min -group_path_count 3
 report_register_groups 2000
 report_stage 4_place
 save_checkpoint 4_place
+
+# congestion of a trial global route, for the record only; the checkpoint is already written
+global_route -allow_congestion
