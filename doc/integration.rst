@@ -91,8 +91,10 @@ window at all corners. In ``shift`` both pins carry the scan clock at up to 100 
 Resets
 ------
 
-``core_rst_n`` and ``cfg_rst_n`` are asynchronous, active low, and synchronized inside the block. The minimum
-lengths are 8 ``core_clk`` cycles for ``core_rst_n`` and 4 ``cfg_clk`` cycles for ``cfg_rst_n``. Either may be
+``core_rst_n`` and ``cfg_rst_n`` are asynchronous, active low, and synchronized inside the block. Their
+release is still timed, so the chip's reset controller should release ``core_rst_n`` from a register on
+``core_clk`` within 470 ps and ``cfg_rst_n`` from a register on ``cfg_clk`` within 940 ps. The minimum lengths
+are 8 ``core_clk`` cycles for ``core_rst_n`` and 4 ``cfg_clk`` cycles for ``cfg_rst_n``. Either may be
 asserted alone at any time. A reset of the cfg domain alone ends each AXI4-Lite transfer in flight without a
 response, so the AXI4-Lite master must be reset with it. What each reset does is given in the Shiyan-IPP
 interface, section Clocks and resets.
