@@ -33,4 +33,4 @@ report_stage 4_place
 save_checkpoint 4_place
 
 # congestion of a trial global route, for the record only; the checkpoint is already written
-global_route -allow_congestion
+global_route -allow_congestion -verbose
