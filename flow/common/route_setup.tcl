@@ -1,0 +1,342 @@
+# Stages behind placement time setup at the slow corner and hold at the fast one in the same session. The
+# design has no generated clock, so the two corners share no latency through a divider.
+proc load_corners {checkpoint} {
+  global layout_dir
+  read_db $layout_dir/$checkpoint.odb
+  define_corners slow fast
+  foreach {corner kit_corner extra} {slow SS EXTRA_LIBERTY fast FF EXTRA_LIBERTY_FAST} {
+    foreach lib [liberty_files $kit_corner] {
+      read_liberty -corner $corner $lib
+    }
+    if {[info exists ::env($extra)]} {
+      foreach lib $::env($extra) {
+        read_liberty -corner $corner $lib
+      }
+    }
+  }
+  read_constraints
+}
+
+# After the tree is built, port delays refer to the registers' mean clock arrival, which the constraints
+# find only once ::clock_tree_built is set.
+proc read_constraints {} {
+  read_sdc $::env(SDC_FILE)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+# slew limit on clock paths as the constraints state it, or empty
+proc clock_path_slew_limit {sdc_file} {
+  set channel [open $sdc_file]
+  set text [read $channel]
+  close $channel
+  set limit ""
+  foreach line [split [string map {"\\\n" " "} $text] "\n"] {
+    if {[regexp {^\s*set_max_transition\s} $line] && [string match *-clock_path* $line]} {
+      foreach word [lrange $line 1 end] {
+        if {[string is double -strict $word]} {
+          set limit [expr {$limit eq "" ? $word : min($limit, $word)}]
+          break
+        }
+      }
+    }
+  }
+  return $limit
+}
+
+# memory clock pins
+proc macro_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq "ipp_port"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isClocked] || [string match -nocase *clk [[$iterm getMTerm] getName]]} {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend pins $iterm
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# The tree builder would put the memories on a tree of their own, clocked well ahead of the registers. Their
+# clock pins leave the net for the build and are hung on the register tree afterwards.
+proc detach_macro_clocks {} {
+  set detached {}
+  foreach iterm [macro_clock_pins] {
+    lappend detached [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+  puts "clock: [llength $detached] memory clock pins set aside"
+  return $detached
+}
+
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
+}
+
+proc is_inverter {inst} {
+  return [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
+}
+
+# leaf nets of the tree below a net, in its own polarity: those that reach a register clock pin; clock gates
+# sit higher up and do not count
+proc tree_leaves {root} {
+  set leaves {}
+  set queue [list [list $root 0]]
+  set seen {}
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net inverted
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isClocked]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_repeater $inst]} {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] [expr {$inverted ^ [is_inverter $inst]}]]
+        }
+      } elseif {[$iterm isClocked] && ![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
+        incr sinks
+      }
+    }
+    if {$sinks && !$inverted && $net ne $root} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Each memory clock pin gets a repeater of its own beside the leaf driver nearest to it, fed from the same net,
+# so that the memory is clocked about when the registers around it are.
+proc attach_macro_clocks {detached tap_cell} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set leaves_of {}
+  set taps {}
+  foreach entry $detached {
+    lassign $entry inst_name pin_name net_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set root [$block findNet $net_name]
+    if {![dict exists $leaves_of $net_name]} {
+      dict set leaves_of $net_name [tree_leaves $root]
+    }
+    lassign [pin_center $iterm] x y
+    set best ""
+    foreach leaf [dict get $leaves_of $net_name] {
+      set driver [[$leaf getFirstOutput] getInst]
+      lassign [$driver getLocation] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $driver
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      $iterm connect $root
+      puts "clock: $inst_name/$pin_name back on $net_name, which has no tree"
+      continue
+    }
+    set name "clock_tap_[expr {[llength $taps] + 1}]"
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster $tap_cell] $name]
+    set tap_net [odb::dbNet_create $block "${name}_net"]
+    $tap_net setSigType CLOCK
+    [input_of $tap] connect [[input_of $best] getNet]
+    [$tap getFirstOutput] connect $tap_net
+    $iterm connect $tap_net
+    $tap setLocation {*}[$best getLocation]
+    $tap setPlacementStatus PLACED
+    lappend taps [list $tap "$inst_name/$pin_name"]
+    puts [format "clock: %s/%s on %s, beside %s (%.1f um away)" $inst_name $pin_name $name [$best getName] \
+      [expr {double($best_distance) / $unit}]]
+  }
+  global_connect
+  return $taps
+}
+
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# clock arrival at a pin, midway between early and late, at one corner
+proc clock_midpoint {pin_name corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins $pin_name]}
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at $pin_name"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# A tap carries its memory's pin later than its leaf neighbours, since it drives a longer wire. A memory that
+# arrives over the tolerance after the registers' mean moves its tap up the tree one level at a time.
+proc balance_macro_clocks {taps clock tolerance} {
+  set ::clock_tree_built 1
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival $clock slow]
+    set moved 0
+    foreach entry $taps {
+      lassign $entry tap pin_name
+      set late [expr {[clock_midpoint $pin_name slow] - $mean}]
+      if {$late <= $tolerance} {
+        continue
+      }
+      set feed [[input_of $tap] getNet]
+      set driver [$feed getFirstOutput]
+      if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+        continue
+      }
+      set upper [[input_of [$driver getInst]] getNet]
+      [input_of $tap] disconnect
+      [input_of $tap] connect $upper
+      incr moved
+      puts [format "clock: %s %.1f ps after the mean, its tap moves from %s to %s" $pin_name $late \
+        [$feed getName] [$upper getName]]
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival $clock slow]
+  foreach entry $taps {
+    lassign $entry tap pin_name
+    puts [format "clock: %s at %+.1f ps from the registers' mean of %.1f ps at the slow corner" $pin_name \
+      [expr {[clock_midpoint $pin_name slow] - $mean}] $mean]
+  }
+}
+
+# clock figures: latency range at register pins and the memories, and skew
+proc report_clock_figures {stage} {
+  foreach corner {slow fast} {
+    puts "$stage: clock latency at $corner"
+    report_clock_latency -corner $corner -include_internal_latency -digits 1
+    report_clock_skew -setup -corner $corner -digits 1
+    report_clock_skew -hold -corner $corner -digits 1
+  }
+}
+
+# timing of both corners: setup at the slow one, hold at both
+proc report_corners {stage} {
+  foreach corner {slow fast} {
+    puts "$stage: worst setup and hold at $corner"
+    report_checks -path_delay max -corner $corner -group_path_count 3 -format full_clock_expanded
+    report_checks -path_delay min -corner $corner -group_path_count 3 -format full_clock_expanded
+    puts [format "%s: %s setup %.1f ps, hold %.1f ps" $stage $corner [worst_slack -corner $corner -max] \
+      [worst_slack -corner $corner -min]]
+  }
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# one row of figures for the run table
+proc write_route_metrics {stage overflow drc} {
+  global layout_dir
+  set out [open $layout_dir/$stage.metrics a]
+  foreach corner {slow fast} {
+    puts $out "wns_${corner}_ps [format %.1f [expr {min(0.0, [worst_slack -corner $corner -max])}]]"
+    puts $out "hold_${corner}_ps [format %.1f [worst_slack -corner $corner -min]]"
+  }
+  puts $out "overflow $overflow"
+  puts $out "drc $drc"
+  close $out
+}
+
+# markers in a router report; a missing report counts as none written
+proc route_violations {report} {
+  if {![file exists $report]} {
+    puts "route: no marker report at $report"
+    return 0
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  puts "route: $count markers in $report"
+  return $count
+}
+
+# extracted parasitics, handed to the timer through SPEF, which serves both corners on this kit
+proc read_extraction {spef} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
+# registers on port paths against the mean clock arrival, the figure that sign-off bounds
+proc report_port_registers {stage clock} {
+  set inputs [all_inputs -no_clocks]
+  set port_pins {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -only_cells] [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+    dict set port_pins [get_full_name $pin] 1
+  }
+  dict for {corner pins} [::clock_arrival::sinks $clock] {
+    set mean [::clock_arrival::mean $pins]
+    set low 0.0
+    set high 0.0
+    set count 0
+    dict for {pin latency} $pins {
+      set instance [get_full_name [$pin instance]]
+      if {![dict exists $port_pins $instance]} {
+        continue
+      }
+      incr count
+      set low [expr {min($low, $latency - $mean)}]
+      set high [expr {max($high, $latency - $mean)}]
+    }
+    puts [format "%s: %s mean register clock arrival %.1f ps, %d port registers from %+.1f to %+.1f ps" \
+      $stage $corner $mean $count $low $high]
+  }
+}
+
+# cells without logic, left out of the netlists
+proc final_physical_cells {} {
+  set cells {}
+  foreach flavour {R L SL} {
+    lappend cells TAPCELL_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+  }
+  return $cells
+}
+
+# GDS from the final DEF and the cells' layouts, streamed by KLayout; memories have no layout in the kit
+proc stream_gds {name} {
+  global platform_dir layout_dir
+  set lefs [list $platform_dir/lef/asap7_tech_1x_201209.lef]
+  set gds {}
+  foreach flavour {R L SL} {
+    lappend lefs $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+    lappend gds $platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds
+  }
+  lappend lefs {*}[lsort [glob $platform_dir/lef/fake*.lef]]
+  if {[info exists ::env(EXTRA_LEF)]} {
+    lappend lefs {*}$::env(EXTRA_LEF)
+  }
+  if {[info exists ::env(EXTRA_GDS)]} {
+    lappend gds {*}$::env(EXTRA_GDS)
+  }
+  exec klayout -zz -r $::route_gds_script -rd tech=$platform_dir/KLayout/asap7.lyt -rd layout_def=$layout_dir/$name.def \
+    -rd lefs=[join $lefs] -rd gds=[join $gds] -rd empty=fake(ram|regfile).* -rd out=$layout_dir/$name.gds >@ stdout 2>@ stderr
+}
+set route_gds_script [file join [file dirname [file normalize [info script]]] route_gds.py]

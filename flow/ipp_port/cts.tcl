@@ -1,0 +1,54 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/../common/setup.tcl
+source $flow_dir/../common/report.tcl
+source $flow_dir/../common/route_setup.tcl
+source $flow_dir/settings.tcl
+load_corners 4_place
+set_wire_models
+set_cell_choices
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# the tree is routed on M5 and M6, whose resistance is about a third of the platform's clock estimate
+set_wire_rc -clock -layer M5
+
+# tree from core_clk, aimed at the constraints' clock slew at the slow corner
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_slew [clock_path_slew_limit $::env(SDC_FILE)]
+if {$clock_slew eq ""} {
+  set clock_slew 60
+  puts "clock: the constraints set no clock-path slew limit, the tree aims at $clock_slew ps"
+}
+
+set macro_clocks [detach_macro_clocks]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+  -max_slew $clock_slew -no_inverters
+set macro_taps [attach_macro_clocks $macro_clocks BUFx12f_ASAP7_75t_L]
+balance_macro_clocks $macro_taps core_clk 10
+detailed_placement
+report_cts
+
+# constraints again, now against the built tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_figures 5_cts
+
+# setup first, then hold with room for the memories' 50 ps at the fast corner
+set setup_margin 10
+set hold_margin 10
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+check_placement -verbose
+check_supply_pins
+
+estimate_parasitics -placement
+report_corners 5_cts
+report_clock_figures 5_cts
+report_register_groups 2000
+report_stage 5_cts
+write_route_metrics 5_cts 0 0
+save_checkpoint 5_cts
