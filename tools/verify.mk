@@ -1,0 +1,132 @@
+# scan shift through every chain and the four-state reset simulation, by poppy, each with its failing case
+
+VERIFY_DIR := build/verify
+VERIFY_SIM = poppy sim -nospecify --timescale 1ns/1ps --threads 4 --build-threads 4 --cache $(VERIFY_DIR)/cache
+PORT_LAYOUT ?= build/layout/ipp_port
+TOP_LAYOUT ?= build/layout/shiyan_ipp
+PORT_SYNTH_NETLIST ?= build/synth/ipp_port/ipp_port.v
+TOP_SYNTH_NETLIST ?= build/synth/shiyan_ipp/shiyan_ipp.v
+kit_cells := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+# the layout stage whose netlists the scan and four-state checks read: final, or 4_place before routing
+VERIFY_STAGE ?= final
+
+# a missing netlist or record fails here rather than start the layout that makes it
+need = for file in $(1); do test -f $$file || { echo "missing $$file"; exit 1; }; done
+
+.PHONY: verify scan-shift scan-shift-port scan-shift-top scan-shift-fails \
+	four-state four-state-synth four-state-final four-state-fails
+
+verify: scan-shift scan-shift-fails four-state four-state-fails
+
+# The kit models only the RVT cells. The LVT and SLVT cells have the same functions, so run-time copies of
+# the models are renamed to them.
+kit_models := $(wildcard $(kit_cells)/asap7sc7p5t_*.v)
+$(VERIFY_DIR)/cells.f: $(kit_models) $(wildcard models/*.sv)
+	mkdir -p $(VERIFY_DIR)/cells
+	for file in $(kit_models); do \
+		for flavour in L SL; do \
+			sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$file > $(VERIFY_DIR)/cells/$$(basename $$file .v)_$$flavour.v; \
+		done; \
+	done
+	for file in $(kit_models) $(kit_cells)/empty.v $(VERIFY_DIR)/cells/*.v models/*.sv; do echo "-v $$file"; done > $@
+
+# scan shift
+scan_dir := $(VERIFY_DIR)/scan_shift
+
+# $(call scan_shift,folder,netlists,chain options): chain lengths and polarities, then the shift itself
+define scan_shift
+	rm -rf $(1) && mkdir -p $(1)
+	$(PYTHON) scripts/scan_shift/chains.py --cells $(kit_cells) --out $(1) $(3) > $(1)/chains.log
+	cat $(1)/chains.log
+	$(VERIFY_SIM) -f $(VERIFY_DIR)/cells.f $(2) +incdir+$(1) scripts/scan_shift/scan_shift_tb.sv \
+		--top scan_shift_tb > $(1)/sim.log 2>&1 || true
+endef
+
+scan-shift: scan-shift-port scan-shift-top
+
+scan-shift-port: $(VERIFY_DIR)/cells.f
+	$(call need,$(PORT_LAYOUT)/$(VERIFY_STAGE).v $(PORT_LAYOUT)/place.log)
+	$(call scan_shift,$(scan_dir)/ipp_port,$(PORT_LAYOUT)/$(VERIFY_STAGE).v,--netlist $(PORT_LAYOUT)/$(VERIFY_STAGE).v \
+		--record $(PORT_LAYOUT)/place.log --clock core_clk --tie "rst_n=1'b1")
+	grep -v '^chain' $(scan_dir)/ipp_port/sim.log | tail -20
+	grep -q '^SCAN SHIFT PASS' $(scan_dir)/ipp_port/sim.log
+
+scan-shift-top: $(VERIFY_DIR)/cells.f
+	$(call need,$(TOP_LAYOUT)/$(VERIFY_STAGE).v $(TOP_LAYOUT)/place.log $(PORT_LAYOUT)/$(VERIFY_STAGE).v $(PORT_LAYOUT)/place.log)
+	$(call scan_shift,$(scan_dir)/shiyan_ipp,$(TOP_LAYOUT)/$(VERIFY_STAGE).v $(PORT_LAYOUT)/$(VERIFY_STAGE).v, \
+		--netlist $(TOP_LAYOUT)/$(VERIFY_STAGE).v --record $(TOP_LAYOUT)/place.log \
+		--partition-netlist $(PORT_LAYOUT)/$(VERIFY_STAGE).v --partition-record $(PORT_LAYOUT)/place.log \
+		--clock core_clk --clock cfg_clk --tie "core_rst_n=1'b1" --tie "cfg_rst_n=1'b1")
+	grep -v '^chain' $(scan_dir)/shiyan_ipp/sim.log | tail -20
+	grep -q '^SCAN SHIFT PASS' $(scan_dir)/shiyan_ipp/sim.log
+
+# A copy of the partition with flop 100 of chain 3 cut out of the chain must fail on that chain alone,
+# against the lengths that the stitching recorded.
+broken_chain := $(scan_dir)/broken
+scan-shift-fails: $(VERIFY_DIR)/cells.f
+	$(call need,$(PORT_LAYOUT)/$(VERIFY_STAGE).v $(PORT_LAYOUT)/place.log)
+	mkdir -p $(broken_chain)/order
+	$(PYTHON) scripts/scan_shift/chains.py --netlist $(PORT_LAYOUT)/$(VERIFY_STAGE).v --record $(PORT_LAYOUT)/place.log \
+		--cells $(kit_cells) --out $(broken_chain)/order > /dev/null
+	$(PYTHON) scripts/scan_shift/break_link.py --netlist $(PORT_LAYOUT)/$(VERIFY_STAGE).v \
+		--chains $(broken_chain)/order/chains.txt --chain 3 --position 100 --out $(broken_chain)/ipp_port.v
+	$(call scan_shift,$(broken_chain)/run,$(broken_chain)/ipp_port.v,--netlist $(broken_chain)/ipp_port.v \
+		--record $(PORT_LAYOUT)/place.log --clock core_clk --tie "rst_n=1'b1")
+	grep -v '^chain' $(broken_chain)/run/sim.log | tail -20
+	grep -q '^chain 3: [0-9]* flops, [0-9]* bits checked, [1-9][0-9]* wrong' $(broken_chain)/run/sim.log
+	grep -q 'SCAN SHIFT FAIL: 1 of 8 chains' $(broken_chain)/run/sim.log
+	@echo "PASS: the scan shift refused a partition with a flop cut out of chain 3"
+
+# four-state reset
+four_state_dir := $(VERIFY_DIR)/four_state
+
+# $(call four_state,log,netlists,bench,top,plusargs)
+define four_state
+	mkdir -p $(four_state_dir)
+	$(VERIFY_SIM) -f $(VERIFY_DIR)/cells.f $(2) scripts/four_state/$(strip $(3)) --top $(4) $(5) > $(1) 2>&1 || true
+	tail -20 $(1)
+endef
+four_state_passed = grep -q '^FOUR STATE PASS' $(1)
+
+four-state: four-state-synth four-state-final
+
+four-state-synth: $(VERIFY_DIR)/cells.f $(PORT_SYNTH_NETLIST) $(TOP_SYNTH_NETLIST)
+	$(call four_state,$(four_state_dir)/ipp_port.synth.log,$(PORT_SYNTH_NETLIST),ipp_port_tb.sv,four_state_port_tb)
+	$(call four_state,$(four_state_dir)/shiyan_ipp.synth.0.log,$(TOP_SYNTH_NETLIST) $(PORT_SYNTH_NETLIST), \
+		shiyan_ipp_tb.sv,four_state_top_tb,+cfg_phase=0)
+	$(call four_state,$(four_state_dir)/shiyan_ipp.synth.1.log,$(TOP_SYNTH_NETLIST) $(PORT_SYNTH_NETLIST), \
+		shiyan_ipp_tb.sv,four_state_top_tb,+cfg_phase=1)
+	$(call four_state_passed,$(four_state_dir)/ipp_port.synth.log)
+	$(call four_state_passed,$(four_state_dir)/shiyan_ipp.synth.0.log)
+	$(call four_state_passed,$(four_state_dir)/shiyan_ipp.synth.1.log)
+
+four_state_port_final := $(PORT_LAYOUT)/$(VERIFY_STAGE).v
+four_state_top_final := $(TOP_LAYOUT)/$(VERIFY_STAGE).v $(four_state_port_final)
+four-state-final: $(VERIFY_DIR)/cells.f
+	$(call need,$(four_state_top_final))
+	$(call four_state,$(four_state_dir)/ipp_port.$(VERIFY_STAGE).log,$(four_state_port_final),ipp_port_tb.sv,four_state_port_tb)
+	$(call four_state,$(four_state_dir)/shiyan_ipp.$(VERIFY_STAGE).0.log,$(four_state_top_final), \
+		shiyan_ipp_tb.sv,four_state_top_tb,+cfg_phase=0)
+	$(call four_state,$(four_state_dir)/shiyan_ipp.$(VERIFY_STAGE).1.log,$(four_state_top_final), \
+		shiyan_ipp_tb.sv,four_state_top_tb,+cfg_phase=1)
+	$(call four_state_passed,$(four_state_dir)/ipp_port.$(VERIFY_STAGE).log)
+	$(call four_state_passed,$(four_state_dir)/shiyan_ipp.$(VERIFY_STAGE).0.log)
+	$(call four_state_passed,$(four_state_dir)/shiyan_ipp.$(VERIFY_STAGE).1.log)
+
+# Copies of the synthesized netlists in which the register behind crd_valid, and at the top the one behind
+# axi_bvalid, keeps its unknown start: each run must fail and name that output.
+held := $(four_state_dir)/held
+four-state-fails: $(VERIFY_DIR)/cells.f $(PORT_SYNTH_NETLIST) $(TOP_SYNTH_NETLIST)
+	mkdir -p $(held)
+	$(PYTHON) scripts/four_state/hold_register.py --netlist $(PORT_SYNTH_NETLIST) --port crd_valid --cells $(kit_cells) \
+		--out $(held)/ipp_port.v
+	$(call four_state,$(held)/ipp_port.log,$(held)/ipp_port.v,ipp_port_tb.sv,four_state_port_tb)
+	! $(call four_state_passed,$(held)/ipp_port.log)
+	grep -q 'after reset: crd_valid is unknown' $(held)/ipp_port.log
+	$(PYTHON) scripts/four_state/hold_register.py --netlist $(TOP_SYNTH_NETLIST) --port axi_bvalid --cells $(kit_cells) \
+		--out $(held)/shiyan_ipp.v
+	$(call four_state,$(held)/shiyan_ipp.log,$(held)/shiyan_ipp.v $(PORT_SYNTH_NETLIST),shiyan_ipp_tb.sv,four_state_top_tb)
+	! $(call four_state_passed,$(held)/shiyan_ipp.log)
+	grep -q 'after reset: axi_bvalid is unknown' $(held)/shiyan_ipp.log
+	@echo "PASS: the four-state simulation refused a lost reset behind crd_valid and behind axi_bvalid"
