@@ -61,7 +61,7 @@ scan-shift-top: $(VERIFY_DIR)/cells.f
 	grep -v '^chain' $(scan_dir)/shiyan_ipp/sim.log | tail -20
 	grep -q '^SCAN SHIFT PASS' $(scan_dir)/shiyan_ipp/sim.log
 
-# A copy of the partition with flop 100 of chain 3 cut out of the chain must fail on that chain alone,
+# A copy of the partition with flop 99 of chain 3 cut out of the chain must fail on that chain alone,
 # against the lengths that the stitching recorded.
 broken_chain := $(scan_dir)/broken
 scan-shift-fails: $(VERIFY_DIR)/cells.f
