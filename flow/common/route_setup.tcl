@@ -340,3 +340,134 @@ proc stream_gds {name} {
     -rd lefs=[join $lefs] -rd gds=[join $gds] -rd empty=fake(ram|regfile).* -rd out=$layout_dir/$name.gds >@ stdout 2>@ stderr
 }
 set route_gds_script [file join [file dirname [file normalize [info script]]] route_gds.py]
+
+# a clock tree path table of a block's timing view: its slew index and values
+proc view_table {lib_file timing_type} {
+  set channel [open $lib_file]
+  set text [read $channel]
+  close $channel
+  set at [string first "timing_type : $timing_type" $text]
+  if {$at < 0} {
+    error "$lib_file has no $timing_type"
+  }
+  regexp -start $at {values\("([^"]+)"\)} $text -> values
+  regexp {index_1\("([^"]+)"\)} [string range $text [string first "lu_table_template(template_2)" $text] end] -> index
+  return [list [split $index ,] [split $values ,]]
+}
+
+proc interpolate {table x} {
+  lassign $table index values
+  for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $x} {incr i} {}
+  set x0 [lindex $index [expr {$i - 1}]]
+  set x1 [lindex $index $i]
+  set y0 [lindex $values [expr {$i - 1}]]
+  set y1 [lindex $values $i]
+  return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+}
+
+# Each partition's registers are clocked at its pin's arrival plus the insertion delay of its timing view,
+# taken midway between the view's shortest and longest clock tree path at the pin's slew. Chain hops want
+# these equal, and the paths from the top equal to the top's own registers.
+proc partition_clock_offsets {clock master} {
+  set view [lindex $::env(EXTRA_LIBERTY) 0]
+  set shortest [view_table $view min_clock_tree_path]
+  set longest [view_table $view max_clock_tree_path]
+  set mean [mean_clock_arrival $clock slow]
+  set offsets {}
+  foreach inst [get_cells -filter "ref_name == $master" *] {
+    set pin [get_pins [get_full_name $inst]/$clock]
+    set arrival [clock_midpoint [get_full_name $pin] slow]
+    set slew [get_property $pin slew_max_rise]
+    set insertion [expr {([interpolate $shortest $slew] + [interpolate $longest $slew]) / 2}]
+    dict set offsets [get_full_name $inst] [list [expr {$arrival + $insertion - $mean}] $arrival $slew $insertion]
+  }
+  return $offsets
+}
+
+proc report_partition_clocks {stage clock master} {
+  set ::clock_tree_built 1
+  set estimates {}
+  dict for {name entry} [partition_clock_offsets $clock $master] {
+    lassign $entry offset arrival slew insertion
+    lappend estimates $offset
+    puts [format "%s: %s pin %.1f ps (slew %.1f), insertion %.1f ps, registers %+.1f ps from the top's mean" \
+      $stage $name $arrival $slew $insertion $offset]
+  }
+  if {[llength $estimates]} {
+    puts [format "%s: partitions' registers spread over %.1f ps, top registers' mean %.1f ps at the slow corner" $stage \
+      [expr {[tcl::mathfunc::max {*}$estimates] - [tcl::mathfunc::min {*}$estimates]}] [mean_clock_arrival $clock slow]]
+  }
+}
+
+# The tree builder balances a block's pin by its longest clock tree path, which leaves the block's registers
+# early. A partition whose registers lead the top's mean gets buffers at its pin, one at a time, while a
+# buffer's step brings it closer.
+proc balance_partition_clocks {clock master tolerance cell} {
+  set ::clock_tree_built 1
+  set steps {}
+  set last {}
+  for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    set added 0
+    dict for {name entry} [partition_clock_offsets $clock $master] {
+      set offset [lindex $entry 0]
+      if {[dict exists $last $name]} {
+        dict set steps $name [expr {$offset - [dict get $last $name]}]
+      }
+      set step [expr {[dict exists $steps $name] ? [dict get $steps $name] : 2 * $tolerance}]
+      if {$offset >= -$tolerance || -$offset < $step / 2} {
+        dict unset last $name
+        continue
+      }
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $name/$clock] -buffer_name ${name}_clock_delay \
+        -net_name ${name}_clock_delay
+      dict set last $name $offset
+      incr added
+    }
+    if {!$added} {
+      break
+    }
+    detailed_placement
+  }
+  estimate_parasitics -placement
+}
+
+# A related clock whose tree ends earlier than the reference clock's gets a chain of buffers at its root, one
+# at a time, until its registers' mean arrival is within the tolerance; otherwise every crossing towards the
+# reference clock would need that much hold delay.
+proc balance_related_clock {clock reference tolerance cell} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm [get_name [get_ports [get_property [get_clocks $clock] sources]]]]
+  set added 0
+  set ::clock_tree_built 1
+  for {set stage 0} {$stage < 40} {incr stage} {
+    estimate_parasitics -placement
+    set gap [expr {[mean_clock_arrival $reference slow] - [mean_clock_arrival $clock slow]}]
+    if {$gap <= $tolerance} {
+      break
+    }
+    set root [$port getNet]
+    set buffer [insert_buffer -buffer_cell $cell -net [$root getName] -buffer_name ${clock}_delay \
+      -net_name ${clock}_delay]
+    incr added
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "clock: %s %d delay buffers at its root, registers' mean %.1f ps against %.1f ps for %s" $clock $added \
+    [mean_clock_arrival $clock slow] [mean_clock_arrival $reference slow] $reference]
+}
+
+# routing obstructions of the layer's width along every reserved M7 track
+proc reserve_m7_tracks {offset pitch} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set layer [[ord::get_db_tech] findLayer M7]
+  set half [expr {[$layer getWidth] / 2}]
+  set die [$block getDieArea]
+  set count 0
+  for {set x [expr {round($offset * $unit)}]} {$x < [$die xMax]} {incr x [expr {round($pitch * $unit)}]} {
+    odb::dbObstruction_create $block $layer [expr {$x - $half}] [$die yMin] [expr {$x + $half}] [$die yMax]
+    incr count
+  }
+  puts "route: $count reserved M7 tracks obstructed"
+}

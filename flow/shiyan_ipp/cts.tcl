@@ -1,0 +1,55 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/../common/setup.tcl
+source $flow_dir/../common/report.tcl
+source $flow_dir/../common/route_setup.tcl
+source $flow_dir/settings.tcl
+load_corners 4_place
+set_wire_models
+set_cell_choices
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer M5
+
+# trees of both clocks at the constraints' clock slew; the partitions' clock pins are sinks with the
+# insertion delay that their timing view gives
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_slew [clock_path_slew_limit $::env(SDC_FILE)]
+if {$clock_slew eq ""} {
+  set clock_slew 60
+  puts "clock: the constraints set no clock-path slew limit, the tree aims at $clock_slew ps"
+}
+
+set macro_clocks [detach_macro_clocks]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+  -max_slew $clock_slew -no_inverters
+set macro_taps [attach_macro_clocks $macro_clocks BUFx12f_ASAP7_75t_L]
+balance_macro_clocks $macro_taps core_clk 10
+balance_partition_clocks core_clk ipp_port 10 BUFx4_ASAP7_75t_R
+balance_related_clock cfg_clk core_clk 10 BUFx2_ASAP7_75t_R
+detailed_placement
+report_cts
+
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_figures 5_cts
+report_partition_clocks 5_cts core_clk ipp_port
+
+set setup_margin 10
+set hold_margin 10
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+check_placement -verbose
+check_supply_pins
+
+estimate_parasitics -placement
+report_corners 5_cts
+report_clock_figures 5_cts
+report_partition_clocks 5_cts core_clk ipp_port
+report_register_groups 2000
+report_stage 5_cts
+write_route_metrics 5_cts 0 0
+save_checkpoint 5_cts

@@ -1,0 +1,60 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/../common/setup.tcl
+source $flow_dir/../common/report.tcl
+source $flow_dir/../common/route_setup.tcl
+source $flow_dir/settings.tcl
+set ::clock_tree_built 1
+load_corners 5_cts
+set_wire_models
+set_cell_choices
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The chip's crossbar keeps one M7 track in three over the whole outline. Each of those tracks carries an
+# obstruction of the layer's width, so that neither a wire along it nor a wrong-way jog across it is routed.
+reserve_m7_tracks $m7_reserved_offset $m7_reserved_pitch
+
+# global route; overflow stops the stage here
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -congestion_iterations 100 -verbose
+estimate_parasitics -global_routing
+report_corners 6_1_groute
+
+# repairs on the global routes, then the touched nets again
+set setup_margin 5
+set hold_margin 10
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_corners 6_1_groute
+report_clock_figures 6_1_groute
+report_register_groups 2000
+report_stage 6_1_groute
+write_route_metrics 6_1_groute 0 -
+save_checkpoint 6_1_groute
+
+# Detailed routing takes most of the run, so it starts only from timing that is nearly met.
+set route_gate -20
+set worst [worst_slack -corner slow -max]
+if {$worst < $route_gate} {
+  error [format "6_1_groute: setup %.1f ps at the slow corner, under %.1f ps; detailed routing not started" \
+    $worst $route_gate]
+}
+
+detailed_route -output_drc $layout_dir/6_2_route.drc -droute_end_iter 64 -verbose 1 \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_routing_layer
+set drc [route_violations $layout_dir/6_2_route.drc]
+
+read_extraction $layout_dir/6_2_route.spef
+report_corners 6_2_route
+report_clock_figures 6_2_route
+report_register_groups 2000
+report_stage 6_2_route
+write_route_metrics 6_2_route 0 $drc
+save_checkpoint 6_2_route
