@@ -169,4 +169,4 @@ synchronizers.
      - scan clock on both pins, 100 MHz
 
 In ``shift`` the scan inputs and outputs are timed with 3.0 ns of input and output delay against the scan
-clock. A chain is about 1,000 flops long (estimate), which is 10 us of shift at 100 MHz.
+clock. The longest chain has about 750 flops, which is 7.5 us of shift at 100 MHz.
