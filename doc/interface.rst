@@ -52,7 +52,8 @@ A reset of the core domain alone:
   returns the no-route result until the first insert commits, whatever the SRAMs hold;
 * discards every packet in the ports' buffers and every update in flight. No credits are returned for the
   discarded packets; ``crdN_init`` replaces the link's credit count instead;
-* holds ``crdN_init`` and ``xbrN_abort`` at 1 from the start of the internal reset until the port is ready;
+* holds ``xbrN_abort`` at 1 during the internal reset, and ``crdN_init`` at 1 from the start of the internal
+  reset until the port is ready;
 * clears the per-port counters and the status bits of the engine;
 * makes the AXI4-Lite slave hold ``axi_awready``, ``axi_wready`` and ``axi_arready`` at 0. A read that is
   waiting for a counter ends with SLVERR. A write already accepted completes its response, with SLVERR if it
@@ -126,7 +127,8 @@ the two low bits of the VL field.
        64-bit number, byte 32 most significant.
 
 A packet occupies ``4 * PktLen + 2`` bytes (the VCRC follows the ICRC), so it has ``ceil((4 * PktLen + 2) / 32)``
-beats. The link MTU is at most 1024 bytes, which gives at most 35 beats, 1090 bytes and 18 credits. A GRH
+beats. The link MTU is at most 1024 bytes. A packet at that MTU with a BTH alone is 1090 bytes (35 beats), and
+with the longest transport headers it stays within 1152 bytes, so every packet takes at most 18 credits. A GRH
 packet has at least three beats.
 
 Credit return (south edge)
@@ -199,7 +201,9 @@ Crossbar egress (north edge)
 ``xbrN_valid`` never waits for ``xbrN_ready``, and once raised it stays up with ``xbrN_data``, ``xbrN_last``
 and ``xbrN_abort`` unchanged until the beat transfers. Packets leave one at a time, each whole before the
 next starts, in the order of arrival within a VL. The port chooses among the VLs that have a packet to send
-round-robin, a packet at a time, and sends back to back without idle cycles while packets are waiting.
+round-robin, a packet at a time, and sends back to back without idle cycles while packets are waiting and
+their beats have arrived. The beats of a dropped packet and a pause of the link inside a packet leave idle
+cycles on ``xbrN_valid``, inside a packet in the second case.
 
 A forwarded packet leaves as it arrived, with these changes:
 
@@ -468,7 +472,10 @@ not disturbed.
    * - 7
      - beats discarded while out of step after a reset
 
-Counters are 32 bits wide and wrap. They are cleared by a core reset only.
+Counters are 32 bits wide and wrap. They are cleared by a core reset only. Counter 0 counts at a packet's
+first beat and counter 2 when its lookup starts. Counters 3 to 5 count when the dropped packet's read-through
+starts at the egress, and counters 1 and 6 when its last beat transfers, so a read can see a packet in
+counter 0 before it appears in any of these.
 
 Scan and test
 -------------
