@@ -98,6 +98,15 @@ lef = "build/platform/asap7/lef/fakeregfile_128x64.lef"
 lib = "build/platform/asap7/lib/NLDM/fakeregfile_128x64.lib"
 model = ["models/fakeregfile_128x64.sv"]
 
+# the top's memories, which the partition's bench needs around it
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
