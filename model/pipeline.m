@@ -13,6 +13,9 @@ const
   REPRESENTATIVES: 10;
   SATURATE: 7;
 
+  -- lookups start at least this many cycles apart
+  LOOKUP_SPACING: 3;
+
   -- top spacing rules, in cycles between messages on the chain
   PACING: 4;
   DEPENDENT_GAP: 6;
@@ -686,6 +689,16 @@ begin
   end;
 end;
 
+function Spaced(): boolean;
+begin
+  for a: stage_t do
+    if a < LOOKUP_SPACING & pipeline[a].valid then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
 ruleset s: scenario_t do
   startstate
   begin
@@ -722,7 +735,7 @@ end;
 
 ruleset start: 0..REPRESENTATIVES; send: boolean do
   rule "cycle"
-    (start = 0 | (start <= probes & !pipeline[1].valid & !pipeline[2].valid))
+    (start = 0 | (start <= probes & Spaced()))
     & (!send | (sent < MessageCount(scenario) & since >= Spacing(scenario, sent)))
   ==>
   var bank_read: boolean;
