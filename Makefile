@@ -58,7 +58,7 @@ lock:
 validate:
 	for config in signoff/*.toml; do signoff validate $$config; done
 
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,mutants
 bench:
 	signoff run signoff/ipp_port.toml --only $(BENCH_CHECKS) --out build/signoff/ipp_port.bench -j 4
 	signoff run signoff/shiyan_ipp.toml --only $(BENCH_CHECKS) --out build/signoff/shiyan_ipp.bench -j 4
