@@ -1,0 +1,194 @@
+# clock tree, routing and finishing by laypnr, the hand-off views, and the project's own checks of the final
+# layouts; stages are redone when an input's content changes, as in layout.mk
+
+ROUTE_TOOL := laypnr
+ROUTE_THREADS := 4
+PORT_LAYOUT ?= build/layout/ipp_port
+TOP_LAYOUT ?= build/layout/shiyan_ipp
+PORT_LEF ?= $(PORT_LAYOUT)/ipp_port.lef
+HANDOFF := build/handoff
+PORT_VIEWS := $(HANDOFF)/ipp_port
+TOP_VIEWS := $(HANDOFF)/shiyan_ipp
+route_common := flow/common/setup.tcl flow/common/report.tcl flow/common/route_setup.tcl build/platform/asap7.done
+
+.PHONY: route route-port route-top cts-port cts-top groute-port groute-top gds-port gds-top handoff handoff-port \
+	handoff-top route-checks route-checks-fail flat-timing clock-slew slvt-share m7-tracks flat-timing-fails \
+	clock-slew-fails slvt-share-fails m7-tracks-fails
+route: route-port route-top
+cts-port: $(PORT_LAYOUT)/5_cts.odb
+groute-port: $(PORT_LAYOUT)/6_2_route.odb
+route-port: $(PORT_LAYOUT)/final.gds
+cts-top: $(TOP_LAYOUT)/5_cts.odb
+groute-top: $(TOP_LAYOUT)/6_2_route.odb
+route-top: $(TOP_LAYOUT)/final.gds
+gds-port: route-port
+gds-top: route-top
+
+# $(call route_stage,level,stage,environment)
+define route_stage
+	DESIGN=$(1) LAYOUT_DIR=$(@D) SDC_FILE=constraints/$(1).func.sdc $(3) \
+	LAYOUT_THREADS=$(ROUTE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(ROUTE_TOOL) -threads $(ROUTE_THREADS) -no_splash -exit flow/$(1)/$(2).tcl > $(@D)/$(2).log 2>&1 \
+		|| { tail -40 $(@D)/$(2).log; exit 1; }
+	@! grep -E '^\[ERROR|^Error' $(@D)/$(2).log
+endef
+
+# partition
+port_route_inputs = $(route_common) flow/ipp_port/settings.tcl constraints/ipp_port.func.sdc
+$(PORT_LAYOUT)/5_cts.sums: flow/ipp_port/cts.tcl $(port_route_inputs) $(PORT_LAYOUT)/4_place.odb
+$(PORT_LAYOUT)/6_route.sums: flow/ipp_port/route.tcl $(port_route_inputs) $(PORT_LAYOUT)/5_cts.odb
+$(PORT_LAYOUT)/final.sums: flow/ipp_port/finish.tcl flow/common/route_gds.py $(port_route_inputs) $(PORT_LAYOUT)/6_2_route.odb
+
+$(PORT_LAYOUT)/5_cts.odb $(PORT_LAYOUT)/5_cts.def $(PORT_LAYOUT)/5_cts.v &: $(PORT_LAYOUT)/5_cts.sums
+	$(call route_stage,ipp_port,cts)
+$(PORT_LAYOUT)/6_1_groute.odb $(PORT_LAYOUT)/6_2_route.odb $(PORT_LAYOUT)/6_2_route.def &: $(PORT_LAYOUT)/6_route.sums
+	$(call route_stage,ipp_port,route)
+$(PORT_LAYOUT)/final.odb $(PORT_LAYOUT)/final.def $(PORT_LAYOUT)/final.v $(PORT_LAYOUT)/final.spef \
+		$(PORT_LAYOUT)/final.gds &: $(PORT_LAYOUT)/final.sums
+	$(call route_stage,ipp_port,finish)
+
+# hand-off views of the routed partition, which the top's clock tree balances against
+views_sdc = grep -v '^set_driving_cell' $< > $@
+$(PORT_VIEWS)/views.sdc: constraints/ipp_port.func.sdc
+	@mkdir -p $(@D)
+	$(views_sdc)
+$(PORT_VIEWS)/views.sums: flow/common/route_views.tcl $(route_common) $(PORT_LAYOUT)/final.odb $(PORT_LAYOUT)/final.spef \
+	$(PORT_VIEWS)/views.sdc
+$(PORT_VIEWS)/ipp_port.lef $(PORT_VIEWS)/ipp_port_slow.lib $(PORT_VIEWS)/ipp_port_typical.lib \
+		$(PORT_VIEWS)/ipp_port_fast.lib &: $(PORT_VIEWS)/views.sums
+	for corner in slow typical fast; do \
+		DESIGN=ipp_port LAYOUT_DIR=$(@D) SOURCE_DB=$(PORT_LAYOUT)/final.odb SPEF_FILE=$(PORT_LAYOUT)/final.spef \
+		SDC_FILE=$(@D)/views.sdc VIEW_CORNER=$$corner VIEW_DIR=$(@D) LAYOUT_THREADS=$(ROUTE_THREADS) \
+		PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTE_TOOL) -threads $(ROUTE_THREADS) -no_splash -exit flow/common/route_views.tcl \
+			> $(@D)/views_$$corner.log 2>&1 || { tail -40 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+
+# top, with the partition's routed views and layout
+top_route_env = EXTRA_LEF=$(PORT_LEF) EXTRA_LIBERTY=$(PORT_VIEWS)/ipp_port_slow.lib \
+	EXTRA_LIBERTY_FAST=$(PORT_VIEWS)/ipp_port_fast.lib EXTRA_GDS=$(PORT_LAYOUT)/final.gds
+top_route_inputs = $(route_common) flow/shiyan_ipp/settings.tcl constraints/shiyan_ipp.func.sdc \
+	$(PORT_VIEWS)/ipp_port_slow.lib $(PORT_VIEWS)/ipp_port_fast.lib
+$(TOP_LAYOUT)/5_cts.sums: flow/shiyan_ipp/cts.tcl $(top_route_inputs) $(TOP_LAYOUT)/4_place.odb
+$(TOP_LAYOUT)/6_route.sums: flow/shiyan_ipp/route.tcl $(top_route_inputs) $(TOP_LAYOUT)/5_cts.odb
+$(TOP_LAYOUT)/final.sums: flow/shiyan_ipp/finish.tcl flow/common/route_gds.py $(top_route_inputs) $(TOP_LAYOUT)/6_2_route.odb \
+	$(PORT_LAYOUT)/final.gds
+
+$(TOP_LAYOUT)/5_cts.odb $(TOP_LAYOUT)/5_cts.def $(TOP_LAYOUT)/5_cts.v &: $(TOP_LAYOUT)/5_cts.sums
+	$(call route_stage,shiyan_ipp,cts,$(top_route_env))
+$(TOP_LAYOUT)/6_1_groute.odb $(TOP_LAYOUT)/6_2_route.odb $(TOP_LAYOUT)/6_2_route.def &: $(TOP_LAYOUT)/6_route.sums
+	$(call route_stage,shiyan_ipp,route,$(top_route_env))
+$(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/final.spef \
+		$(TOP_LAYOUT)/final.gds &: $(TOP_LAYOUT)/final.sums
+	$(call route_stage,shiyan_ipp,finish,$(top_route_env))
+
+$(TOP_VIEWS)/views.sdc: constraints/shiyan_ipp.func.sdc
+	@mkdir -p $(@D)
+	$(views_sdc)
+$(TOP_VIEWS)/views.sums: flow/common/route_views.tcl $(route_common) $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.spef \
+	$(TOP_VIEWS)/views.sdc $(PORT_VIEWS)/ipp_port_typical.lib
+$(TOP_VIEWS)/shiyan_ipp.lef $(TOP_VIEWS)/shiyan_ipp_slow.lib $(TOP_VIEWS)/shiyan_ipp_typical.lib \
+		$(TOP_VIEWS)/shiyan_ipp_fast.lib &: $(TOP_VIEWS)/views.sums
+	for corner in slow typical fast; do \
+		DESIGN=shiyan_ipp LAYOUT_DIR=$(@D) SOURCE_DB=$(TOP_LAYOUT)/final.odb SPEF_FILE=$(TOP_LAYOUT)/final.spef \
+		SDC_FILE=$(@D)/views.sdc VIEW_CORNER=$$corner VIEW_DIR=$(@D) EXTRA_LIBERTY=$(PORT_VIEWS)/ipp_port_$$corner.lib \
+		LAYOUT_THREADS=$(ROUTE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(ROUTE_TOOL) -threads $(ROUTE_THREADS) -no_splash -exit flow/common/route_views.tcl \
+			> $(@D)/views_$$corner.log 2>&1 || { tail -40 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+
+# the rest of the hand-off: GDS, netlist, parasitics and constraints of each level, copied as they stand
+handoff: handoff-port handoff-top
+handoff-port: $(PORT_VIEWS)/ipp_port.lef $(PORT_VIEWS)/ipp_port_slow.lib \
+		$(PORT_LAYOUT)/final.gds $(PORT_LAYOUT)/final.v $(PORT_LAYOUT)/final.spef
+	cp $(PORT_LAYOUT)/final.gds $(PORT_VIEWS)/ipp_port.gds
+	cp $(PORT_LAYOUT)/final.v $(PORT_VIEWS)/ipp_port.v
+	cp $(PORT_LAYOUT)/final.spef $(PORT_VIEWS)/ipp_port.spef
+	cp constraints/ipp_port.func.sdc constraints/ipp_port.shift.sdc $(PORT_VIEWS)/
+handoff-top: $(TOP_VIEWS)/shiyan_ipp.lef $(TOP_VIEWS)/shiyan_ipp_slow.lib \
+		$(TOP_LAYOUT)/final.gds $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/final.spef
+	cp $(TOP_LAYOUT)/final.gds $(TOP_VIEWS)/shiyan_ipp.gds
+	cp $(TOP_LAYOUT)/final.v $(TOP_VIEWS)/shiyan_ipp.v
+	cp $(TOP_LAYOUT)/final.spef $(TOP_VIEWS)/shiyan_ipp.spef
+	cp constraints/shiyan_ipp.func.sdc constraints/shiyan_ipp.shift.sdc $(TOP_VIEWS)/
+
+# The project's own checks of the final layouts, every corner and mode in a session of its own; each check is
+# also run once on a deliberately wrong input and must fail there.
+CHECKS := build/route/checks
+CHECK_CORNERS := slow typical fast
+CHECK_MODES := func shift
+check_env = PLATFORM_DIR=$(PLATFORM_DIR)
+route-checks: flat-timing clock-slew slvt-share m7-tracks
+route-checks-fail: flat-timing-fails clock-slew-fails slvt-share-fails m7-tracks-fails
+final_views = $(PORT_LAYOUT)/final.v $(PORT_LAYOUT)/final.spef $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/final.spef
+
+# $(call flat_timing,mode,corner,sdc,log)
+flat_timing = CORNER=$(2) MODE=$(1) SDC_FILE=$(3) PORT_NETLIST=$(PORT_LAYOUT)/final.v PORT_SPEF=$(PORT_LAYOUT)/final.spef \
+	TOP_NETLIST=$(TOP_LAYOUT)/final.v TOP_SPEF=$(TOP_LAYOUT)/final.spef $(check_env) \
+	sta -no_splash -exit scripts/flat_timing.tcl > $(4) 2>&1
+flat-timing: $(final_views)
+	@mkdir -p $(CHECKS)
+	@failed=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+		log=$(CHECKS)/flat_$${mode}_$$corner.log; \
+		$(call flat_timing,$$mode,$$corner,constraints/shiyan_ipp.$$mode.sdc,$$log) || failed=1; \
+		grep -E '^(PASS|FAIL)' $$log || { echo "FAIL flat-timing $$mode $$corner: no verdict, see $$log"; failed=1; }; \
+	done; done; exit $$failed
+flat-timing-fails: $(final_views)
+	@mkdir -p $(CHECKS)
+	sed -E 's/-period [0-9.]+ \[get_ports core_clk\]/-period 400 [get_ports core_clk]/' constraints/shiyan_ipp.func.sdc \
+		> $(CHECKS)/short_period.sdc
+	if $(call flat_timing,func,slow,$(CHECKS)/short_period.sdc,$(CHECKS)/flat_fails.log); then \
+		echo "flat timing passed a 400 ps core_clk"; exit 1; fi
+	grep '^FAIL flat-timing' $(CHECKS)/flat_fails.log
+
+# $(call clock_slew,level,mode,corner,sdc,log,partition views)
+level_layout = $(if $(filter ipp_port,$(1)),$(PORT_LAYOUT),$(TOP_LAYOUT))
+clock_slew = CORNER=$(3) MODE=$(2) DESIGN=$(1) SDC_FILE=$(4) NETLIST=$(call level_layout,$(1))/final.v \
+	SPEF_FILE=$(call level_layout,$(1))/final.spef $(if $(6),EXTRA_LIBERTY=$(6)) $(check_env) \
+	sta -no_splash -exit scripts/clock_slew.tcl > $(5) 2>&1
+clock-slew: $(final_views) $(PORT_VIEWS)/ipp_port_slow.lib
+	@mkdir -p $(CHECKS)
+	@failed=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+		log=$(CHECKS)/slew_ipp_port_$${mode}_$$corner.log; \
+		$(call clock_slew,ipp_port,$$mode,$$corner,constraints/ipp_port.$$mode.sdc,$$log) || failed=1; \
+		grep -E '^(PASS|FAIL|N/A)' $$log || { echo "FAIL clock-slew ipp_port $$mode $$corner: no verdict"; failed=1; }; \
+		log=$(CHECKS)/slew_shiyan_ipp_$${mode}_$$corner.log; \
+		$(call clock_slew,shiyan_ipp,$$mode,$$corner,constraints/shiyan_ipp.$$mode.sdc,$$log,$(PORT_VIEWS)/ipp_port_$$corner.lib) \
+			|| failed=1; \
+		grep -E '^(PASS|FAIL|N/A)' $$log || { echo "FAIL clock-slew shiyan_ipp $$mode $$corner: no verdict"; failed=1; }; \
+	done; done; exit $$failed
+clock-slew-fails: $(final_views)
+	@mkdir -p $(CHECKS)
+	printf 'set_max_transition 20 -clock_path [get_clocks core_clk]\n' | cat constraints/ipp_port.func.sdc - \
+		> $(CHECKS)/tight_clock_slew.sdc
+	if $(call clock_slew,ipp_port,func,slow,$(CHECKS)/tight_clock_slew.sdc,$(CHECKS)/slew_fails.log); then \
+		echo "the clock slew check passed a 20 ps limit"; exit 1; fi
+	grep '^FAIL clock-slew' $(CHECKS)/slew_fails.log | cut -c1-200
+
+# $(call slvt_share,design,netlists,log)
+slvt_share = CORNER=slow MODE=func DESIGN=$(1) NETLISTS="$(2)" $(check_env) sta -no_splash -exit scripts/slvt_share.tcl > $(3) 2>&1
+slvt-share: $(final_views)
+	@mkdir -p $(CHECKS)
+	@failed=0; \
+	$(call slvt_share,ipp_port,$(PORT_LAYOUT)/final.v,$(CHECKS)/slvt_ipp_port.log) || failed=1; \
+	grep -E '^(PASS|FAIL)' $(CHECKS)/slvt_ipp_port.log || failed=1; \
+	$(call slvt_share,shiyan_ipp,$(PORT_LAYOUT)/final.v $(TOP_LAYOUT)/final.v,$(CHECKS)/slvt_shiyan_ipp.log) || failed=1; \
+	grep -E '^(PASS|FAIL)' $(CHECKS)/slvt_shiyan_ipp.log || failed=1; \
+	exit $$failed
+slvt-share-fails: $(PORT_LAYOUT)/final.v
+	@mkdir -p $(CHECKS)
+	sed -E 's/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $< > $(CHECKS)/all_slvt.v
+	if $(call slvt_share,ipp_port,$(CHECKS)/all_slvt.v,$(CHECKS)/slvt_fails.log); then \
+		echo "the SLVT check passed a netlist of SLVT cells alone"; exit 1; fi
+	grep '^FAIL slvt-share' $(CHECKS)/slvt_fails.log
+
+# reserved M7 tracks on the routed top, and once with the reserved tracks moved onto used ones
+m7_tracks = $(check_env) EXTRA_LEF=$(PORT_LEF) DEF_FILE=$(TOP_LAYOUT)/final.def openroad -no_splash -exit scripts/m7_tracks.tcl
+m7-tracks: $(TOP_LAYOUT)/final.def
+	@mkdir -p $(CHECKS)
+	$(m7_tracks) > $(CHECKS)/m7_tracks.log 2>&1 || { grep -E '^FAIL|Error' $(CHECKS)/m7_tracks.log | cut -c1-400; exit 1; }
+	grep '^PASS m7-tracks' $(CHECKS)/m7_tracks.log
+m7-tracks-fails: $(TOP_LAYOUT)/final.def
+	@mkdir -p $(CHECKS)
+	if RESERVED_SHIFT=0.064 $(m7_tracks) > $(CHECKS)/m7_fails.log 2>&1; then \
+		echo "the M7 check passed wires on the reserved tracks"; exit 1; fi
+	grep '^FAIL m7-tracks' $(CHECKS)/m7_fails.log | cut -c1-200
