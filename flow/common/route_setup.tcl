@@ -190,7 +190,8 @@ proc clock_midpoint {pin_name corner} {
 }
 
 # A tap carries its memory's pin later than its leaf neighbours, since it drives a longer wire. A memory that
-# arrives over the tolerance after the registers' mean moves its tap up the tree one level at a time.
+# arrives over the tolerance after the registers' mean moves its tap up the tree one level at a time, to
+# beside the driver that fed it, which keeps its own input wire short.
 proc balance_macro_clocks {taps clock tolerance} {
   set ::clock_tree_built 1
   for {set round 0} {$round < 3} {incr round} {
@@ -211,6 +212,7 @@ proc balance_macro_clocks {taps clock tolerance} {
       set upper [[input_of [$driver getInst]] getNet]
       [input_of $tap] disconnect
       [input_of $tap] connect $upper
+      $tap setLocation {*}[[$driver getInst] getLocation]
       incr moved
       puts [format "clock: %s %.1f ps after the mean, its tap moves from %s to %s" $pin_name $late \
         [$feed getName] [$upper getName]]
