@@ -1,5 +1,3 @@
--- update chain from the engine through the four partitions, with counter reads
-
 const
   PARTITIONS: 4;
   KINDS: 10;

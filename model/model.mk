@@ -43,8 +43,8 @@ model-chain: model-pipeline
 model-negative: model-chain
 	$(call model_catch,pipeline_reuse_gap5,model/pipeline.m,-e 's/DEPENDENT_GAP: 6;/DEPENDENT_GAP: 5;/',a write takes away the old value)
 	$(call model_catch,pipeline_reuse_gap5_data,model/pipeline.m,-e 's/DEPENDENT_GAP: 6;/DEPENDENT_GAP: 5;/' -e 's/OWNERSHIP: true;/OWNERSHIP: false;/',neither the old nor the new result)
-	$(call model_catch,pipeline_commit_first,model/pipeline.m,-e 's/FAULT: 0;/FAULT: 2;/' -e 's/OWNERSHIP: true;/OWNERSHIP: false;/',a node slot that was never written)
-	$(call model_catch,pipeline_write_in_read_cycle,model/pipeline.m,-e 's/FAULT: 0;/FAULT: 3;/',sees a read and a write in one cycle)
+	$(call model_catch,pipeline_commit_first,model/pipeline.m,-e 's/FAULT: 0;/FAULT: 1;/' -e 's/OWNERSHIP: true;/OWNERSHIP: false;/',a node slot that was never written)
+	$(call model_catch,pipeline_write_in_read_cycle,model/pipeline.m,-e 's/FAULT: 0;/FAULT: 2;/',sees a read and a write in one cycle)
 	$(call model_catch,pipeline_pacing2,model/pipeline.m,-e 's/PACING: 4;/PACING: 2;/',a write waits more than two cycles)
 	$(call model_catch,pipeline_lookup_spacing2,model/pipeline.m,-e 's/LOOKUP_SPACING: 3;/LOOKUP_SPACING: 2;/',two node-bank reads in one cycle)
 	$(call model_catch,chain_withdrawn_read,model/chain.m,-e 's/FAULT: 0;/FAULT: 1;/',an answer arrives with no counter read outstanding)

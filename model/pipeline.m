@@ -1,5 +1,3 @@
--- lookup pipeline of one partition against the update writes of one insert
-
 const
   KEYS: 4;
   BLOCK: 5;
@@ -20,8 +18,8 @@ const
   PACING: 4;
   DEPENDENT_GAP: 6;
 
-  -- seeded faults for the negative runs: 0 none, 2 commit before the new
-  -- node, 3 write scheduler ignores lookup reads
+  -- seeded faults for the negative runs: 0 none, 1 commit before the new
+  -- node, 2 write scheduler ignores lookup reads
   FAULT: 0;
 
   -- 0 checks every scenario, otherwise only the one named
@@ -333,13 +331,13 @@ begin
     switch i
     case 0: m := ResultWrite(5, 9, PREPARE, 0);
     case 1:
-      if FAULT = 2 then
+      if FAULT = 1 then
         m := NodeWrite(6, Node(1, 9, 0, 0, 0, 0, 1, 0, 0, 0), COMMIT, PACING);
       else
         m := NodeWrite(1, Empty(0), PREPARE, PACING);
       end;
     case 2:
-      if FAULT = 2 then
+      if FAULT = 1 then
         m := NodeWrite(1, Empty(0), PREPARE, PACING);
       else
         m := NodeWrite(6, Node(1, 9, 0, 0, 0, 0, 1, 0, 0, 0), COMMIT, PACING);
@@ -812,7 +810,7 @@ ruleset start: 0..REPRESENTATIVES; send: boolean do
       else
         busy := bank_read;
       end;
-      if FAULT = 3 then
+      if FAULT = 2 then
         busy := false;
       end;
       if !busy then
