@@ -84,6 +84,8 @@ var
   requests: 0..READS;
   request: request_t;
   outstanding: outstanding_t;
+
+  -- position 0 is u_port3, next to the top
   partition: array [position_t] of partition_t;
 
 -- engine message sequence of each insert kind
