@@ -473,3 +473,114 @@ proc reserve_m7_tracks {offset pitch} {
   }
   puts "route: $count reserved M7 tracks obstructed"
 }
+
+# the pins of every signal net with the place and cell of their instances, to find the nets that an edit
+# touched
+proc net_snapshot {} {
+  set snapshot {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      dict set snapshot [$net getName] [net_pins $net]
+    }
+  }
+  return $snapshot
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]"
+  }
+  return [lsort $pins]
+}
+
+# Wires of nets whose pins changed or moved are taken out, so that detailed routing routes them anew.
+proc clear_touched_wires {before} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "route: wires of $cleared touched nets cleared"
+}
+
+# a repeater taken out of its net, its loads joined to its input
+proc remove_repeater {inst} {
+  set input_net [[input_of $inst] getNet]
+  set output_net [[$inst getFirstOutput] getNet]
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbNet_destroy $output_net
+}
+
+# On extracted wires the related clock's delay chain is shortened or lengthened, a buffer at a time, until
+# its registers' mean arrival is within the tolerance of the reference clock's; the estimates that built the
+# chain read long clock wires slower than extraction does.
+proc trim_related_clock {clock reference tolerance cell} {
+  set ::clock_tree_built 1
+  set block [ord::get_db_block]
+  set port [$block findBTerm [get_name [get_ports [get_property [get_clocks $clock] sources]]]]
+  set last_sign 0
+  set changed 0
+  for {set step 0} {$step < 20} {incr step} {
+    set gap [expr {[mean_clock_arrival $reference slow] - [mean_clock_arrival $clock slow]}]
+    set sign [expr {$gap > $tolerance ? 1 : ($gap < -$tolerance ? -1 : 0)}]
+    if {$sign == 0 || $sign == -$last_sign} {
+      break
+    }
+    set last_sign $sign
+    set root [$port getNet]
+    if {$sign > 0} {
+      insert_buffer -buffer_cell $cell -net [$root getName] -buffer_name ${clock}_delay -net_name ${clock}_delay
+      incr changed
+      continue
+    }
+    set first ""
+    foreach iterm [$root getITerms] {
+      if {[string match ${clock}_delay* [[$iterm getInst] getName]] && [is_repeater [$iterm getInst]]} {
+        set first [$iterm getInst]
+      }
+    }
+    if {$first eq ""} {
+      break
+    }
+    remove_repeater $first
+    incr changed -1
+  }
+  puts [format "clock: %s chain changed by %+d buffers, registers' mean %.1f ps against %.1f ps for %s" $clock $changed \
+    [mean_clock_arrival $clock slow] [mean_clock_arrival $reference slow] $reference]
+}
+
+# signal nets of two pins or more that carry no wire
+proc unrouted_nets {} {
+  set open {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[$net getITermCount] + [$net getBTermCount] >= 2} {
+      lappend open [$net getName]
+    }
+  }
+  return $open
+}

@@ -18,6 +18,10 @@ check_power_grid -net VSS
 # the router's rule check on the final wiring
 drt::check_drc -output_file $layout_dir/final.drc
 set drc [route_violations $layout_dir/final.drc]
+set open [unrouted_nets]
+if {[llength $open]} {
+  error "[llength $open] nets without wires: [join [lrange $open 0 9] {, }]"
+}
 
 read_extraction $layout_dir/final.spef
 report_corners final

@@ -45,6 +45,20 @@ if {$worst < $route_gate} {
 
 detailed_route -output_drc $layout_dir/6_2_route.drc -droute_end_iter 64 -verbose 1 \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_routing_layer
+read_extraction $layout_dir/6_2_route.spef
+report_corners 6_2_route
+report_port_registers 6_2_route core_clk
+
+# one repair round on the extracted wires; the touched nets are routed again
+set before [net_snapshot]
+global_route -start_incremental
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental
+clear_touched_wires $before
+detailed_route -output_drc $layout_dir/6_2_route.drc -droute_end_iter 64 -verbose 1 \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_routing_layer
 set drc [route_violations $layout_dir/6_2_route.drc]
 
 read_extraction $layout_dir/6_2_route.spef
