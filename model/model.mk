@@ -9,6 +9,7 @@ model: model-pipeline model-chain model-negative
 
 # $(1) verifier name, $(2) model source, $(3) sed edits of its constants, $(4) threads
 define model_build
+	@command -v rumur > /dev/null || { echo "rumur not found, install the Debian package rumur"; exit 1; }
 	mkdir -p $(MODEL_DIR)
 	sed $(3) $(2) > $(MODEL_DIR)/$(1).m
 	rumur --quiet --threads $(4) --deadlock-detection stuck --output $(MODEL_DIR)/$(1).c $(MODEL_DIR)/$(1).m
