@@ -1,0 +1,7 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+synth-first,735c8d3,ipp_port,synth,3,0,,,,8612.0,17054,K=7; slack by synthesis's layout estimate; 18 SRAMs; hold not timed
+synth-first,735c8d3,shiyan_ipp,synth,0.1,0,,,,4568.6,8174,K=7; own logic with ipp_port as a black box; 2 SRAMs; hold not timed
+synth-keys-5,735c8d3,ipp_port,synth,3,0,,,,7841.6,16612,K=5 in a build copy of the package; 16 SRAMs
+synth-keys-6,735c8d3,ipp_port,synth,4,0,,,,8220.7,16822,K=6 in a build copy of the package; 17 SRAMs
+synth-keys-5,735c8d3,shiyan_ipp,synth,3,0,,,,4414.9,6919,K=5 in a build copy of the package; own logic
+synth-keys-6,735c8d3,shiyan_ipp,synth,11,0,,,,4470.4,7331,K=6 in a build copy of the package; own logic
