@@ -374,8 +374,11 @@ every lookup returns the result of the old or of the new table for its own key, 
 #. It then makes the change visible, top-down: root, then level 1, then leaf. A lookup reads level 1 one cycle
    after its root compare and the leaf two cycles after level 1, so the visible writes of one insert are
    spaced at least four cycles apart on the chain.
-#. A result entry that a commit releases is reused no earlier than six cycles after that commit, because the
-   result read follows the level-1 read by four cycles.
+#. A result write that depends on a commit (an entry the commit releases, or the old leaf's gap-0 entry in a
+   split to the left) is sent no earlier than six cycles after that commit. A root commit can be held one
+   cycle by a bank read, a lookup whose root compare falls in that cycle still sees the old root, and its
+   result read comes five cycles later, so five cycles are not enough. The chain model and the pipeline
+   model (Shiyan-IPP protocol models) show both bounds.
 
 A full node splits in one of three ways. When the new key is above every key of the node, the node stays, the
 new key goes up as separator, and a new node to its right starts with no keys and one gap. When the new key is
