@@ -1,4 +1,5 @@
 # Run as: klayout -zz -r route_gds.py -rd tech=LYT -rd layout_def=DEF -rd lefs="..." -rd gds="..." -rd empty=REGEX -rd out=GDS
+import os
 import re
 import sys
 
@@ -23,10 +24,19 @@ def graft(target, source, source_cell, target_cell, done):
         target_cell.insert(array)
 
 
+# The reader takes relative LEF paths from the DEF's folder, and without the LEFs it places flipped rows a
+# row too low and drops every via, with warnings only; all paths are made absolute and must exist.
+lef_paths = [os.path.abspath(path) for path in lefs.split()]
+gds_paths = [os.path.abspath(path) for path in gds.split()]
+absent = [path for path in [tech, layout_def] + lef_paths + gds_paths if not os.path.isfile(path)]
+if absent:
+    print("gds: missing input " + ", ".join(absent))
+    sys.exit(1)
+
 technology = pya.Technology()
-technology.load(tech)
+technology.load(os.path.abspath(tech))
 options = technology.load_layout_options
-options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.lef_files = lef_paths
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
@@ -35,7 +45,7 @@ top = layout.top_cell()
 
 # cell layouts: every cell that a library holds is replaced, a hardened block after the cells it uses
 replaced = set()
-for path in gds.split():
+for path in gds_paths:
     library = pya.Layout()
     library.read(path)
     for cell in library.each_cell():
@@ -60,7 +70,7 @@ for index in layout.layer_indexes():
 
 # a LEF macro without a layout is an error unless it is a memory without a view
 macros = set()
-for path in lefs.split():
+for path in lef_paths:
     with open(path) as lef:
         macros.update(re.findall(r"^\s*MACRO\s+(\S+)", lef.read(), re.M))
 allowed = re.compile(empty)

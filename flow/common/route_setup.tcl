@@ -1,28 +1,42 @@
-# Stages behind placement time setup at the slow corner and hold at the fast one in the same session. The
-# design has no generated clock, so the two corners share no latency through a divider.
+# Stages behind placement time both modes at two corners in one session: setup at the slow corner, hold at
+# both. The design has no generated clock, so the corners share no latency through a divider. Scenes of the
+# functional mode keep the corners' names.
 proc load_corners {checkpoint} {
   global layout_dir
   read_db $layout_dir/$checkpoint.odb
-  define_corners slow fast
+  set libraries {}
   foreach {corner kit_corner extra} {slow SS EXTRA_LIBERTY fast FF EXTRA_LIBERTY_FAST} {
-    foreach lib [liberty_files $kit_corner] {
-      read_liberty -corner $corner $lib
-    }
+    set files [liberty_files $kit_corner]
     if {[info exists ::env($extra)]} {
-      foreach lib $::env($extra) {
-        read_liberty -corner $corner $lib
-      }
+      lappend files {*}$::env($extra)
     }
+    foreach lib $files {
+      read_liberty $lib
+    }
+    dict set libraries $corner $files
+  }
+  set_mode func
+  set_mode shift
+  foreach corner {slow fast} {
+    define_scene $corner -mode func -liberty [dict get $libraries $corner]
+    define_scene shift_$corner -mode shift -liberty [dict get $libraries $corner]
   }
   read_constraints
+  set_scene slow
 }
 
 # After the tree is built, port delays refer to the registers' mean clock arrival, which the constraints
 # find only once ::clock_tree_built is set.
 proc read_constraints {} {
-  read_sdc $::env(SDC_FILE)
+  foreach mode {func shift} {
+    read_sdc -mode $mode [string map [list .func.sdc .$mode.sdc] $::env(SDC_FILE)]
+  }
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_propagated_clock [all_clocks]
+    foreach mode {func shift} {
+      set_mode $mode
+      set_propagated_clock [all_clocks]
+    }
+    set_mode func
   }
 }
 
@@ -240,7 +254,7 @@ proc report_clock_figures {stage} {
   }
 }
 
-# timing of both corners: setup at the slow one, hold at both
+# timing of both corners: setup at the slow one, hold at both, and hold of the shift mode
 proc report_corners {stage} {
   foreach corner {slow fast} {
     puts "$stage: worst setup and hold at $corner"
@@ -248,6 +262,7 @@ proc report_corners {stage} {
     report_checks -path_delay min -corner $corner -group_path_count 3 -format full_clock_expanded
     puts [format "%s: %s setup %.1f ps, hold %.1f ps" $stage $corner [worst_slack -corner $corner -max] \
       [worst_slack -corner $corner -min]]
+    puts [format "%s: shift %s hold %.1f ps" $stage $corner [worst_slack -corner shift_$corner -min]]
   }
   report_tns -digits 1
   report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -260,6 +275,7 @@ proc write_route_metrics {stage overflow drc} {
   foreach corner {slow fast} {
     puts $out "wns_${corner}_ps [format %.1f [expr {min(0.0, [worst_slack -corner $corner -max])}]]"
     puts $out "hold_${corner}_ps [format %.1f [worst_slack -corner $corner -min]]"
+    puts $out "hold_shift_${corner}_ps [format %.1f [worst_slack -corner shift_$corner -min]]"
   }
   puts $out "overflow $overflow"
   puts $out "drc $drc"

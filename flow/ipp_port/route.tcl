@@ -52,6 +52,7 @@ report_port_registers 6_2_route core_clk
 # one repair round on the extracted wires; the touched nets are routed again
 set before [net_snapshot]
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5
 detailed_placement
