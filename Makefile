@@ -6,7 +6,8 @@ PYTHON ?= python3
 PLATFORM_DIR := build/platform/asap7
 export PLATFORM_DIR
 
-.PHONY: all platform check-platform check-platform-fails lock validate bench early early-port early-top ci clean
+.PHONY: all platform check-platform check-platform-fails lock validate bench bench-port bench-top early early-port early-top \
+	ci ci-flow steps clean
 all: synth
 
 # memory release
@@ -59,8 +60,10 @@ validate:
 	for config in signoff/*.toml; do signoff validate $$config; done
 
 BENCH_CHECKS ?= lock,design,bench,mutants
-bench:
+bench: bench-port bench-top
+bench-port:
 	signoff run signoff/ipp_port.toml --only $(BENCH_CHECKS) --out build/signoff/ipp_port.bench -j 4
+bench-top:
 	signoff run signoff/shiyan_ipp.toml --only $(BENCH_CHECKS) --out build/signoff/shiyan_ipp.bench -j 4
 
 # the partition is judged on its placed DEF where the layout rules give one, else on its netlist
@@ -73,9 +76,17 @@ early-top: $(TOP_EARLY)
 	signoff run signoff/shiyan_ipp.toml --early $(TOP_EARLY) --out build/signoff/shiyan_ipp.early -j 4
 
 # continuous integration
-CI_STEPS ?= lock validate check-platform check-platform-fails bench synth equiv-fails $(CI_LAYOUT) equiv-placed early $(CI_LAYOUT_CHECKS)
+# The benches of both levels run beside the flow, each run on at most 4 threads.
+CI_CHECKS ?= lock validate check-platform check-platform-fails
+CI_FLOW ?= synth equiv-fails $(CI_LAYOUT) equiv-placed early $(CI_LAYOUT_CHECKS)
+CI_JOBS ?= 3
 ci:
-	for step in $(CI_STEPS); do \
+	$(MAKE) --no-print-directory steps STEPS="$(CI_CHECKS)"
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target bench-port bench-top ci-flow
+ci-flow:
+	$(MAKE) --no-print-directory -j 1 steps STEPS="$(CI_FLOW)"
+steps:
+	for step in $(STEPS); do \
 		echo "== $$step"; start=$$(date +%s); \
 		$(MAKE) --no-print-directory $$step; \
 		echo "== $$step took $$(( $$(date +%s) - start )) s"; \
