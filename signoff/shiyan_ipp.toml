@@ -49,7 +49,7 @@ sdc = ["constraints/shiyan_ipp.shift.sdc"]
 name = "ipp_port"
 lef = "build/layout/ipp_port/ipp_port.lef"
 gds = "build/layout/ipp_port/final.gds"
-lib = { slow = "build/layout/ipp_port/ipp_port_slow.lib", typical = "build/layout/ipp_port/ipp_port_typical.lib", fast = "build/layout/ipp_port/ipp_port_fast.lib" }
+lib = { slow = "build/handoff/ipp_port/ipp_port_slow.lib", typical = "build/handoff/ipp_port/ipp_port_typical.lib", fast = "build/handoff/ipp_port/ipp_port_fast.lib" }
 
 [[macro]]
 name = "fakeram7_256x256"
