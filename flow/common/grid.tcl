@@ -1,12 +1,13 @@
 # strap geometry shared by the pin placement and the power grid; an offset is the centre
 # of the first strap of a pair from the core's edge
-set grid_pitch 5.4
-set m5_strap {width 0.12 spacing 0.072 offset 0.3}
-set m6_strap {width 0.288 spacing 0.096 offset 0.513}
+# M5 straps every 2.7 um keep the rails short where the VCRC logic packs its rows
+set m5_strap {width 0.12 spacing 0.072 offset 0.3 pitch 2.7}
+set m6_strap {width 0.288 spacing 0.096 offset 0.513 pitch 5.4}
+set no_strap {width 0 spacing 0 offset 0 pitch 0}
 
 # pin tracks that keep clear of a strap pair on the same layer
 proc free_pin_tracks {from to track_offset track_pitch step strap core_origin} {
-  global grid_pitch
+  set grid_pitch [dict get $strap pitch]
   set width [dict get $strap width]
   set spacing [dict get $strap spacing]
   set offset [dict get $strap offset]
@@ -18,6 +19,10 @@ proc free_pin_tracks {from to track_offset track_pitch step strap core_origin} {
   set last [expr {int(floor(($to - $track_offset) / $track_pitch))}]
   for {set k $first} {$k <= $last} {incr k $step} {
     set position [expr {$track_offset + $k * $track_pitch}]
+    if {$grid_pitch == 0} {
+      lappend tracks [format %.3f $position]
+      continue
+    }
     set phase [expr {fmod($position - $core_origin, $grid_pitch)}]
     if {$phase < 0} {
       set phase [expr {$phase + $grid_pitch}]

@@ -14,9 +14,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer -starts
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width [dict get $m5_strap width] -spacing [dict get $m5_strap spacing] \
-  -pitch $grid_pitch -offset [dict get $m5_strap offset]
+  -pitch [dict get $m5_strap pitch] -offset [dict get $m5_strap offset]
 add_pdn_stripe -grid core -layer M6 -width [dict get $m6_strap width] -spacing [dict get $m6_strap spacing] \
-  -pitch $grid_pitch -offset [dict get $m6_strap offset]
+  -pitch [dict get $m6_strap pitch] -offset [dict get $m6_strap offset]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -82,7 +82,7 @@ foreach bterm [$block getBTerms] {
 set east [concat [ports_like axi_aw*] [ports_like axi_w*] [ports_like axi_b*] [ports_like axi_ar*] [ports_like axi_r*] \
   [ports_like scan_in*] [ports_like scan_out*] [ports_like scan_en] [ports_like test_mode] \
   [ports_like cfg_rst_n] [ports_like core_rst_n] [ports_like cfg_clk] [ports_like core_clk]]
-set east_tracks [free_pin_tracks [expr {$stores_top + 2.0}] [expr {$core_top - 1.0}] 0.012 0.048 1 {width 0 spacing 0 offset -100} 0]
+set east_tracks [free_pin_tracks [expr {$stores_top + 2.0}] [expr {$core_top - 1.0}] 0.012 0.048 1 $no_strap 0]
 spread_pins $east $east_tracks M4 east
 puts "floorplan: $aligned pins aligned with the partitions, [llength $east] on the east edge"
 

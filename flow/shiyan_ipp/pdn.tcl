@@ -15,18 +15,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The straps share the partitions' phase: M5 from their west edges and M6 from their south edges, so that the
 # strips' straps miss the partitions' pins and the M8 straps lie over the partitions' M6 supply pins.
-proc phase {value} {
-  global grid_pitch
-  return [format %.3f [expr {fmod($value, $grid_pitch)}]]
+proc phase {value pitch} {
+  return [format %.3f [expr {fmod($value, $pitch)}]]
 }
-set m5_offset [phase [expr {$partition_x + [dict get $m5_strap offset]}]]
-set m6_offset [phase [expr {$partition_y + [dict get $m6_strap offset]}]]
+set m5_pitch [dict get $m5_strap pitch]
+set m6_pitch [dict get $m6_strap pitch]
+set m5_offset [phase [expr {$partition_x + [dict get $m5_strap offset]}] $m5_pitch]
+set m6_offset [phase [expr {$partition_y + [dict get $m6_strap offset]}] $m6_pitch]
 set m6_pair [expr {[dict get $m6_strap width] + [dict get $m6_strap spacing]}]
 
 # M8 pairs every second M6 pair: power over a power strap, ground over the next pair's ground strap
 set m8_width 1.0
-set m8_pitch [expr {2 * $grid_pitch}]
-set m8_ground_offset [format %.3f [expr {$m6_offset + $grid_pitch + $m6_pair}]]
+set m8_pitch [expr {2 * $m6_pitch}]
+set m8_ground_offset [format %.3f [expr {$m6_offset + $m6_pitch + $m6_pair}]]
 
 # M9 carries the bumps' straps
 set m9_width 1.6
@@ -37,9 +38,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer -starts
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width [dict get $m5_strap width] -spacing [dict get $m5_strap spacing] \
-  -pitch $grid_pitch -offset $m5_offset
+  -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width [dict get $m6_strap width] -spacing [dict get $m6_strap spacing] \
-  -pitch $grid_pitch -offset $m6_offset
+  -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m6_offset -nets VDD
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_ground_offset -nets VSS
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset [expr {$m9_pitch / 4}]

@@ -1,5 +1,5 @@
-# outline in um, about 2.4:1; the partitions repeat every 108 um, a multiple of the 5.4 um strap pitch and of
-# the M5 track pitch, so that every copy meets the top's straps and tracks alike
+# outline in um, about 2.4:1; the partitions repeat every 108 um, a multiple of the strap pitches and of the
+# M5 track pitch, so that every copy meets the top's straps and tracks alike
 set die_width 497.664
 set die_height 207.36
 set core_margin 1.08
