@@ -3,8 +3,7 @@ create_clock -name core_clk -period 941.176 [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# functional mode
-# scan_en and test_mode are 0 in functional use
+# test controls, held at 0 in functional use
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 

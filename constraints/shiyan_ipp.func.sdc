@@ -10,8 +10,7 @@ set_clock_uncertainty -hold 8 [get_clocks {core_clk cfg_clk}]
 set_clock_latency -source -min 0 [get_clocks cfg_clk]
 set_clock_latency -source -max 80 [get_clocks cfg_clk]
 
-# functional mode
-# scan_en and test_mode are 0 in functional use
+# test controls, held at 0 in functional use
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
