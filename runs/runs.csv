@@ -5,3 +5,5 @@ synth-keys-5,735c8d3,ipp_port,synth,3,0,,,,7841.6,16612,K=5 in a build copy of t
 synth-keys-6,735c8d3,ipp_port,synth,4,0,,,,8220.7,16822,K=6 in a build copy of the package; 17 SRAMs
 synth-keys-5,735c8d3,shiyan_ipp,synth,3,0,,,,4414.9,6919,K=5 in a build copy of the package; own logic
 synth-keys-6,735c8d3,shiyan_ipp,synth,11,0,,,,4470.4,7331,K=6 in a build copy of the package; own logic
+place-port-first,4fdeaf4,ipp_port,place,0,0,-0.6,0,,9625.0,24092,worst setup slack +50.9 ps; ideal clocks; utilization 52.2%; SRAMs typical-only views
+place-top-first,4fdeaf4,shiyan_ipp,place,0,0,-59.3,0,,81258.6,13668,worst setup slack +9.3 ps; partitions by their placed views; ideal clocks
