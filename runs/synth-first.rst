@@ -100,6 +100,10 @@ Checks on the netlists
    * - equivalence with the RTL, ``scan_en`` held at 0, scan outputs removed
      - ``ipp_port``
      - equivalent, 5 s; a copy with one AND gate made an OR is not equivalent
+   * - the same job on the netlist after scan swap, stitching and global placement (20,432 cells, 6,029
+       scan flops)
+     - ``ipp_port``
+     - equivalent, 14 s
    * - early sign-off on the synthesized netlist
      - ``ipp_port``
      - PARTIAL: lock, sdc (20 items), constrained (19), exceptions (3) pass; no taps on a netlist
@@ -107,7 +111,7 @@ Checks on the netlists
      - ``shiyan_ipp``
      - PARTIAL: lock, sdc (21), constrained (12), exceptions (3) pass
 
-The top's early run notes that the partition has no Liberty yet, so paths into and out of it were not judged,
+The partition's early run on its placed DEF also passes, placement (taps) included. The top's early run notes that the partition has no Liberty yet, so paths into and out of it were not judged,
 and that the 32 partition scan outputs have no driver before stitching.
 
 Not checked
