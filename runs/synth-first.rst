@@ -111,8 +111,9 @@ Checks on the netlists
      - ``shiyan_ipp``
      - PARTIAL: lock, sdc (21), constrained (12), exceptions (3) pass
 
-The partition's early run on its placed DEF also passes, placement (taps) included. The top's early run notes that the partition has no Liberty yet, so paths into and out of it were not judged,
-and that the 32 partition scan outputs have no driver before stitching.
+The partition's early run on its placed DEF also passes, placement (taps) included. The top's early run
+notes that the partition has no Liberty yet, so paths into and out of it were not judged, and that the 32
+partition scan outputs have no driver before stitching.
 
 Not checked
 -----------
