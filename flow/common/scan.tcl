@@ -35,10 +35,8 @@ proc swap_scan_flops {scan_enable exclude} {
       continue
     }
     if {![dict exists $scan_twins $base]} {
-      if {[string match DFF* $base] || [string match SDF* $base]} {
-        if {![string match SDF* $base]} {
-          lappend kept "[$inst getName] ($base)"
-        }
+      if {[string match DFF* $base]} {
+        lappend kept "[$inst getName] ($base)"
       }
       continue
     }

@@ -40,24 +40,25 @@ proc liberty_files {corner} {
   return $files
 }
 
-proc read_corner {corner} {
-  foreach lib [liberty_files $corner] {
-    read_liberty $lib
+# files named in an environment variable, none if it is unset
+proc env_files {name} {
+  if {![info exists ::env($name)]} {
+    return {}
   }
-  foreach lib [split [string trim [expr {[info exists ::env(EXTRA_LIBERTY)] ? $::env(EXTRA_LIBERTY) : ""}]]] {
-    if {$lib ne ""} {
-      read_liberty $lib
-    }
+  return [regexp -all -inline {\S+} $::env($name)]
+}
+
+proc read_corner {corner} {
+  foreach lib [concat [liberty_files $corner] [env_files EXTRA_LIBERTY]] {
+    read_liberty $lib
   }
 }
 
 proc load_netlist {} {
   global design
   read_technology
-  foreach lef [split [string trim [expr {[info exists ::env(EXTRA_LEF)] ? $::env(EXTRA_LEF) : ""}]]] {
-    if {$lef ne ""} {
-      read_lef $lef
-    }
+  foreach lef [env_files EXTRA_LEF] {
+    read_lef $lef
   }
   read_corner SS
   read_verilog $::env(NETLIST)
