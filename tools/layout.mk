@@ -2,7 +2,7 @@
 
 LAYOUT_ROUTER := laypnr
 LAYOUT_THREADS := 4
-layout_common := flow/common/setup.tcl flow/common/grid.tcl flow/common/scan.tcl flow/common/report.tcl
+layout_common := flow/common/setup.tcl flow/common/grid.tcl flow/common/pins.tcl flow/common/scan.tcl flow/common/report.tcl
 
 PORT_NETLIST ?= build/synth/ipp_port/ipp_port.v
 TOP_NETLIST ?= build/synth/shiyan_ipp/shiyan_ipp.v
@@ -12,7 +12,7 @@ PORT_PLACED_DEF := $(PORT_LAYOUT)/4_place.def
 PORT_PLACED_NETLIST := $(PORT_LAYOUT)/4_place.v
 TOP_PLACED_DEF := $(TOP_LAYOUT)/4_place.def
 
-# the top reads the partition's abstract and timing views; the routed partition replaces the placed one here
+# the top is placed against the placed partition's abstract and timing views; a later database may stand in here
 PORT_ABSTRACT_SOURCE ?= $(PORT_LAYOUT)/4_place.odb
 PORT_LEF := $(PORT_LAYOUT)/ipp_port.lef
 PORT_LIBS := $(PORT_LAYOUT)/ipp_port_slow.lib $(PORT_LAYOUT)/ipp_port_typical.lib $(PORT_LAYOUT)/ipp_port_fast.lib
