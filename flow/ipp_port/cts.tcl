@@ -24,7 +24,7 @@ if {$clock_slew eq ""} {
 set macro_clocks [detach_macro_clocks]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
   -max_slew $clock_slew -no_inverters
-set macro_taps [attach_macro_clocks $macro_clocks BUFx8_ASAP7_75t_L]
+set macro_taps [attach_macro_clocks $macro_clocks BUFx12_ASAP7_75t_L]
 balance_macro_clocks $macro_taps core_clk 10
 detailed_placement
 report_cts

@@ -23,7 +23,7 @@ if {$clock_slew eq ""} {
 set macro_clocks [detach_macro_clocks]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
   -max_slew $clock_slew -no_inverters
-set macro_taps [attach_macro_clocks $macro_clocks BUFx8_ASAP7_75t_L]
+set macro_taps [attach_macro_clocks $macro_clocks BUFx12_ASAP7_75t_L]
 balance_macro_clocks $macro_taps core_clk 10
 balance_partition_clocks core_clk ipp_port 10 BUFx4_ASAP7_75t_R
 balance_related_clock cfg_clk core_clk 10 BUFx2_ASAP7_75t_R
