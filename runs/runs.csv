@@ -7,3 +7,9 @@ synth-keys-5,735c8d3,shiyan_ipp,synth,3,0,,,,4414.9,6919,K=5 in a build copy of 
 synth-keys-6,735c8d3,shiyan_ipp,synth,11,0,,,,4470.4,7331,K=6 in a build copy of the package; own logic
 place-port-first,4fdeaf4,ipp_port,place,0,0,-0.6,0,,9625.0,24092,worst setup slack +50.9 ps; ideal clocks; utilization 52.2%; SRAMs typical-only views
 place-top-first,4fdeaf4,shiyan_ipp,place,0,0,-59.3,0,,81258.6,13668,worst setup slack +9.3 ps; partitions by their placed views; ideal clocks
+route-trial,2dba810,ipp_port,cts,0,0,10.0,,,4193.1,28688,first synthesis (735c8d3); both modes at SS and FF; 3853 hold buffers; memories -31 to +6 ps of the register mean
+route-trial,2dba810,ipp_port,groute,0,0,10.4,0,,4300.4,29771,setup +16.3 ps on global routes
+route-trial,2dba810,ipp_port,route,0,0,8.8,0,0,4344.3,30341,after one repair round on extracted wires; setup +17.4 ps
+route-trial,2dba810,ipp_port,final,0,0,8.9,0,0,4344.3,30341,sign-off setup +25.9 ps and hold +8.9 ps; drc lvs clocks electrical routing pass; skew 25.7 ps
+route-trial,2dba810,shiyan_ipp,cts,0,0,10.1,,,1691.5,14945,partitions +7 to +14 ps of the top's registers (estimate); cfg_clk chain of 12 buffers
+route-trial,2dba810,shiyan_ipp,final,0,0,11.3,0,0,1808.3,16300,cfg_clk chain trimmed by 3 on extracted wires; partitions +24 to +28 ps; M7 check passes; flat setup +18.1 ps and hold +8.9 ps
