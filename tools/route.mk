@@ -11,15 +11,15 @@ PORT_VIEWS := $(HANDOFF)/ipp_port
 TOP_VIEWS := $(HANDOFF)/shiyan_ipp
 route_common := flow/common/setup.tcl flow/common/report.tcl flow/common/route_setup.tcl build/platform/asap7.done
 
-.PHONY: route route-port route-top cts-port cts-top groute-port groute-top gds-port gds-top handoff handoff-port \
+.PHONY: route route-port route-top cts-port cts-top routed-port routed-top gds-port gds-top handoff handoff-port \
 	handoff-top route-checks route-checks-fail flat-timing clock-slew slvt-share m7-tracks flat-timing-fails \
 	clock-slew-fails slvt-share-fails m7-tracks-fails
 route: route-port route-top
 cts-port: $(PORT_LAYOUT)/5_cts.odb
-groute-port: $(PORT_LAYOUT)/6_2_route.odb
+routed-port: $(PORT_LAYOUT)/6_2_route.odb
 route-port: $(PORT_LAYOUT)/final.gds
 cts-top: $(TOP_LAYOUT)/5_cts.odb
-groute-top: $(TOP_LAYOUT)/6_2_route.odb
+routed-top: $(TOP_LAYOUT)/6_2_route.odb
 route-top: $(TOP_LAYOUT)/final.gds
 gds-port: route-port
 gds-top: route-top
