@@ -13,3 +13,9 @@ route-trial,2dba810,ipp_port,route,0,0,8.8,0,0,4344.3,30341,after one repair rou
 route-trial,2dba810,ipp_port,final,0,0,8.9,0,0,4344.3,30341,sign-off setup +25.9 ps and hold +8.9 ps; drc lvs clocks electrical routing pass; skew 25.7 ps
 route-trial,2dba810,shiyan_ipp,cts,0,0,10.1,,,1691.5,14945,partitions +7 to +14 ps of the top's registers (estimate); cfg_clk chain of 12 buffers
 route-trial,2dba810,shiyan_ipp,final,0,0,11.3,0,0,1808.3,16300,cfg_clk chain trimmed by 3 on extracted wires; partitions +24 to +28 ps; M7 check passes; flat setup +18.1 ps and hold +8.9 ps
+route-first,00299c5,ipp_port,cts,0,0,9.7,,,4251.2,29328,setup +4.4 ps; tree latency 231 to 247 ps and skew 16.6 ps at SS; 4660 hold buffers
+route-first,00299c5,ipp_port,groute,0,0,10.2,0,,4343.0,30216,setup +9.6 ps on global routes
+route-first,00299c5,ipp_port,final,0,0,9.7,0,0,4403.6,30958,sign-off setup +16.5 ps and hold +9.7 ps; timing layout and decks pass; IR 0.40%; skew 33 ps
+route-first,00299c5,shiyan_ipp,cts,-13.2,-17.6,10.0,,,1714.1,15279,cfg_clk to core_clk crossing before repair; cfg_clk chain of 10 buffers
+route-first,00299c5,shiyan_ipp,groute,0,0,11.2,0,,1796.7,16177,setup +25.8 ps on global routes
+route-first,00299c5,shiyan_ipp,final,0,0,14.3,0,0,1799.3,16211,sign-off setup +42.2 ps and hold +13.9 ps; all pass but IR (39% VDD); partitions +8 to +12 ps of the top's registers; M7 and flat timing pass
