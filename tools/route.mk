@@ -1,5 +1,4 @@
-# clock tree, routing and finishing by laypnr, the hand-off views, and the project's own checks of the final
-# layouts; stages are redone when an input's content changes, as in layout.mk
+# clock tree, routing, finishing and hand-off views by laypnr, and the own checks of the final layouts
 
 ROUTE_TOOL := laypnr
 ROUTE_THREADS := 4
