@@ -1,4 +1,3 @@
-# Run as: klayout -zz -r route_gds.py -rd tech=LYT -rd layout_def=DEF -rd lefs="..." -rd gds="..." -rd empty=REGEX -rd out=GDS
 import os
 import re
 import sys
