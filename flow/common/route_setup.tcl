@@ -452,12 +452,25 @@ proc balance_partition_clocks {clock master tolerance cell} {
 
 # A related clock whose tree ends earlier than the reference clock's gets a chain of buffers at its root, one
 # at a time, until its registers' mean arrival is within the tolerance; otherwise every crossing towards the
-# reference clock would need that much hold delay.
+# reference clock would need that much hold delay. The chain stands beside the root buffer, so that the port,
+# and not a small chain buffer, drives the wire from the edge.
+proc chain_place {port} {
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      return [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]]
+    }
+  }
+  error "[$port getName] drives no cell"
+}
+
 proc balance_related_clock {clock reference tolerance cell} {
   set block [ord::get_db_block]
   set port [$block findBTerm [get_name [get_ports [get_property [get_clocks $clock] sources]]]]
   set added 0
   set ::clock_tree_built 1
+  set place [chain_place $port]
   for {set stage 0} {$stage < 40} {incr stage} {
     estimate_parasitics -placement
     set gap [expr {[mean_clock_arrival $reference slow] - [mean_clock_arrival $clock slow]}]
@@ -465,7 +478,7 @@ proc balance_related_clock {clock reference tolerance cell} {
       break
     }
     set root [$port getNet]
-    set buffer [insert_buffer -buffer_cell $cell -net [$root getName] -buffer_name ${clock}_delay \
+    set buffer [insert_buffer -buffer_cell $cell -net [$root getName] -location $place -buffer_name ${clock}_delay \
       -net_name ${clock}_delay]
     incr added
   }
@@ -567,7 +580,8 @@ proc trim_related_clock {clock reference tolerance cell} {
     set last_sign $sign
     set root [$port getNet]
     if {$sign > 0} {
-      insert_buffer -buffer_cell $cell -net [$root getName] -buffer_name ${clock}_delay -net_name ${clock}_delay
+      insert_buffer -buffer_cell $cell -net [$root getName] -location [chain_place $port] -buffer_name ${clock}_delay \
+        -net_name ${clock}_delay
       incr changed
       continue
     }
