@@ -55,7 +55,8 @@ A reset of the core domain alone:
 * holds ``xbrN_abort`` at 1 during the internal reset, and ``crdN_init`` at 1 from the start of the internal
   reset until the port is ready;
 * clears the per-port counters and the status bits of the engine;
-* makes the AXI4-Lite slave hold ``axi_awready``, ``axi_wready`` and ``axi_arready`` at 0. A read that is
+* makes the AXI4-Lite slave hold ``axi_awready``, ``axi_wready`` and ``axi_arready`` at 0, from at most one
+  ``cfg_clk`` cycle after the core's internal reset starts until one ``cfg_clk`` cycle after it ends. A read that is
   waiting for a counter ends with SLVERR. A write already accepted completes its response, with SLVERR if it
   was a command.
 
@@ -441,9 +442,11 @@ SLVERR (2). Bits 1 and 0 of an address are ignored.
 Writes honour ``axi_wstrb`` byte by byte. A write to ``COMMAND`` while ``STATUS`` shows busy is ignored and
 answered SLVERR; so is a write to a read-only or unmapped address, and a read of an unmapped address returns 0
 with SLVERR. ``KEY_LO``, ``KEY_HI`` and ``RESULT`` may be written while busy, because the engine takes its own
-copy when the command starts. Busy rises in the cfg cycle after the write to ``COMMAND`` is answered, so a
-``STATUS`` read issued after the write response sees it. A read and a write of the same register that are
-accepted in the same cycle return the old value.
+copy when the command starts. Busy is 1 from the acceptance of the write to ``COMMAND`` until the insert is
+complete, and the write is answered only once the engine has taken the command, so a ``STATUS`` read issued
+after the write response sees busy or the outcome. A write to ``COMMAND`` with bit 0 at 0, or without byte 0
+in its strobes, does nothing and is answered OKAY. A read and a write of the same register that are accepted
+in the same cycle return the old value.
 
 An insert of a key that is already an endpoint replaces its result (bit 2 of ``STATUS``). An insert into a
 full root is refused (bit 1) and changes nothing. Inserts are carried out one at a time.
