@@ -56,7 +56,7 @@ A reset of the core domain alone:
   reset until the port is ready;
 * clears the per-port counters and the status bits of the engine;
 * makes the AXI4-Lite slave hold ``axi_awready``, ``axi_wready`` and ``axi_arready`` at 0, from at most one
-  ``cfg_clk`` cycle after the core's internal reset starts until one ``cfg_clk`` cycle after it ends. A read that is
+  ``cfg_clk`` cycle after the core's internal reset starts until it has ended. A read that is
   waiting for a counter ends with SLVERR. A write already accepted completes its response, with SLVERR if it
   was a command.
 
