@@ -449,7 +449,9 @@ in its strobes, does nothing and is answered OKAY. A read and a write of the sam
 in the same cycle return the old value.
 
 An insert of a key that is already an endpoint replaces its result (bit 2 of ``STATUS``). An insert into a
-full root is refused (bit 1) and changes nothing. Inserts are carried out one at a time.
+full root is refused (bit 1) and changes nothing. Inserts are carried out one at a time. Busy falls once the
+insert's last message has left the top, and all four ports have applied it within 16 ``core_clk`` cycles
+after that.
 
 A counter read sends a request down the update chain and waits for the answer on the status chain, which takes
 fewer than 32 ``core_clk`` cycles. The value is the counter's value in the cycle the request reaches the
@@ -476,7 +478,7 @@ not disturbed.
    * - 6
      - packets sent with a length error (aborted)
    * - 7
-     - beats discarded while out of step after a reset
+     - beats discarded while ``crdN_init`` is 1 or while out of step after a reset
 
 Counters are 32 bits wide and wrap. They are cleared by a core reset only. Counter 0 counts at a packet's
 first beat and counter 2 when its lookup starts. Counters 3 to 5 count when the dropped packet's read-through
