@@ -48,5 +48,5 @@ the load: the partitions' power was not counted in this run (14.5 mW in all), an
     fail drop/VDD: 42.923 % (at most 2.5), 300 mV at output1276 (6.831, 206.01)
 
 In its voltage map all 84,451 VDD pins below 0.6 V lie in the north strip, from x = 0 to about 370 um, and
-none elsewhere. That strip holds the crossbar port buffers and the clock trunk, and its rails reach the
-upper grid only at its east end.
+none elsewhere, so the strip's rails are fed from its east end alone. The strip holds the crossbar port
+buffers and the clock trunk.
