@@ -66,6 +66,28 @@ bench-port:
 bench-top:
 	signoff run signoff/shiyan_ipp.toml --only $(BENCH_CHECKS) --out build/signoff/shiyan_ipp.bench -j 4
 
+# Every level is built to GDS, then signed off whole, the partition first because the top's levels check reads
+# its run. The own checks of the final layouts all run even after a failure, so that one run lists every miss.
+SIGNOFF_BUILD := platform synth place-port route-port handoff-port place-top route-top handoff-top
+SIGNOFF_LEVELS := ipp_port shiyan_ipp
+SIGNOFF_CHECKS := route-checks route-checks-fail verify check-floorplan check-floorplan-fails
+signoff_failed := build/signoff/failed
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory steps STEPS="$(SIGNOFF_BUILD)"
+	@mkdir -p build/signoff && rm -f $(signoff_failed)
+	@for level in $(SIGNOFF_LEVELS); do \
+		echo "== signoff $$level"; \
+		signoff run signoff/$$level.toml -j 4 2>&1 | tee build/signoff/$$level.log || echo $$level >> $(signoff_failed); \
+	done
+	@for check in $(SIGNOFF_CHECKS); do \
+		echo "== $$check"; \
+		$(MAKE) --no-print-directory $$check VERIFY_STAGE=final || echo $$check >> $(signoff_failed); \
+	done
+	@for level in $(SIGNOFF_LEVELS); do echo "$$level: $$(tail -1 build/signoff/$$level.log)"; done
+	@if [ -s $(signoff_failed) ]; then echo "FAIL make signoff:" $$(cat $(signoff_failed)); exit 1; fi
+	@echo "make signoff: no sign-off run failed and every own check passed"
+
 # the partition is judged on its placed DEF where the layout rules give one, else on its netlist
 PORT_EARLY ?= $(or $(PORT_PLACED_DEF),$(PORT_NETLIST))
 TOP_EARLY ?= $(TOP_NETLIST)
