@@ -29,6 +29,7 @@
     "rtl/master_result_ram.sv",
     "rtl/node_ram.sv",
     "rtl/reset_mux.sv",
+    "rtl/assertion_enable.sv",
     "rtl/reset_sync.sv",
     "rtl/result_ram.sv",
     "rtl/shiyan_ipp.sv"

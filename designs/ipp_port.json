@@ -21,7 +21,8 @@
     "rtl/ipp_vcrc.sv",
     "rtl/ipp_vl_queues.sv",
     "rtl/node_ram.sv",
-    "rtl/result_ram.sv"
+    "rtl/result_ram.sv",
+    "rtl/assertion_enable.sv"
   ],
   "inc": [],
   "clocks": [
@@ -47,6 +48,7 @@
       "rtl/master_node_ram.sv",
       "rtl/master_result_ram.sv",
       "rtl/reset_mux.sv",
+      "rtl/assertion_enable.sv",
       "rtl/reset_sync.sv",
       "rtl/shiyan_ipp.sv",
       "tb/ipp_ref_pkg.sv",
