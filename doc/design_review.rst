@@ -165,17 +165,21 @@ below.
      - Descending loads were refused at about 217 endpoints, and at 147 where three keys were left in each
        upper node, because a key below all keys of a full node was split like any other.
      - medium
-     - A descending load now fills the tree by the mirror split, with the new empty node on the left. Random
-       orders can still be refused before the tree is full, because there is no rebalancing. This remains
-       open as a known weakness, with the fill that the reference model measures.
+     - A descending load now fills the tree by the mirror split, with the new empty node on the left.
+       Ascending and descending loads both reach 215, 342 and 511 endpoints at K = 5, 6 and 7 in the
+       reference model, and 511 in the inserts and workload runs. Random orders can still be refused before
+       the tree is full, because there is no rebalancing: at K = 7 the reference model's random load was first
+       refused at 259 endpoints and held 455 after 2,044 attempts, and the RTL's random load in the inserts
+       run was first refused at 194. This remains open as a known weakness.
      - inserts run
    * - DR-19
      - The top's IR analysis carried no current for the four partitions, so its drop left out most of the
        block's power.
      - medium
-     - The top's power table lists ``ipp_port`` with the power of its workload run, drawn at the partition's
-       M6 supply pins. Open until the first sign-off run of the top.
-     - IR at the top's first sign-off
+     - The top's sign-off takes each partition's power from the partition's own sign-off run on the
+       workload (116 mW, 104 mW of it in its 18 SRAMs) and draws it at the partition's supply pins, so the
+       top's drop carries the whole block (479 mW in the first run of the top).
+     - IR in the sign-off of the top
    * - DR-20
      - A core reset in the middle of a packet left the link and the crossbar without a packet boundary, so
        the tail of the cut packet could be taken for a new packet on one side or joined to the next on the
