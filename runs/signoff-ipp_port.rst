@@ -1,9 +1,9 @@
 Sign-off of the partition
 =========================
 
-The first whole sign-off of the partition ran on the layout routed at commit 7597c53 and its hand-off views,
-with ``signoff run signoff/ipp_port.toml -j 4 --record`` at commit 47827ad. It took 22 min 39 s, and its
-largest process held 4.7 GB. The main figures went into ``runs/signoff.csv``::
+The partition was signed off whole twice on the layout routed at commit 7597c53 and its hand-off views. The
+first run, ``signoff run signoff/ipp_port.toml -j 4 --record`` at commit 47827ad, took 22 min 39 s, and its
+largest process held 4.7 GB. Its main figures went into ``runs/signoff.csv``::
 
     SIGNOFF FAIL ipp_port (not signed off): 25 passed; failed: gatesim, structure; not applicable: frozen,
     antenna, rebuilt, levels, goals, faults, record
@@ -35,6 +35,40 @@ two ``core_clk`` edges, and the assertion's ``disable iff (!rst_n)`` then lets i
 registers at their random values. From seed 1 all 24 runs reach ``BENCH PASS`` on both netlists, with the
 workload at 354.17 M lookups/s, 272 Gb/s and at most 9 cycles of latency. The fault is in the top's RTL and
 fails the top's gate simulation in the same way.
+
+Second run
+----------
+
+Two commits answered the failures: 1790380 judges the RTL assertions only after a first reset, and 3b241f2
+lists ``test_mode`` under ``[[allow]]`` with its reason. A second whole run with ``--record``, at commit
+3b241f2 on the same layout and views, took 21 min 24 s and passed::
+
+    SIGNOFF PASS ipp_port
+
+    PASS  gatesim: synth/test=workload | passes from seed1, seed2, seed3, ones
+    PASS  structure: unread_input | 0 unlisted unread inputs
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - first run, 47827ad
+     - second run, 3b241f2
+   * - gate simulation, 24 runs from 4 starts each
+     - 24 runs stop at 0 ns from seeds 2 and 3 and all ones
+     - all pass
+   * - unread inputs
+     - ``test_mode``, not listed
+     - ``test_mode``, listed
+   * - mutants caught, all and control
+     - 27 of 30, 16 of 20
+     - 27 of 30, 17 of 20
+   * - coverage, lines and branches
+     - 338 and 125, all reached
+     - 342 and 127, all reached
+
+Timing, the layout and the decks read the same in both runs, and the figures recorded in
+``runs/signoff.csv`` did not change.
 
 Figures
 -------
@@ -97,5 +131,5 @@ Not checked
 The memories have typical-only timing views and power only as ``power.macro_mw`` states, so paths through
 them, power and drop are estimates. The DRC deck ran on 44 of the die's 220 windows. ASAP7 has no LVS deck,
 so the GDS was traced to the cells' pins and no device was extracted. Crossings were not searched in shift
-mode. In the RTL comparison 602 of 20,753 points, in the egress skid register, rest on 20,000 random
-cycles. Gate simulation was judged only from seed 1, for the reason above.
+mode. In the RTL comparison 600 of 20,753 points, in the egress skid register, rest on 20,000 random
+cycles (602 in the first run).
