@@ -22,3 +22,4 @@ route-first,00299c5,shiyan_ipp,final,0,0,14.3,0,0,1799.3,16211,sign-off setup +4
 route-cfg-chain,7597c53,shiyan_ipp,final,0,0,14.4,0,0,1821.4,16435,cfg_clk chain beside the root buffer; worst clock slew 63.8 ps at SS against 114.3; sign-off setup +40.7 ps and hold +13.8 ps; IR fails in the north strip
 signoff-ipp_port,47827ad,ipp_port,signoff,0,0,9.7,0,0,4296.4,27280,SIGNOFF FAIL on gatesim (every run from seeds 2 and 3 and all ones stops at 0 ns on the top engine's invariant) and structure (test_mode unread); setup +16.5 ps; IR 0.40%; 22 min 39 s
 signoff-ipp_port-2,3b241f2,ipp_port,signoff,0,0,9.7,0,0,4296.4,27280,SIGNOFF PASS after the RTL assertions were judged only after a first reset and test_mode was listed as unread; same layout and figures; 21 min 24 s
+pdn-top,633c491,shiyan_ipp,final,0,0,12.8,0,0,1807.3,16262,M8 pairs over every M6 pair and fill; 2 um M9 every 3 um; bump columns through the partition middles; IR 1.68% VDD and 1.80% VSS at 478.7 mW; setup +27.9 ps; grid power ir routing drc pass
