@@ -135,3 +135,14 @@ sources.VSS = [
   ["M9", 449.340, 36.000], ["M9", 449.340, 84.000], ["M9", 449.340, 132.000], ["M9", 449.340, 180.000],
   ["M9", 485.340, 36.000], ["M9", 485.340, 84.000], ["M9", 485.340, 132.000], ["M9", 485.340, 180.000]
 ]
+
+# the slave answers OKAY or SLVERR only, and addresses are word addresses
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the AXI4-Lite slave answers only OKAY (0) or SLVERR (2), as the Shiyan-IPP interface (AXI4-Lite slave) states, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "bits 1 and 0 of an address are ignored, as the Shiyan-IPP interface (AXI4-Lite slave) states, since every register is a 32-bit word"
