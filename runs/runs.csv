@@ -23,3 +23,5 @@ route-cfg-chain,7597c53,shiyan_ipp,final,0,0,14.4,0,0,1821.4,16435,cfg_clk chain
 signoff-ipp_port,47827ad,ipp_port,signoff,0,0,9.7,0,0,4296.4,27280,SIGNOFF FAIL on gatesim (every run from seeds 2 and 3 and all ones stops at 0 ns on the top engine's invariant) and structure (test_mode unread); setup +16.5 ps; IR 0.40%; 22 min 39 s
 signoff-ipp_port-2,3b241f2,ipp_port,signoff,0,0,9.7,0,0,4296.4,27280,SIGNOFF PASS after the RTL assertions were judged only after a first reset and test_mode was listed as unread; same layout and figures; 21 min 24 s
 pdn-top,633c491,shiyan_ipp,final,0,0,12.8,0,0,1807.3,16262,M8 pairs over every M6 pair and fill; 2 um M9 every 3 um; bump columns through the partition middles; IR 1.68% VDD and 1.80% VSS at 478.7 mW; setup +27.9 ps; grid power ir routing drc pass
+signoff-shiyan_ipp,c5a9b85,shiyan_ipp,signoff,0,0,12.6,0,0,1733.7,13738,SIGNOFF FAIL on rtl (netlist older than the counter acknowledge of 142eae9) and structure (AXI response bit 0 and address bits 1:0 not listed); setup +34.2 ps; IR 1.68% VDD and 1.80% VSS at the bump sites; levels and goals pass; 40 min 51 s
+own-checks-final,c5a9b85,both,final,0,0,10.1,,,,,make route-checks route-checks-fail verify check-floorplan check-floorplan-fails all pass; flat setup +29.1 ps at SS and hold +10.1 ps at FF; SLVT 2.64%; M7 clear; clock slew N/A (no limit in the constraints)
