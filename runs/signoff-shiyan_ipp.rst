@@ -10,8 +10,7 @@ GDS, stood under ``build/signoff/ipp_port``. The run took 40 min 51 s, and its l
     antenna, rebuilt, faults, record
 
 Timing, the layout, the drop, DRC and LVS, the benches on RTL and both netlists, coverage, mutants, the levels
-check and the five goals of the sustained run all passed. The three failing items now stand in
-``signoff/pending``, so the next run of the same database reads SIGNOFF OPEN.
+check and the five goals of the sustained run all passed.
 
 Failing items
 -------------
@@ -36,8 +35,9 @@ laid out again. The equivalence of the routed netlist with the synthesized one p
     axi_araddr[1], axi_awaddr[0], axi_awaddr[1]
 
 Both follow the interface specification (AXI4-Lite slave): the slave answers only OKAY or SLVERR, so bit 0 of
-each response is 0, and it ignores bits 1 and 0 of an address. They need ``[[allow]]`` entries with that
-reason in the top's configuration.
+each response is 0, and it ignores bits 1 and 0 of an address. Commit dd96db2 lists them under ``[[allow]]``
+with that reason, and ``--only structure`` on the same netlist then passed, so only the ``rtl`` row stays in
+``signoff/pending``.
 
 Figures
 -------
