@@ -25,3 +25,5 @@ signoff-ipp_port-2,3b241f2,ipp_port,signoff,0,0,9.7,0,0,4296.4,27280,SIGNOFF PAS
 pdn-top,633c491,shiyan_ipp,final,0,0,12.8,0,0,1807.3,16262,M8 pairs over every M6 pair and fill; 2 um M9 every 3 um; bump columns through the partition middles; IR 1.68% VDD and 1.80% VSS at 478.7 mW; setup +27.9 ps; grid power ir routing drc pass
 signoff-shiyan_ipp,c5a9b85,shiyan_ipp,signoff,0,0,12.6,0,0,1733.7,13738,SIGNOFF FAIL on rtl (netlist older than the counter acknowledge of 142eae9) and structure (AXI response bit 0 and address bits 1:0 not listed); setup +34.2 ps; IR 1.68% VDD and 1.80% VSS at the bump sites; levels and goals pass; 40 min 51 s
 own-checks-final,c5a9b85,both,final,0,0,10.1,,,,,make route-checks route-checks-fail verify check-floorplan check-floorplan-fails all pass; flat setup +29.1 ps at SS and hold +10.1 ps at FF; SLVT 2.64%; M7 clear; clock slew N/A (no limit in the constraints)
+signoff-shiyan_ipp-2,0552993,shiyan_ipp,signoff,0,0,11.4,0,0,1748.1,13896,SIGNOFF PASS after synthesis and layout again from the frozen RTL; setup +16.3 ps; IR 1.80%; power 478.8 mW; 37 min
+own-checks-final-2,0552993,both,final,-23.0,,25.3,,,,,flat timing fails at SS func (-23.0 ps xbr0_ready to u_port0 skid count); SLVT 2.73%; M7 clear; scan shift and four-state pass; floorplan checks pass

@@ -148,3 +148,56 @@ them, power and drop are estimates. The partitions are timed by their Liberty vi
 traced only to their pins in LVS. The DRC deck ran on 210 of the die's 1050 windows. ASAP7 has no LVS deck,
 so no device was extracted. Crossings were not searched in shift mode. The own checks and the sign-off run
 judged a top whose netlist predates commit 142eae9.
+
+Second run
+----------
+
+The top was synthesized again from the frozen RTL (8,185 cells) and laid out again with ``make synth-top
+route-top handoff-top``; the flow took about two minutes from floorplan to views. The whole sign-off then ran
+with ``signoff run signoff/shiyan_ipp.toml -j 4 --record`` at commit 0552993 in 37 minutes::
+
+    SIGNOFF PASS shiyan_ipp: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run (c5a9b85)
+     - second run (0552993)
+   * - verdict
+     - FAIL on rtl and structure
+     - PASS
+   * - setup slack, func SS / shift SS
+     - +34.2 ps / +3.44 ns
+     - +16.3 ps / +3.52 ns
+   * - hold slack, FF, both modes
+     - +12.6 ps
+     - +11.4 ps
+   * - clock latency, skew, port skew, clock slew at TT
+     - 457 ps, 72 ps
+     - 472 ps, 80 ps, 62 ps, 33.6 ps
+   * - power, static drop
+     - 478.7 mW, 1.68% VDD and 1.80% VSS
+     - 478.8 mW, 1.80% (12.6 mV)
+   * - coverage, mutants (all, control)
+     - 98.8% and 97.8%, 93.3% and 95%
+     - 98.8% and 97.8%, 93.3% and 95%
+   * - DRC, LVS, router markers
+     - 0, pass, 0
+     - 0, pass, 0
+
+The own checks ran again on these layouts. Flat timing of the whole hierarchy fails at the slow corner in the
+functional mode, at -23.0 ps from ``xbr0_ready`` to ``u_port0/u_egress.skid_count[1]`` (+126.7 ps at TT,
++204.5 ps at FF, and every shift-mode corner passes)::
+
+    FAIL flat-timing flat func slow: setup -23.0 ps, hold 25.3 ps
+
+The flat run counts the port's 470 ps from the mean clock arrival over every register of the block, which the
+partitions' gated branches raise to 547 ps, 70 ps after the capture register's own clock, and the top's port
+buffer and a hold buffer take 59 ps before the partition pin. The top's sign-off, with the partition's timing
+view, and the partition's own sign-off, with its 525 ps share, both meet the path, so the budgets of the two
+levels do not add up to the flat case. The miss stands in ``signoff/pending``. The other own checks pass: SLVT
+2.72% in the partition and 2.73% in the block, no signal on a reserved M7 track, scan shift through 8 and 36
+chains, every control output known after reset at both levels, the floorplan targets (utilization 52.2%,
+channels 7.776 um), and each check's failing input. The clock slew check has nothing to judge, because the
+constraints set no slew limit on clock paths.

@@ -23,15 +23,15 @@ shiyan_ipp,bench_inserts,510
 shiyan_ipp,bench_latency_max_cycles,9
 shiyan_ipp,bench_lookup_mlps,354.17
 shiyan_ipp,bench_one_vl_gbps,272
-shiyan_ipp,cell_area_um2,1733.68
+shiyan_ipp,cell_area_um2,1748.08
 shiyan_ipp,core_area_um2,101677
 shiyan_ipp,die_area_um2,103196
 shiyan_ipp,excepted_endpoints,0
 shiyan_ipp,exceptions,4
-shiyan_ipp,hold_slack_ns,0.012647
+shiyan_ipp,hold_slack_ns,0.011426
 shiyan_ipp,period_ns,0.941176
-shiyan_ipp,power_mw,478.658
-shiyan_ipp,setup_slack_ns,0.034234
-shiyan_ipp,synth_cells,8174
-shiyan_ipp,timed_endpoints,16454
-shiyan_ipp,wire_length_um,162636
+shiyan_ipp,power_mw,478.773
+shiyan_ipp,setup_slack_ns,0.016323
+shiyan_ipp,synth_cells,8185
+shiyan_ipp,timed_endpoints,16458
+shiyan_ipp,wire_length_um,162620
