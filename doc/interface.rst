@@ -502,7 +502,7 @@ Scan and test
    * - ``test_mode``
      - in
      - 1
-     - Test. Resets come straight from ``core_rst_n`` and ``cfg_rst_n``, around the synchronizers.
+     - Test, top only. Resets come straight from ``core_rst_n`` and ``cfg_rst_n``, around the synchronizers.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 36 (top), 8 (partition)
@@ -517,4 +517,6 @@ Partition ports
 
 ``ipp_port`` has ``core_clk``, a synchronous active-low reset ``rst_n`` registered at the top, the link,
 credit and crossbar ports of one port without the port number (``lnk_data``, ``crd_init``, ``xbr_ready``), the
-update and status chains above, and ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and ``scan_out[7:0]``.
+update and status chains above, and ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``. The partition has no
+``test_mode`` pin, because the reset bypass at the top already acts on the ``rst_n`` that it receives and no cell
+inside would read it.

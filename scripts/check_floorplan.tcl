@@ -184,7 +184,7 @@ proc edge_of {bterm} {
 if {$level eq "ipp_port"} {
   set sides {
     lnk_* south crd_* south xbr_* north upd_in_* east sts_out_* east upd_out_* west sts_in_* west
-    core_clk north rst_n north scan_* north test_mode north
+    core_clk north rst_n north scan_* north
   }
 } else {
   set sides {lnk* south crd* south xbr* north * east}

@@ -41,11 +41,6 @@ input_ns = [0.0, 0.300]
 output_ns = [0.0, 0.300]
 
 [[timing.port]]
-name = "test_mode"
-modes = ["func"]
-input_ns = [0.0, 0.300]
-
-[[timing.port]]
 name = "upd_in*"
 input_ns = [0.0, 0.477]
 
@@ -112,9 +107,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after global placement; in the RTL each scan_out bit only copies its scan_in bit"
-
-# the partition's reset arrives already bypassed at the top in test mode, and its clock gates take scan_en
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "test_mode is a pin of the partition's scan interface in the Shiyan-IPP interface (Partition ports), but the top's reset bypass already acts on the reset that the partition receives, so no cell inside reads it"

@@ -100,7 +100,7 @@ spread_pins $south_east [free_pin_tracks $middle_to $core_right 0.012 0.048 1 $m
 # crossbar side north, with clock, reset and scan in the middle where the top's trunk taps them
 set north_west [bits xbr_data 0 127]
 set north_middle [concat [ports_like xbr_valid] [ports_like xbr_last] [ports_like xbr_abort] [ports_like scan_in*] \
-  [ports_like scan_en] [ports_like test_mode] [ports_like rst_n] [ports_like core_clk] [ports_like scan_out*] [ports_like xbr_ready]]
+  [ports_like scan_en] [ports_like rst_n] [ports_like core_clk] [ports_like scan_out*] [ports_like xbr_ready]]
 set north_east [bits xbr_data 128 255]
 spread_pins $north_west [free_pin_tracks $core_left $middle_from 0.012 0.048 1 $m5_strap $core_margin] M5 north
 spread_pins $north_middle [free_pin_tracks $middle_from $middle_to 0.012 0.048 1 $m5_strap $core_margin] M5 north

@@ -26,7 +26,6 @@ module four_state_port_tb;
   logic sts_in_valid = 1'b0;
   logic [31:0] sts_in_data = '0;
   logic scan_en = 1'b0;
-  logic test_mode = 1'b0;
   logic [7:0] scan_in = '0;
 
   // control outputs
