@@ -3,9 +3,11 @@ create_clock -name core_clk -period 941.176 [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
+# clock-path transition
+set_max_transition 75 -clock_path [get_clocks core_clk]
+
 # test controls, held at 0 in functional use
 set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -63,7 +65,7 @@ set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # scan and test
 # the chains are idle in functional use; a third of the period on either side also times the unstitched feedthrough
-set_input_delay {*}$core -max 300 [get_ports {scan_in* scan_en test_mode}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in* scan_en test_mode}]
+set_input_delay {*}$core -max 300 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$core -max 300 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

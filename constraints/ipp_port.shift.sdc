@@ -3,9 +3,11 @@ create_clock -name scan_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
+# clock-path transition
+set_max_transition 75 -clock_path [get_clocks scan_clk]
+
 # test controls, held at 1 while the chains shift
 set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -25,8 +27,8 @@ set scan [at_mean_arrival scan_clk]
 # through the block's port buffers, 55 ps later and 25 ps earlier, as in functional mode.
 
 # scan and test
-set_input_delay {*}$scan -max 3055 [get_ports {scan_in* scan_en test_mode}]
-set_input_delay {*}$scan -min -25 [get_ports {scan_in* scan_en test_mode}]
+set_input_delay {*}$scan -max 3055 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$scan -min -25 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$scan -max 3055 [get_ports scan_out*]
 set_output_delay {*}$scan -min -25 [get_ports scan_out*]
 
@@ -49,6 +51,6 @@ set_output_delay {*}$scan -max 477 [get_ports {upd_out_valid upd_out_op* upd_out
 set_output_delay {*}$scan -min -30 [get_ports {upd_out_valid upd_out_op* upd_out_addr* upd_out_data* sts_out_valid sts_out_data*}]
 
 # reset
-# test_mode takes the block's reset pins around the synchronizers, so rst_n follows the tester's timing
+# in test mode the block's reset pins bypass their synchronizers, so rst_n follows the tester's timing
 set_input_delay {*}$scan -max 3055 [get_ports rst_n]
 set_input_delay {*}$scan -min -25 [get_ports rst_n]

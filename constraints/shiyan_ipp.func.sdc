@@ -4,6 +4,9 @@ create_clock -name cfg_clk -period 1882.353 [get_ports cfg_clk]
 set_clock_uncertainty -setup 28 [get_clocks {core_clk cfg_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk cfg_clk}]
 
+# clock-path transition
+set_max_transition 75 -clock_path [get_clocks {core_clk cfg_clk}]
+
 # The chip divides cfg_clk from core_clk, and its divider delays cfg_clk by 0 to 80 ps at the pins. The window
 # times every crossing at both of its ends. Paths inside one clock lose it again to reconvergence pessimism
 # removal once the clocks are propagated.

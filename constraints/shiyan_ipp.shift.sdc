@@ -4,6 +4,9 @@ create_clock -name scan_clk -period 10000 [get_ports {core_clk cfg_clk}]
 set_clock_uncertainty -setup 28 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
+# clock-path transition
+set_max_transition 75 -clock_path [get_clocks scan_clk]
+
 # test controls, held at 1 while the chains shift
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]

@@ -12,8 +12,8 @@ foreach line [split $text "\n"] {
   }
 }
 if {![llength $lines]} {
-  puts "N/A clock-slew $label: the constraints set no slew limit on clock paths"
-  exit 0
+  puts "FAIL clock-slew $label: the constraints set no slew limit on clock paths"
+  exit 1
 }
 
 read_corner_libraries $corner

@@ -14,11 +14,13 @@ set_wire_rc -clock -layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
-set clock_slew [clock_path_slew_limit $::env(SDC_FILE)]
-if {$clock_slew eq ""} {
-  set clock_slew 60
-  puts "clock: the constraints set no clock-path slew limit, the tree aims at $clock_slew ps"
+# The tree aims at four fifths of the constraints' clock-path limit, since routed wires add to the slew that
+# the builder estimates from placement.
+set clock_slew_limit [clock_path_slew_limit $::env(SDC_FILE)]
+if {$clock_slew_limit eq ""} {
+  error "the constraints set no clock-path slew limit"
 }
+set clock_slew [expr {0.8 * $clock_slew_limit}]
 
 set macro_clocks [detach_macro_clocks]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
