@@ -149,11 +149,11 @@ clock-slew: $(final_views) $(PORT_VIEWS)/ipp_port_slow.lib
 	@failed=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
 		log=$(CHECKS)/slew_ipp_port_$${mode}_$$corner.log; \
 		$(call clock_slew,ipp_port,$$mode,$$corner,constraints/ipp_port.$$mode.sdc,$$log) || failed=1; \
-		grep -E '^(PASS|FAIL|N/A)' $$log || { echo "FAIL clock-slew ipp_port $$mode $$corner: no verdict"; failed=1; }; \
+		grep -E '^(PASS|FAIL)' $$log || { echo "FAIL clock-slew ipp_port $$mode $$corner: no verdict"; failed=1; }; \
 		log=$(CHECKS)/slew_shiyan_ipp_$${mode}_$$corner.log; \
 		$(call clock_slew,shiyan_ipp,$$mode,$$corner,constraints/shiyan_ipp.$$mode.sdc,$$log,$(PORT_VIEWS)/ipp_port_$$corner.lib) \
 			|| failed=1; \
-		grep -E '^(PASS|FAIL|N/A)' $$log || { echo "FAIL clock-slew shiyan_ipp $$mode $$corner: no verdict"; failed=1; }; \
+		grep -E '^(PASS|FAIL)' $$log || { echo "FAIL clock-slew shiyan_ipp $$mode $$corner: no verdict"; failed=1; }; \
 	done; done; exit $$failed
 clock-slew-fails: $(final_views)
 	@mkdir -p $(CHECKS)
