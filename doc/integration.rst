@@ -170,3 +170,33 @@ synchronizers.
 
 In ``shift`` the scan inputs and outputs are timed with 3.0 ns of input and output delay against the scan
 clock. The longest chain has about 750 flops, which is 7.5 us of shift at 100 MHz.
+
+Chain list
+~~~~~~~~~~
+
+The place stage of each level writes ``scan_chains.txt`` beside its placed checkpoint. It lists every chain
+from its scan input through its flops in shift order to its scan output, one entry per line, each line starting
+with the chain number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - meaning
+   * - ``N clock CLOCK``
+     - the clock pin that shifts chain N
+   * - ``N in scan_in[N]``
+     - the scan input, ahead of the first flop
+   * - ``N P FLOP``
+     - the flop at position P, counted from 0 at the scan input
+   * - ``N partition INSTANCE K``
+     - top only: the chain runs through chain K of that ``ipp_port`` instance, whose flops the partition's
+       list gives
+   * - ``N out scan_out[N]``
+     - the scan output, after the last flop
+
+Flop names are the netlist's instance names without the Verilog escape, so
+``u_counters.g_counter[0].value[0]$_SDFF_PP0_`` stands for ``\u_counters.g_counter[0].value[0]$_SDFF_PP0_``.
+Placement repair and the clock tree may add buffers and inverters to a chain but never reorder it, so the list
+holds for the placed and the routed netlist. The scan shift simulation traces every chain of a netlist back
+from its scan output and fails where a flop, the length or the scan input differs from the list.

@@ -175,6 +175,7 @@ proc stitch_chains {chains first_chain scan_in scan_out} {
 
   set chain $first_chain
   set report {}
+  set stitched {}
   foreach {domain flops} $domains {
     set flops [lsort -integer -index 0 $flops]
     set count [dict get $shares $domain]
@@ -184,8 +185,10 @@ proc stitch_chains {chains first_chain scan_in scan_out} {
       set down [lsort -integer -decreasing -index 1 [lrange $slice 0 [expr {$half - 1}]]]
       set up [lsort -integer -increasing -index 1 [lrange $slice $half end]]
       set previous [port_net "$scan_in\[$chain\]"]
+      set order {}
       foreach entry [concat $down $up] {
         set inst [lindex $entry 2]
+        lappend order [plain_name [$inst getName]]
         set si [$inst findITerm SI]
         if {[$si getNet] ne "NULL"} {
           $si disconnect
@@ -202,10 +205,69 @@ proc stitch_chains {chains first_chain scan_in scan_out} {
       $out disconnect
       $out connect $previous
       lappend report "$chain $domain [llength $slice]"
+      dict set stitched $chain [list $domain $order]
       incr chain
     }
   }
   foreach line $report {
     puts "scan: chain $line flops"
   }
+  write_chain_list $stitched $scan_in $scan_out
+}
+
+proc plain_name {name} {
+  regsub -all {\\(.)} $name {\1} name
+  return $name
+}
+
+# Chain list for the hand-off: one line per flop, each chain opened by its clock and scan input and closed by its
+# scan output. A chain that the top only passes through names the partition instance and its chain instead.
+proc write_chain_list {stitched scan_in scan_out} {
+  global layout_dir
+  set block [ord::get_db_block]
+  set chains {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^(.+)\[(\d+)\]$} [$bterm getName] -> port chain] && $port eq $scan_out} {
+      lappend chains $chain
+    }
+  }
+
+  set file [open $layout_dir/scan_chains.txt w]
+  foreach chain [lsort -integer $chains] {
+    if {[dict exists $stitched $chain]} {
+      lassign [dict get $stitched $chain] domain order
+      puts $file "$chain clock $domain"
+      puts $file "$chain in $scan_in\[$chain\]"
+      set position 0
+      foreach flop $order {
+        puts $file "$chain $position $flop"
+        incr position
+      }
+    } else {
+      set partition [partition_chain [port_net "$scan_out\[$chain\]"] $scan_out]
+      if {$partition eq ""} {
+        close $file
+        error "scan: $scan_out\[$chain\] is neither stitched nor driven by a partition"
+      }
+      puts $file "$chain in $scan_in\[$chain\]"
+      puts $file "$chain partition $partition"
+    }
+    puts $file "$chain out $scan_out\[$chain\]"
+  }
+  close $file
+  puts "scan: [llength $chains] chains listed in $layout_dir/scan_chains.txt"
+}
+
+# the partition instance and chain whose scan output drives a net, empty if none does
+proc partition_chain {net scan_out} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock] || [$iterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    if {[regexp {^(.+)\[(\d+)\]$} [[$iterm getMTerm] getName] -> pin index] && $pin eq $scan_out} {
+      return "[plain_name [$inst getName]] $index"
+    }
+  }
+  return ""
 }

@@ -7,21 +7,71 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist
 
-record_pattern = re.compile(r"^scan: chain (\d+) (\S+) (\d+) flops$")
 buffer_pattern = re.compile(r"^(BUF|HB)")
 inverter_pattern = re.compile(r"^(INV|CKINV)")
 
 
-def read_record(path):
+class Listed:
+    def __init__(self):
+        self.clock = None
+        self.scan_in = None
+        self.scan_out = None
+        self.flops = []
+        self.partition = None
+
+
+def read_list(path):
     chains = {}
     with open(path) as handle:
-        for line in handle:
-            match = record_pattern.match(line.strip())
-            if match:
-                chains[int(match.group(1))] = (match.group(2), int(match.group(3)))
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) < 3 or not fields[0].isdigit():
+                sys.exit(f"chains: {path} line {number} is not a chain entry")
+            chain = chains.setdefault(int(fields[0]), Listed())
+            kind = fields[1]
+            if kind == "clock":
+                chain.clock = fields[2]
+            elif kind == "in":
+                chain.scan_in = fields[2]
+            elif kind == "out":
+                chain.scan_out = fields[2]
+            elif kind == "partition" and len(fields) == 4 and fields[3].isdigit():
+                chain.partition = (fields[2], int(fields[3]))
+            elif kind.isdigit() and int(kind) == len(chain.flops):
+                chain.flops.append(fields[2])
+            else:
+                sys.exit(f"chains: {path} line {number} is out of order or unknown")
     if not chains:
-        sys.exit(f"chains: no stitched chain is recorded in {path}")
+        sys.exit(f"chains: {path} lists no chain")
     return chains
+
+
+# the listed flops of a chain, a partition's chain taken from that partition's list
+def expected_flops(listed, sub_list):
+    if listed.partition is None:
+        return listed.clock, listed.flops
+    instance, index = listed.partition
+    if index not in sub_list:
+        return None, []
+    sub = sub_list[index]
+    return sub.clock, [f"{instance}/{flop}" for flop in sub.flops]
+
+
+# netlist names keep their escape, the list has none
+def plain(name):
+    return re.sub(r"(^|/)\\", r"\1", name)
+
+
+def differences(expected, traced):
+    found = []
+    for position in range(max(len(expected), len(traced))):
+        listed = expected[position] if position < len(expected) else "nothing"
+        netlist_flop = plain(traced[position]) if position < len(traced) else "nothing"
+        if listed != netlist_flop:
+            found.append(f"position {position}: the netlist has {netlist_flop}, the list {listed}")
+    return found
 
 
 def only_module(modules, path):
@@ -100,9 +150,9 @@ def dut_instance(module, clocks, ties):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--record", required=True)
+    parser.add_argument("--list", required=True)
     parser.add_argument("--partition-netlist")
-    parser.add_argument("--partition-record")
+    parser.add_argument("--partition-list")
     parser.add_argument("--cells", action="append", required=True)
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--tie", action="append", default=[])
@@ -112,33 +162,49 @@ def main():
     outputs = netlist.cell_outputs(args.cells)
     submodules = {}
     sub_chains = {}
-    sub_record = {}
+    sub_list = {}
     if args.partition_netlist:
         partition = only_module(netlist.read_netlist(args.partition_netlist), args.partition_netlist)
         submodules[partition.name] = partition
         sub_chains[partition.name] = trace_all(partition, outputs, {}, {})
-        sub_record = read_record(args.partition_record)
+        sub_list = read_list(args.partition_list)
 
     module = only_module(netlist.read_netlist(args.netlist), args.netlist)
-    record = read_record(args.record)
+    chain_list = read_list(args.list)
     chains = trace_all(module, outputs, submodules, sub_chains)
 
     lengths = []
     inverts = []
     report = []
-    for chain, (flops, inverters, end) in chains.items():
-        if chain in record:
-            domain, length = record[chain]
-        elif sub_record:
-            domain, length = sub_record[chain % len(sub_record)]
-        else:
-            sys.exit(f"chains: chain {chain} is in no record")
-        lengths.append(length)
-        inverts.append((length + inverters) % 2)
-        agrees = end == f"scan_in[{chain}]" and len(flops) == length
-        report.append(f"chain {chain}: {length} flops stitched on {domain}, {len(flops)} traced back to {end}, "
-                      f"{inverters} inverters{'' if agrees else ', DIFFERS'}")
+    details = []
+    failed = []
+    for chain in sorted(set(chains) | set(chain_list)):
+        if chain not in chains:
+            failed.append(chain)
+            report.append(f"chain {chain}: listed, but the netlist has no scan_out[{chain}]")
+            continue
+        flops, inverters, end = chains[chain]
+        if chain not in chain_list:
+            failed.append(chain)
+            report.append(f"chain {chain}: {len(flops)} flops traced back to {end}, in no list")
+            continue
+        listed = chain_list[chain]
+        domain, expected = expected_flops(listed, sub_list)
+        found = differences(expected, flops)
+        if listed.scan_in != end:
+            found.insert(0, f"traced back to {end}, listed from {listed.scan_in}")
+        if listed.scan_out != f"scan_out[{chain}]":
+            found.insert(0, f"listed to {listed.scan_out}")
+        if not expected:
+            found.insert(0, "no flop listed")
+        if found:
+            failed.append(chain)
+        lengths.append(len(expected))
+        inverts.append((len(expected) + inverters) % 2)
+        report.append(f"chain {chain}: {len(expected)} flops listed on {domain}, {len(flops)} traced back to {end}, "
+                      f"{inverters} inverters{f', {len(found)} DIFFER' if found else ''}")
         report += [f"  {position} {flop}" for position, flop in enumerate(flops)]
+        details += [f"chain {chain} {line}" for line in found[:5]]
 
     ties = dict(item.split("=", 1) for item in args.tie)
     os.makedirs(args.out, exist_ok=True)
@@ -153,6 +219,13 @@ def main():
     for line in report:
         if not line.startswith(" "):
             print(line)
+    for line in details:
+        print(line)
+
+    if failed:
+        print(f"SCAN LIST FAIL: {len(failed)} of {len(chains)} chains differ from {args.list}")
+        sys.exit(1)
+    print(f"SCAN LIST PASS: {len(chains)} chains, {sum(lengths)} flops in the listed order")
 
 
 if __name__ == "__main__":
