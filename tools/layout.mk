@@ -1,4 +1,5 @@
-# layout through placement by laypnr: one stage a script under flow/, a checkpoint (.odb, .def, .v) after each
+# layout through placement by laypnr: one stage a script under flow/, a checkpoint (.odb, .def, .v) after each,
+# and the scan chain list from placement
 
 LAYOUT_ROUTER := laypnr
 LAYOUT_THREADS := 4
@@ -62,7 +63,8 @@ $(PORT_LAYOUT)/2_pdn.odb $(PORT_LAYOUT)/2_pdn.def &: $(PORT_LAYOUT)/2_pdn.sums
 	$(call port_stage,pdn)
 $(PORT_LAYOUT)/3_scan.odb $(PORT_LAYOUT)/3_scan.def &: $(PORT_LAYOUT)/3_scan.sums
 	$(call port_stage,scan_swap)
-$(PORT_LAYOUT)/4_place.odb $(PORT_LAYOUT)/4_place.def $(PORT_LAYOUT)/4_place.v &: $(PORT_LAYOUT)/4_place.sums
+$(PORT_LAYOUT)/4_place.odb $(PORT_LAYOUT)/4_place.def $(PORT_LAYOUT)/4_place.v \
+		$(PORT_LAYOUT)/scan_chains.txt &: $(PORT_LAYOUT)/4_place.sums
 	$(call port_stage,place)
 	@if grep -E 'unconstrained endpoints|PSM-9098' $(@D)/place.log; then echo "place: an endpoint is unconstrained or a supply is cut off"; exit 1; fi
 
@@ -94,7 +96,8 @@ $(TOP_LAYOUT)/2_pdn.odb $(TOP_LAYOUT)/2_pdn.def &: $(TOP_LAYOUT)/2_pdn.sums
 	$(call top_stage,pdn)
 $(TOP_LAYOUT)/3_scan.odb $(TOP_LAYOUT)/3_scan.def &: $(TOP_LAYOUT)/3_scan.sums
 	$(call top_stage,scan_swap)
-$(TOP_LAYOUT)/4_place.odb $(TOP_LAYOUT)/4_place.def $(TOP_LAYOUT)/4_place.v &: $(TOP_LAYOUT)/4_place.sums
+$(TOP_LAYOUT)/4_place.odb $(TOP_LAYOUT)/4_place.def $(TOP_LAYOUT)/4_place.v \
+		$(TOP_LAYOUT)/scan_chains.txt &: $(TOP_LAYOUT)/4_place.sums
 	$(call top_stage,place)
 	@if grep -E 'unconstrained endpoints|PSM-9098' $(@D)/place.log; then echo "place: an endpoint is unconstrained or a supply is cut off"; exit 1; fi
 

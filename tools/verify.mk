@@ -33,50 +33,68 @@ $(VERIFY_DIR)/cells.f: $(kit_models) $(wildcard models/*.sv)
 
 # scan shift
 scan_dir := $(VERIFY_DIR)/scan_shift
+scan_cases := tests/cases/scan_shift
 
-# $(call scan_shift,folder,netlists,chain options): chain lengths and polarities, then the shift itself
-define scan_shift
-	rm -rf $(1) && mkdir -p $(1)
-	$(PYTHON) scripts/scan_shift/chains.py --cells $(kit_cells) --out $(1) $(3) > $(1)/chains.log
-	cat $(1)/chains.log
+# $(call scan_list,folder,chain options): every chain traced from the netlist against the stitching's list,
+# flop by flop, which also gives the lengths and polarities for the shift
+scan_list = $(PYTHON) scripts/scan_shift/chains.py --cells $(kit_cells) --out $(1) $(2) | tee $(1)/chains.log
+
+# $(call scan_sim,folder,netlists)
+define scan_sim
 	$(VERIFY_SIM) -f $(VERIFY_DIR)/cells.f $(2) +incdir+$(1) scripts/scan_shift/scan_shift_tb.sv \
 		--top scan_shift_tb > $(1)/sim.log 2>&1 || true
+	grep -v '^chain' $(1)/sim.log | tail -20
+endef
+
+# $(call scan_shift,folder,netlists,chain options)
+define scan_shift
+	rm -rf $(1) && mkdir -p $(1)
+	$(call scan_list,$(1),$(3))
+	$(call scan_sim,$(1),$(2))
 endef
 
 scan-shift: scan-shift-port scan-shift-top
 
 scan-shift-port: $(VERIFY_DIR)/cells.f
-	$(call need,$(PORT_LAYOUT)/$(VERIFY_STAGE).v $(PORT_LAYOUT)/place.log)
+	$(call need,$(PORT_LAYOUT)/$(VERIFY_STAGE).v $(PORT_LAYOUT)/scan_chains.txt)
 	$(call scan_shift,$(scan_dir)/ipp_port,$(PORT_LAYOUT)/$(VERIFY_STAGE).v,--netlist $(PORT_LAYOUT)/$(VERIFY_STAGE).v \
-		--record $(PORT_LAYOUT)/place.log --clock core_clk --tie "rst_n=1'b1")
-	grep -v '^chain' $(scan_dir)/ipp_port/sim.log | tail -20
+		--list $(PORT_LAYOUT)/scan_chains.txt --clock core_clk --tie "rst_n=1'b1")
 	grep -q '^SCAN SHIFT PASS' $(scan_dir)/ipp_port/sim.log
 
 scan-shift-top: $(VERIFY_DIR)/cells.f
-	$(call need,$(TOP_LAYOUT)/$(VERIFY_STAGE).v $(TOP_LAYOUT)/place.log $(PORT_LAYOUT)/$(VERIFY_STAGE).v $(PORT_LAYOUT)/place.log)
+	$(call need,$(TOP_LAYOUT)/$(VERIFY_STAGE).v $(TOP_LAYOUT)/scan_chains.txt $(PORT_LAYOUT)/$(VERIFY_STAGE).v \
+		$(PORT_LAYOUT)/scan_chains.txt)
 	$(call scan_shift,$(scan_dir)/shiyan_ipp,$(TOP_LAYOUT)/$(VERIFY_STAGE).v $(PORT_LAYOUT)/$(VERIFY_STAGE).v, \
-		--netlist $(TOP_LAYOUT)/$(VERIFY_STAGE).v --record $(TOP_LAYOUT)/place.log \
-		--partition-netlist $(PORT_LAYOUT)/$(VERIFY_STAGE).v --partition-record $(PORT_LAYOUT)/place.log \
+		--netlist $(TOP_LAYOUT)/$(VERIFY_STAGE).v --list $(TOP_LAYOUT)/scan_chains.txt \
+		--partition-netlist $(PORT_LAYOUT)/$(VERIFY_STAGE).v --partition-list $(PORT_LAYOUT)/scan_chains.txt \
 		--clock core_clk --clock cfg_clk --tie "core_rst_n=1'b1" --tie "cfg_rst_n=1'b1")
-	grep -v '^chain' $(scan_dir)/shiyan_ipp/sim.log | tail -20
 	grep -q '^SCAN SHIFT PASS' $(scan_dir)/shiyan_ipp/sim.log
 
-# A copy of the partition with flop 99 of chain 3 cut out of the chain must fail on that chain alone,
-# against the lengths that the stitching recorded.
-broken_chain := $(scan_dir)/broken
+# Copies of the partition that the list must refuse, each on one chain: flops 200 and 400 of chain 5 trading
+# places, which keeps the shift correct, and flop 99 of chain 3 cut out, which the shift must also fail on.
+broken := $(scan_dir)/broken
+port_list_options = --list $(PORT_LAYOUT)/scan_chains.txt --clock core_clk --tie "rst_n=1'b1"
 scan-shift-fails: $(VERIFY_DIR)/cells.f
-	$(call need,$(PORT_LAYOUT)/$(VERIFY_STAGE).v $(PORT_LAYOUT)/place.log)
-	mkdir -p $(broken_chain)/order
-	$(PYTHON) scripts/scan_shift/chains.py --netlist $(PORT_LAYOUT)/$(VERIFY_STAGE).v --record $(PORT_LAYOUT)/place.log \
-		--cells $(kit_cells) --out $(broken_chain)/order > /dev/null
-	$(PYTHON) scripts/scan_shift/break_link.py --netlist $(PORT_LAYOUT)/$(VERIFY_STAGE).v \
-		--chains $(broken_chain)/order/chains.txt --chain 3 --position 100 --out $(broken_chain)/ipp_port.v
-	$(call scan_shift,$(broken_chain)/run,$(broken_chain)/ipp_port.v,--netlist $(broken_chain)/ipp_port.v \
-		--record $(PORT_LAYOUT)/place.log --clock core_clk --tie "rst_n=1'b1")
-	grep -v '^chain' $(broken_chain)/run/sim.log | tail -20
-	grep -q '^chain 3: [0-9]* flops, [0-9]* bits checked, [1-9][0-9]* wrong' $(broken_chain)/run/sim.log
-	grep -q 'SCAN SHIFT FAIL: 1 of 8 chains' $(broken_chain)/run/sim.log
-	@echo "PASS: the scan shift refused a partition with a flop cut out of chain 3"
+	$(call need,$(PORT_LAYOUT)/$(VERIFY_STAGE).v $(PORT_LAYOUT)/scan_chains.txt)
+	rm -rf $(broken) && mkdir -p $(broken)/order $(broken)/swapped $(broken)/cut
+	$(call scan_list,$(broken)/order,--netlist $(PORT_LAYOUT)/$(VERIFY_STAGE).v $(port_list_options)) > /dev/null
+
+	$(PYTHON) $(scan_cases)/swap_flops.py --netlist $(PORT_LAYOUT)/$(VERIFY_STAGE).v \
+		--chains $(broken)/order/chains.txt --chain 5 --first 200 --second 400 --out $(broken)/swapped/ipp_port.v
+	! $(call scan_list,$(broken)/swapped,--netlist $(broken)/swapped/ipp_port.v $(port_list_options))
+	grep -q '^chain 5 position 200: ' $(broken)/swapped/chains.log
+	grep -q '^chain 5 position 400: ' $(broken)/swapped/chains.log
+	grep -q '^SCAN LIST FAIL: 1 of 8 chains' $(broken)/swapped/chains.log
+
+	$(PYTHON) $(scan_cases)/break_link.py --netlist $(PORT_LAYOUT)/$(VERIFY_STAGE).v \
+		--chains $(broken)/order/chains.txt --chain 3 --position 100 --out $(broken)/cut/ipp_port.v
+	! $(call scan_list,$(broken)/cut,--netlist $(broken)/cut/ipp_port.v $(port_list_options))
+	grep -q '^chain 3 position 99: ' $(broken)/cut/chains.log
+	grep -q '^SCAN LIST FAIL: 1 of 8 chains' $(broken)/cut/chains.log
+	$(call scan_sim,$(broken)/cut,$(broken)/cut/ipp_port.v)
+	grep -q '^chain 3: [0-9]* flops, [0-9]* bits checked, [1-9][0-9]* wrong' $(broken)/cut/sim.log
+	grep -q 'SCAN SHIFT FAIL: 1 of 8 chains' $(broken)/cut/sim.log
+	@echo "PASS: the chain list refused two flops traded in chain 5 and a flop cut out of chain 3, and the shift the cut"
 
 # four-state reset
 four_state_dir := $(VERIFY_DIR)/four_state
