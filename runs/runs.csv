@@ -27,3 +27,5 @@ signoff-shiyan_ipp,c5a9b85,shiyan_ipp,signoff,0,0,12.6,0,0,1733.7,13738,SIGNOFF 
 own-checks-final,c5a9b85,both,final,0,0,10.1,,,,,make route-checks route-checks-fail verify check-floorplan check-floorplan-fails all pass; flat setup +29.1 ps at SS and hold +10.1 ps at FF; SLVT 2.64%; M7 clear; clock slew N/A (no limit in the constraints)
 signoff-shiyan_ipp-2,0552993,shiyan_ipp,signoff,0,0,11.4,0,0,1748.1,13896,SIGNOFF PASS after synthesis and layout again from the frozen RTL; setup +16.3 ps; IR 1.80%; power 478.8 mW; 37 min
 own-checks-final-2,0552993,both,final,-23.0,,25.3,,,,,flat timing fails at SS func (-23.0 ps xbr0_ready to u_port0 skid count); SLVT 2.73%; M7 clear; scan shift and four-state pass; floorplan checks pass
+scan-list,371bb88,ipp_port,place,0,0,-0.6,,,3786.4,24092,placed again from the current 3_scan.odb in 6.4 s on 4 threads; chain list written; list and shift pass; traded and cut chains fail
+scan-list,371bb88,shiyan_ipp,place,0,0,-59.2,,,1560.4,13645,placed again from the current 3_scan.odb in 7.4 s on 4 threads; chain list written; list and shift pass over the partition
