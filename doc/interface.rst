@@ -367,30 +367,116 @@ meet, and at full rate one bank cycle in three and two result-table cycles in th
 Update protocol
 ~~~~~~~~~~~~~~~
 
-The top's update engine inserts endpoints into its master copy and sends the changes down the chain so that
-every lookup returns the result of the old or of the new table for its own key, never a mix:
+The top's update engine inserts endpoints into its master copy and sends the changes down the chain. An insert
+is carried out in steps, each of which is sent whole before the next starts: a write into a leaf with room, a
+split, a rotation or a split across the root. Every lookup returns the result of the old or of the new table
+for its own key, never a mix. A rotation keeps the set of endpoints, so a lookup that meets one returns the
+unchanged result. The messages of every step follow three rules:
 
-#. First it writes what no lookup can reach: a result into a free entry, and for a split the new node and its
-   results into free slots.
-#. It then makes the change visible, top-down: root, then level 1, then leaf. A lookup reads level 1 one cycle
-   after its root compare and the leaf two cycles after level 1, so the visible writes of one insert are
-   spaced at least four cycles apart on the chain.
+#. First the step writes what no lookup can reach: a result into a free entry, and for a split the new node
+   and its results into free slots.
+#. It then makes the change visible. A split writes top-down: root, then level 1, then leaf. A rotation and a
+   split across the root write the receiving node first, then the node that holds the separator, then the
+   giving node. Every message follows the one before it by at least four cycles on the chain.
 #. A result write that depends on a commit (an entry the commit releases, or the old leaf's gap-0 entry in a
-   split to the left) is sent no earlier than six cycles after that commit. A root commit can be held one
-   cycle by a bank read, a lookup whose root compare falls in that cycle still sees the old root, and its
-   result read comes five cycles later, so five cycles are not enough. The chain model and the pipeline
+   split to the left) is sent no earlier than six cycles after that commit. This includes the first result
+   write of a step into an entry that the last write of the step before it released. A root commit can be
+   held one cycle by a bank read, a lookup whose root compare falls in that cycle still sees the old root, and
+   its result read comes five cycles later, so five cycles are not enough. The chain model and the pipeline
    model (Shiyan-IPP protocol models) show both bounds.
+
+A lookup reads level 1 one cycle after its root compare and the leaf two cycles after level 1, and a
+partition applies writes in order. In a split, a lookup that passed the old parent therefore reads the old
+child. In a rotation the receiver gains keys only in a range that the old separator still sends elsewhere,
+and the giver loses keys only in a range that the new separator already sends elsewhere, so a lookup that
+passed the old separator reads the giver before its write lands.
+
+Splits
+^^^^^^
 
 A full node splits in one of three ways. When the new key is above every key of the node, the node stays, the
 new key goes up as separator, and a new node to its right starts with no keys and one gap. When the new key is
 below every key of the node, the node stays, the new key goes up as separator, and a new node to its left
 starts with no keys and one gap. The old node's gap 0 result then becomes the new key's result, and the new
 node's gap takes the old one. Otherwise the K + 1 keys split evenly: the lower ``floor(K/2)`` stay, the next
-goes up, and the rest move to a new node to the right. An insert that would split a full root is refused, with
-nothing written. Leaves and level-1 nodes take the lowest free slot. Slots are freed only by a core reset.
+goes up, and the rest move to a new node to the right. Leaves and level-1 nodes take the lowest free slot.
+Slots are freed only by a core reset.
 
-An ascending or a descending load therefore fills the tree to ``(K + 1)^3 - 1`` endpoints. Other orders can be
-refused earlier, because there is no delete and no rebalancing.
+Rotations
+^^^^^^^^^
+
+Leaves are ordered by their keys, from the first child of the root's first level-1 node to the last child of
+its last one. Two adjacent leaves have one separator, the key between them in their lowest common ancestor.
+It is held in their level-1 node when both are its children, and in the root when one is the last child of a
+level-1 node and the other the first child of the next. Adjacent level-1 nodes are separated by a root key. In
+the table below, S is a result write, N a node write and R a root write, in the order they are sent, and the
+separator write is R when the separator is a root key. A node has room when it holds fewer than K keys. A
+receiver always has room, so its block has a free entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - messages
+   * - leaf rotation to the right: leaf A gives its largest key a to its right neighbour B through the
+       separator s
+     - S: the result of a into a free entry e of B's block. N: B with the keys s, b0, b1 and so on, gap 0 to
+       e, gap 1 to B's old gap-0 entry (the result of s) and the later gaps as before. N or R: s replaced by
+       a. N: A without a, which releases the entry of A's last gap.
+   * - leaf rotation to the left: leaf B gives its smallest key b0 to its left neighbour A through the
+       separator s
+     - S: the result of s, copied from B's gap-0 entry, into a free entry e of A's block. N: A with s added as
+       its largest key and its new last gap to e. N or R: s replaced by b0. N: B without b0, gap 0 to B's old
+       gap-1 entry (the result of b0) and the later gaps as before, which releases B's old gap-0 entry.
+   * - insert by rotation: the new key x is above every key of the full leaf L, and its right neighbour R
+       has room
+     - S: the result of x into a free entry e of R's block. N: R with the keys s, r0, r1 and so on, gap 0 to
+       e and gap 1 to R's old gap-0 entry. N or R: s replaced by x. L is not written.
+   * - level-1 rotation to the right: level-1 node P1 gives its largest key p and its last child C to its
+       right neighbour P2 through the root key r
+     - N: P2 with the keys r, q0, q1 and so on, child 0 C and child 1 P2's old child 0. R: r replaced by p.
+       N: P1 without p and C.
+   * - level-1 rotation to the left: P2 gives its smallest key q0 and its child 0 D to P1 through r
+     - N: P1 with r added as its largest key and D as its last child. R: r replaced by q0. N: P2 without q0
+       and D.
+   * - split across the root: L is the last child of the full level-1 node P, whose right neighbour Q has
+       room, and r is the root key between P and Q
+     - L splits with x so that the new leaf L' lies to its right: as above every key when x is, and evenly
+       otherwise, also when x is below every key. The results of L' and L' itself are written as in a split.
+       N: Q with the keys r, q0, q1 and so on, child 0 L' and child 1 Q's old child 0. R: r replaced by the
+       separator of the split. For an even split the old leaf follows as in a split, with the dependent
+       result write when x stays in L.
+
+A level-1 rotation moves no result, because the result of an internal key is held in gap 0 of the first leaf
+of its right subtree, and that leaf is the same before and after.
+
+Insert policy
+^^^^^^^^^^^^^
+
+An insert of a key that is already an endpoint writes its new result into the endpoint's entry and nothing
+else. For any other key x, let L be the leaf that x searches to and P its level-1 node. Distances are counted
+in leaves, or in level-1 nodes, along the key order. The engine takes the first rule that applies, and after a
+step that has not placed x it searches again from the root:
+
+#. L has room: x is written into L (a result write, then the leaf).
+#. L's right neighbour has room: when x is above every key of L, x is inserted by rotation. Otherwise L
+   gives its largest key to the right neighbour.
+#. L's left neighbour has room: L gives its smallest key to the left neighbour.
+#. P has room: L splits, and its separator goes into P.
+#. The root has room: L and P split, and P's separator goes into the root.
+#. Some leaf has room: of these, N is the nearest to L, the right one of two at the same distance. N's
+   neighbour on L's side gives one key to N by a leaf rotation.
+#. Some level-1 node has room: of these, Q is the nearest to P, the right one of two at the same distance.
+   When Q is P's right neighbour and L is P's last child, L splits across the root into Q. Otherwise Q's
+   neighbour on P's side gives Q one key, with its child on Q's side, by a level-1 rotation.
+#. Every node is full: the table holds ``(K + 1)^3 - 1`` endpoints, and the insert is refused with nothing
+   written.
+
+An insert is therefore refused only when the table is full, whatever the order of the keys. Ascending and
+descending loads never rotate, because each new key lands in the last or the first leaf and the leaf next to
+it is full. One insert sends at most ``4(K + 1)^2 - 1`` chain messages (255 at K = 7, which are 63 leaf
+rotations and an insert by rotation), and the Shiyan-IPP specification, section Range table and updates,
+derives its longest time.
 
 AXI4-Lite slave (east edge)
 ---------------------------
@@ -449,9 +535,10 @@ in its strobes, does nothing and is answered OKAY. A read and a write of the sam
 in the same cycle return the old value.
 
 An insert of a key that is already an endpoint replaces its result (bit 2 of ``STATUS``). An insert into a
-full root is refused (bit 1) and changes nothing. Inserts are carried out one at a time. Busy falls once the
+full table is refused (bit 1) and changes nothing. Inserts are carried out one at a time. Busy falls once the
 insert's last message has left the top, and all four ports have applied it within 16 ``core_clk`` cycles
-after that.
+after that. An insert that rotates keys can keep busy at 1 for up to 4,000 ``core_clk`` cycles (3.8 us at
+K = 7), and no insert keeps it longer.
 
 A counter read sends a request down the update chain and waits for the answer on the status chain, which takes
 fewer than 32 ``core_clk`` cycles. The value is the counter's value in the cycle the request reaches the
