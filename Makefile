@@ -59,7 +59,7 @@ lock:
 validate:
 	for config in signoff/*.toml; do signoff validate $$config; done
 
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench: bench-port bench-top
 bench-port:
 	signoff run signoff/ipp_port.toml --only $(BENCH_CHECKS) --out build/signoff/ipp_port.bench -j 4
