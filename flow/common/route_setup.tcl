@@ -48,7 +48,7 @@ proc clock_path_slew_limit {sdc_file} {
   set limit ""
   foreach line [split [string map {"\\\n" " "} $text] "\n"] {
     if {[regexp {^\s*set_max_transition\s} $line] && [string match *-clock_path* $line]} {
-      foreach word [lrange $line 1 end] {
+      foreach word [lrange [regexp -all -inline {\S+} $line] 1 end] {
         if {[string is double -strict $word]} {
           set limit [expr {$limit eq "" ? $word : min($limit, $word)}]
           break
@@ -448,6 +448,70 @@ proc balance_partition_clocks {clock master tolerance cell} {
     detailed_placement
   }
   estimate_parasitics -placement
+}
+
+# The delay buffers at a partition's clock pin come in steps of 20 to 45 ps, coarser than the tolerance. With
+# insert set, a partition whose registers lead the top's mean gains buffers until it is within the tolerance.
+# Then each buffer of the chain, from the pin up, takes the cell that brings the partition's registers closest
+# to the top's mean. A resize keeps every wire, so that on extracted wires the chain is only resized.
+proc pin_driver {inst_name pin} {
+  set iterm [[[ord::get_db_block] findInst $inst_name] findITerm $pin]
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return NULL
+}
+
+proc partition_offset {name clock master} {
+  return [lindex [dict get [partition_clock_offsets $clock $master] $name] 0]
+}
+
+proc delay_chain {name clock} {
+  set chain {}
+  set buffer [pin_driver $name $clock]
+  while {$buffer ne "NULL" && [string match ${name}_clock_delay* [$buffer getName]]} {
+    lappend chain [$buffer getName]
+    set driver NULL
+    foreach iterm [[[input_of $buffer] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set buffer $driver
+  }
+  return $chain
+}
+
+proc trim_partition_clocks {clock master tolerance cells insert} {
+  set ::clock_tree_built 1
+  foreach inst [get_cells -filter "ref_name == $master" *] {
+    set name [get_full_name $inst]
+    foreach buffer [delay_chain $name $clock] {
+      unset_dont_touch [get_cells $buffer]
+    }
+    while {$insert && [llength [delay_chain $name $clock]] < 4 && [partition_offset $name $clock $master] < -$tolerance} {
+      insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $name/$clock] -buffer_name ${name}_clock_delay \
+        -net_name ${name}_clock_delay
+      estimate_parasitics -placement
+    }
+    foreach buffer [delay_chain $name $clock] {
+      set best {}
+      foreach cell $cells {
+        replace_cell [get_cells $buffer] $cell
+        set offset [partition_offset $name $clock $master]
+        if {![llength $best] || abs($offset) < abs([lindex $best 1])} {
+          set best [list $cell $offset]
+        }
+      }
+      replace_cell [get_cells $buffer] [lindex $best 0]
+      set_dont_touch [get_cells $buffer]
+    }
+    puts [format "clock: %s registers %+.1f ps from the top's mean after the trim, delay chain %s" $name \
+      [partition_offset $name $clock $master] \
+      [join [lmap buffer [delay_chain $name $clock] {[[[ord::get_db_block] findInst $buffer] getMaster] getName}] {, }]]
+  }
 }
 
 # A related clock whose tree ends earlier than the reference clock's gets a chain of buffers at its root, one

@@ -28,6 +28,8 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
 set macro_taps [attach_macro_clocks $macro_clocks BUFx12_ASAP7_75t_L]
 balance_macro_clocks $macro_taps core_clk 10
 balance_partition_clocks core_clk ipp_port 10 BUFx4_ASAP7_75t_R
+trim_partition_clocks core_clk ipp_port 5 $partition_delay_cells 1
+estimate_parasitics -placement
 balance_related_clock cfg_clk core_clk 10 BUFx2_ASAP7_75t_R
 detailed_placement
 report_cts

@@ -60,6 +60,7 @@ report_port_registers 6_2_route core_clk
 set before [net_snapshot]
 global_route -start_incremental
 trim_related_clock cfg_clk core_clk 10 BUFx2_ASAP7_75t_R
+trim_partition_clocks core_clk ipp_port 5 $partition_delay_cells 0
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5

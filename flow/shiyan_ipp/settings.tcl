@@ -27,3 +27,9 @@ set scan_exclude {*reset_sync.stage_n*}
 
 # global placement target density over the free rows
 set place_density 0.55
+
+# cells that trim the delay at each partition's clock pin
+set partition_delay_cells {
+  BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+}
