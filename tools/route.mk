@@ -12,7 +12,7 @@ route_common := flow/common/setup.tcl flow/common/report.tcl flow/common/route_s
 
 .PHONY: route route-port route-top cts-port cts-top routed-port routed-top gds-port gds-top handoff handoff-port \
 	handoff-top route-checks route-checks-fail flat-timing clock-slew slvt-share m7-tracks flat-timing-fails \
-	clock-slew-fails slvt-share-fails m7-tracks-fails
+	clock-slew-fails slvt-share-fails m7-tracks-fails check-abstract check-abstract-fails
 route: route-port route-top
 cts-port: $(PORT_LAYOUT)/5_cts.odb
 routed-port: $(PORT_LAYOUT)/6_2_route.odb
@@ -51,8 +51,8 @@ views_sdc = grep -v '^set_driving_cell' $< > $@
 $(PORT_VIEWS)/views.sdc: constraints/ipp_port.func.sdc
 	@mkdir -p $(@D)
 	$(views_sdc)
-$(PORT_VIEWS)/views.sums: flow/common/route_views.tcl $(route_common) $(PORT_LAYOUT)/final.odb $(PORT_LAYOUT)/final.spef \
-	$(PORT_VIEWS)/views.sdc
+$(PORT_VIEWS)/views.sums: flow/common/route_views.tcl flow/common/abstract_lef.py $(route_common) $(PORT_LAYOUT)/final.odb \
+	$(PORT_LAYOUT)/final.spef $(PORT_VIEWS)/views.sdc
 $(PORT_VIEWS)/ipp_port.lef $(PORT_VIEWS)/ipp_port_slow.lib $(PORT_VIEWS)/ipp_port_typical.lib \
 		$(PORT_VIEWS)/ipp_port_fast.lib &: $(PORT_VIEWS)/views.sums
 	for corner in slow typical fast; do \
@@ -83,8 +83,8 @@ $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v $(TOP_LAYO
 $(TOP_VIEWS)/views.sdc: constraints/shiyan_ipp.func.sdc
 	@mkdir -p $(@D)
 	$(views_sdc)
-$(TOP_VIEWS)/views.sums: flow/common/route_views.tcl $(route_common) $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.spef \
-	$(TOP_VIEWS)/views.sdc $(PORT_VIEWS)/ipp_port_typical.lib
+$(TOP_VIEWS)/views.sums: flow/common/route_views.tcl flow/common/abstract_lef.py $(route_common) $(TOP_LAYOUT)/final.odb \
+	$(TOP_LAYOUT)/final.spef $(TOP_VIEWS)/views.sdc $(PORT_VIEWS)/ipp_port_typical.lib
 $(TOP_VIEWS)/shiyan_ipp.lef $(TOP_VIEWS)/shiyan_ipp_slow.lib $(TOP_VIEWS)/shiyan_ipp_typical.lib \
 		$(TOP_VIEWS)/shiyan_ipp_fast.lib &: $(TOP_VIEWS)/views.sums
 	for corner in slow typical fast; do \
@@ -95,20 +95,28 @@ $(TOP_VIEWS)/shiyan_ipp.lef $(TOP_VIEWS)/shiyan_ipp_slow.lib $(TOP_VIEWS)/shiyan
 			> $(@D)/views_$$corner.log 2>&1 || { tail -40 $(@D)/views_$$corner.log; exit 1; }; \
 	done
 
-# the rest of the hand-off: GDS, netlist, parasitics and constraints of each level, copied as they stand
+# The rest of the hand-off is copied as it stands: GDS, netlist, parasitics, constraints and the scan chain
+# list of each level, and a manifest of every file with its sum, the commit and the runs that made it.
 handoff: handoff-port handoff-top
-handoff-port: $(PORT_VIEWS)/ipp_port.lef $(PORT_VIEWS)/ipp_port_slow.lib \
-		$(PORT_LAYOUT)/final.gds $(PORT_LAYOUT)/final.v $(PORT_LAYOUT)/final.spef
-	cp $(PORT_LAYOUT)/final.gds $(PORT_VIEWS)/ipp_port.gds
-	cp $(PORT_LAYOUT)/final.v $(PORT_VIEWS)/ipp_port.v
-	cp $(PORT_LAYOUT)/final.spef $(PORT_VIEWS)/ipp_port.spef
-	cp constraints/ipp_port.func.sdc constraints/ipp_port.shift.sdc $(PORT_VIEWS)/
-handoff-top: $(TOP_VIEWS)/shiyan_ipp.lef $(TOP_VIEWS)/shiyan_ipp_slow.lib \
-		$(TOP_LAYOUT)/final.gds $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/final.spef
-	cp $(TOP_LAYOUT)/final.gds $(TOP_VIEWS)/shiyan_ipp.gds
-	cp $(TOP_LAYOUT)/final.v $(TOP_VIEWS)/shiyan_ipp.v
-	cp $(TOP_LAYOUT)/final.spef $(TOP_VIEWS)/shiyan_ipp.spef
-	cp constraints/shiyan_ipp.func.sdc constraints/shiyan_ipp.shift.sdc $(TOP_VIEWS)/
+handoff_files = $(1).gds $(1).lef $(1).v $(1).spef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(1).func.sdc \
+	$(1).shift.sdc $(1).scan_chains.txt
+
+# $(call handoff_level,level,layout,views)
+define handoff_level
+	cp $(2)/final.gds $(3)/$(1).gds
+	cp $(2)/final.v $(3)/$(1).v
+	cp $(2)/final.spef $(3)/$(1).spef
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(3)/
+	cp $(2)/scan_chains.txt $(3)/$(1).scan_chains.txt
+	$(PYTHON) scripts/handoff_manifest.py --level $(1) --dir $(3) --layout $(2) $(call handoff_files,$(1))
+endef
+
+handoff-port: $(PORT_VIEWS)/ipp_port.lef $(PORT_VIEWS)/ipp_port_slow.lib $(PORT_LAYOUT)/final.gds $(PORT_LAYOUT)/final.v \
+		$(PORT_LAYOUT)/final.spef $(PORT_LAYOUT)/scan_chains.txt
+	$(call handoff_level,ipp_port,$(PORT_LAYOUT),$(PORT_VIEWS))
+handoff-top: $(TOP_VIEWS)/shiyan_ipp.lef $(TOP_VIEWS)/shiyan_ipp_slow.lib $(TOP_LAYOUT)/final.gds $(TOP_LAYOUT)/final.v \
+		$(TOP_LAYOUT)/final.spef $(TOP_LAYOUT)/scan_chains.txt
+	$(call handoff_level,shiyan_ipp,$(TOP_LAYOUT),$(TOP_VIEWS))
 
 # The project's own checks of the final layouts, every corner and mode in a session of its own; each check is
 # also run once on a deliberately wrong input and must fail there.
@@ -191,3 +199,28 @@ m7-tracks-fails: $(TOP_LAYOUT)/final.def
 	if RESERVED_SHIFT=0.064 $(m7_tracks) > $(CHECKS)/m7_fails.log 2>&1; then \
 		echo "the M7 check passed wires on the reserved tracks"; exit 1; fi
 	grep '^FAIL m7-tracks' $(CHECKS)/m7_fails.log | cut -c1-200
+
+# abstracts as the chip's router reads them, against the routed DEF of each level, and once each on a bloated
+# abstract, a pin moved to the opposite edge, a pin on another layer and a missing supply pin
+check_abstract = $(PYTHON) scripts/check_abstract.py --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	--reserved flow/shiyan_ipp/settings.tcl
+check-abstract: $(PORT_VIEWS)/ipp_port.lef $(TOP_VIEWS)/shiyan_ipp.lef $(PORT_LAYOUT)/final.def $(TOP_LAYOUT)/final.def
+	$(check_abstract) --level ipp_port --lef $(PORT_VIEWS)/ipp_port.lef --def $(PORT_LAYOUT)/final.def
+	$(check_abstract) --level shiyan_ipp --lef $(TOP_VIEWS)/shiyan_ipp.lef --def $(TOP_LAYOUT)/final.def
+# $(call abstract_fails,lef,item): the check must fail on that item
+abstract_fails = if $(check_abstract) --level shiyan_ipp --lef $(1) --def $(TOP_LAYOUT)/final.def > $(1).log; then \
+		echo "the abstract check passed $(1)"; exit 1; fi; \
+	grep '^FAIL check-abstract shiyan_ipp $(2):' $(1).log | cut -c1-200
+abstract_cases := tests/cases/abstract
+check-abstract-fails: $(TOP_VIEWS)/shiyan_ipp.lef $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def
+	@mkdir -p $(CHECKS)
+	SOURCE_DB=$(TOP_LAYOUT)/final.odb LEF_FILE=$(CHECKS)/bloated.lef $(ROUTE_TOOL) -threads $(ROUTE_THREADS) -no_splash \
+		-exit $(abstract_cases)/bloated.tcl > $(CHECKS)/bloated.log 2>&1
+	$(call abstract_fails,$(CHECKS)/bloated.lef,reserved-tracks)
+	$(PYTHON) $(abstract_cases)/edit_pin.py $< $(CHECKS)/moved_pin.lef move xbr0_ready
+	$(call abstract_fails,$(CHECKS)/moved_pin.lef,pin-sides)
+	$(PYTHON) $(abstract_cases)/edit_pin.py $< $(CHECKS)/pin_layer.lef layer 'lnk0_data[0]' M3
+	$(call abstract_fails,$(CHECKS)/pin_layer.lef,pin-layers)
+	$(PYTHON) $(abstract_cases)/edit_pin.py $< $(CHECKS)/no_ground.lef drop VSS
+	$(call abstract_fails,$(CHECKS)/no_ground.lef,supply-pins)
+	@echo "PASS: the abstract check refused a bloated abstract, a moved pin, a pin on another layer and a missing supply pin"
