@@ -70,7 +70,7 @@ bench-top:
 # its run. The own checks of the final layouts all run even after a failure, so that one run lists every miss.
 SIGNOFF_BUILD := platform synth place-port route-port handoff-port place-top route-top handoff-top
 SIGNOFF_LEVELS := ipp_port shiyan_ipp
-SIGNOFF_CHECKS := route-checks route-checks-fail verify check-floorplan check-floorplan-fails
+SIGNOFF_CHECKS := route-checks route-checks-fail verify check-floorplan check-floorplan-fails check-abstract check-abstract-fails
 signoff_failed := build/signoff/failed
 .PHONY: signoff
 signoff:

@@ -16,6 +16,22 @@ read_spef $::env(SPEF_FILE)
 
 report_clock_latency -digits 1
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+if {$corner ne "slow"} {
+  exit
 }
+
+# Abstract: M1 to M6 closed over the outline, M7 to M9 as drawn, so that the chip's crossbar finds every
+# reserved M7 track open and reaches the supply pins on M9. The routing blockages on the reserved tracks
+# only steer the block's own router and are dropped first, since the writer would close those very tracks.
+set drawn_layers {M7 M8 M9}
+write_abstract_lef -bloat_occupied_layers $view_dir/$design.closed.lef
+set block [ord::get_db_block]
+foreach obstruction [$block getObstructions] {
+  if {[lsearch -exact $drawn_layers [[[$obstruction getBBox] getTechLayer] getName]] >= 0} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+write_abstract_lef -bloat_factor 0 $view_dir/$design.drawn.lef
+exec python3 $flow_dir/abstract_lef.py $view_dir/$design.closed.lef $view_dir/$design.drawn.lef $drawn_layers \
+  $view_dir/$design.lef >@ stdout 2>@ stderr
+file delete $view_dir/$design.closed.lef $view_dir/$design.drawn.lef
