@@ -271,3 +271,99 @@ proc partition_chain {net scan_out} {
   }
   return ""
 }
+
+# The next scan input or scan output reached from a net through repeaters: {si ITERM} for the next flop, or
+# {out LOAD} where LOAD is the first pin on the net that leads to the scan output.
+proc next_on_chain {net scan_out} {
+  set queue [list [list $net ""]]
+  set seen {}
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] current first
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$current getId]]} {
+      continue
+    }
+    dict set seen [$current getId] 1
+    foreach bterm [$current getBTerms] {
+      if {[string match "$scan_out\\\[*" [$bterm getName]]} {
+        return [list out [expr {$first eq "" ? $bterm : $first}]]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+        return [list si $iterm]
+      }
+      if {[is_repeater $inst] && [$inst getFirstOutput] ne "NULL" && [[$inst getFirstOutput] getNet] ne "NULL"} {
+        lappend queue [list [[$inst getFirstOutput] getNet] [expr {$first eq "" ? $iterm : $first}]]
+      }
+    }
+  }
+  return {}
+}
+
+# flops of a stitched chain in shift order, with the net that feeds the first and the load that the last drives
+proc read_chain {chain scan_in scan_out} {
+  lassign [next_on_chain [port_net "$scan_in\[$chain\]"] $scan_out] kind item
+  if {$kind ne "si"} {
+    error "scan: chain $chain has no flop"
+  }
+  set head [$item getNet]
+  set flops {}
+  while {$kind eq "si"} {
+    set inst [$item getInst]
+    lappend flops $inst
+    set qn [[$inst findITerm QN] getNet]
+    if {$qn eq "NULL"} {
+      error "scan: [$inst getName] on chain $chain drives no net"
+    }
+    lassign [next_on_chain $qn $scan_out] kind item
+  }
+  if {$kind ne "out"} {
+    error "scan: chain $chain does not reach $scan_out"
+  }
+  return [list $head $flops $item]
+}
+
+# Chains are stitched again once the clock tree stands: each chain keeps its flops, ends and the order in which
+# it first meets each leaf net of the tree, but runs through all flops of one leaf net before it moves on. Hops
+# inside a leaf net see no tree skew, so only the hops between leaf nets can need hold delay.
+proc stitch_chains_by_leaf {chains first_chain scan_in scan_out} {
+  set stitched {}
+  set before 0
+  set after 0
+  for {set chain $first_chain} {$chain < $first_chain + $chains} {incr chain} {
+    lassign [read_chain $chain $scan_in $scan_out] head flops tail
+    set groups {}
+    set previous ""
+    foreach inst $flops {
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      dict lappend groups $leaf $inst
+      if {$previous ne "" && $leaf ne $previous} {
+        incr before
+      }
+      set previous $leaf
+    }
+    incr after [expr {[dict size $groups] - 1}]
+
+    set net $head
+    set order {}
+    dict for {leaf members} $groups {
+      foreach inst $members {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $net
+        set net [[$inst findITerm QN] getNet]
+        lappend order [plain_name [$inst getName]]
+      }
+    }
+    $tail disconnect
+    $tail connect $net
+    dict set stitched $chain [list [clock_root [lindex $flops 0]] $order]
+  }
+  puts "scan: $before hops between leaf nets of the tree before stitching again, $after after"
+  write_chain_list $stitched $scan_in $scan_out
+}

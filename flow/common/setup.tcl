@@ -94,3 +94,16 @@ proc set_wire_models {} {
 proc set_cell_choices {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* DFFL* DHL* DLL*}
 }
+
+# Hold is repaired with the kit's delay cells, which the other repairs leave alone: one delay cell holds a port
+# or memory input where three to five small buffers did.
+# The port buffers stay as they are, or the repair makes them delay cells that would slow the setup side of
+# every port path.
+proc repair_hold {margin} {
+  set port_buffers [get_cells -quiet -filter "ref_name =~ BUF*" {input* output*}]
+  set_dont_touch $port_buffers
+  unset_dont_use {HB*_ASAP7*}
+  repair_timing -hold -hold_margin $margin
+  set_dont_use {HB*_ASAP7*}
+  unset_dont_touch $port_buffers
+}

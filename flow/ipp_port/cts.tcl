@@ -2,6 +2,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/../common/setup.tcl
 source $flow_dir/../common/report.tcl
 source $flow_dir/../common/route_setup.tcl
+source $flow_dir/../common/scan.tcl
 source $flow_dir/settings.tcl
 load_corners 4_place
 set_wire_models
@@ -31,6 +32,9 @@ balance_macro_clocks $macro_taps core_clk 10
 detailed_placement
 report_cts
 
+# chains stitched again along the tree's leaf nets, so that few hops see skew
+stitch_chains_by_leaf $scan_chains 0 scan_in scan_out
+
 # constraints again, now against the built tree
 set ::clock_tree_built 1
 read_constraints
@@ -41,7 +45,7 @@ report_clock_figures 5_cts
 set setup_margin 10
 set hold_margin 10
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_connect
 check_placement -verbose

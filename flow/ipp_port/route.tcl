@@ -21,7 +21,7 @@ set hold_margin 10
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 global_connect
@@ -54,7 +54,7 @@ set before [net_snapshot]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 5
+repair_hold 5
 detailed_placement
 global_route -end_incremental
 clear_touched_wires $before

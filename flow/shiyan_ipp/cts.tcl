@@ -43,7 +43,7 @@ report_partition_clocks 5_cts core_clk ipp_port
 set setup_margin 10
 set hold_margin 10
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_connect
 check_placement -verbose

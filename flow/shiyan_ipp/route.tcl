@@ -28,7 +28,7 @@ set hold_margin 10
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 global_connect
@@ -63,7 +63,7 @@ trim_related_clock cfg_clk core_clk 10 BUFx2_ASAP7_75t_R
 trim_partition_clocks core_clk ipp_port 5 $partition_delay_cells 0
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 5
+repair_hold 5
 detailed_placement
 global_route -end_incremental
 clear_touched_wires $before
