@@ -24,21 +24,22 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # The partition sees the block's south and north pins through the block's port buffer and a wire of at most
-# 20 um (25 ps at the slow corner), and its registers may sit 30 ps from the block's mean clock arrival.
-# Each budget below is the block's own plus 55 ps late and less 25 ps early.
+# 20 um (25 ps at the slow corner). In the block the derate on the top's 270 ps of trunk costs another 30 ps,
+# since a port delay gets no reconvergence credit, and the partition's registers sit within 5 ps of the top's.
+# Each budget below is the block's own plus 60 ps late and less 25 ps early.
 
 # link ingress
-set_input_delay {*}$core -max 431 [get_ports {lnk_valid lnk_first lnk_last lnk_data*}]
+set_input_delay {*}$core -max 436 [get_ports {lnk_valid lnk_first lnk_last lnk_data*}]
 set_input_delay {*}$core -min -25 [get_ports {lnk_valid lnk_first lnk_last lnk_data*}]
 
 # credit return
-set_output_delay {*}$core -max 478 [get_ports {crd_init crd_valid crd_vl*}]
+set_output_delay {*}$core -max 483 [get_ports {crd_init crd_valid crd_vl*}]
 set_output_delay {*}$core -min -25 [get_ports {crd_init crd_valid crd_vl*}]
 
 # crossbar egress
-set_input_delay {*}$core -max 525 [get_ports xbr_ready]
+set_input_delay {*}$core -max 530 [get_ports xbr_ready]
 set_input_delay {*}$core -min -25 [get_ports xbr_ready]
-set_output_delay {*}$core -max 572 [get_ports {xbr_valid xbr_data* xbr_last xbr_abort}]
+set_output_delay {*}$core -max 577 [get_ports {xbr_valid xbr_data* xbr_last xbr_abort}]
 set_output_delay {*}$core -min -25 [get_ports {xbr_valid xbr_data* xbr_last xbr_abort}]
 
 # Update and status chains hop from a register in one partition to a register in the next, across a channel

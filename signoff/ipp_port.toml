@@ -7,27 +7,28 @@ def = "build/layout/ipp_port/final.def"
 gds = "build/layout/ipp_port/final.gds"
 
 # The partition's own port budgets, derived from the block's in its constraints: the block's pins reach the
-# partition through a port buffer and a short wire (25 ps) and with up to 30 ps of clock skew, and the chains
-# hop register to register across a channel of at most 12 um.
+# partition through a port buffer and a short wire (25 ps), the top's trunk adds 30 ps of derate that the flat
+# timing does not credit back, and the partition's registers sit within 5 ps of the top's; the chains hop
+# register to register across a channel of at most 12 um.
 [[timing.port]]
 name = "lnk*"
 modes = ["func"]
-input_ns = [-0.025, 0.431]
+input_ns = [-0.025, 0.436]
 
 [[timing.port]]
 name = "crd*"
 modes = ["func"]
-output_ns = [-0.025, 0.478]
+output_ns = [-0.025, 0.483]
 
 [[timing.port]]
 name = "xbr_ready"
 modes = ["func"]
-input_ns = [-0.025, 0.525]
+input_ns = [-0.025, 0.530]
 
 [[timing.port]]
 name = "xbr*"
 modes = ["func"]
-output_ns = [-0.025, 0.572]
+output_ns = [-0.025, 0.577]
 
 [[timing.port]]
 name = "rst_n"
