@@ -12,7 +12,7 @@ route_common := flow/common/setup.tcl flow/common/report.tcl flow/common/route_s
 
 .PHONY: route route-port route-top cts-port cts-top routed-port routed-top gds-port gds-top handoff handoff-port \
 	handoff-top route-checks route-checks-fail flat-timing clock-slew slvt-share m7-tracks flat-timing-fails \
-	clock-slew-fails slvt-share-fails m7-tracks-fails check-abstract check-abstract-fails
+	clock-slew-fails slvt-share-fails m7-tracks-fails check-abstract check-abstract-fails model-check
 route: route-port route-top
 cts-port: $(PORT_LAYOUT)/5_cts.odb
 routed-port: $(PORT_LAYOUT)/6_2_route.odb
@@ -224,3 +224,12 @@ check-abstract-fails: $(TOP_VIEWS)/shiyan_ipp.lef $(TOP_LAYOUT)/final.odb $(TOP_
 	$(PYTHON) $(abstract_cases)/edit_pin.py $< $(CHECKS)/no_ground.lef drop VSS
 	$(call abstract_fails,$(CHECKS)/no_ground.lef,supply-pins)
 	@echo "PASS: the abstract check refused a bloated abstract, a moved pin, a pin on another layer and a missing supply pin"
+
+# each level's timing views against its routed netlist and parasitics, one corner a timing session, the
+# partition first; MODEL_SOURCE names the layout where the hand-off manifest does not
+model_check = $(check_env) $(PYTHON) scripts/model_check.py --out $(CHECKS)/model_check \
+	$(if $(MODEL_SOURCE),--source "$(MODEL_SOURCE)")
+model-check: $(PORT_VIEWS)/ipp_port_slow.lib $(TOP_VIEWS)/shiyan_ipp_slow.lib $(final_views)
+	$(model_check) --level ipp_port --views $(PORT_VIEWS) --netlist $(PORT_LAYOUT)/final.v --spef $(PORT_LAYOUT)/final.spef
+	$(model_check) --level shiyan_ipp --views $(TOP_VIEWS) --netlist $(TOP_LAYOUT)/final.v --spef $(TOP_LAYOUT)/final.spef \
+		--extra-liberty $(PORT_VIEWS)/ipp_port_CORNER.lib
