@@ -64,7 +64,8 @@ def read_lef(path):
             layer = words[1]
         elif words[0] == "RECT":
             values = [microns(value) for value in words[-4:]]
-            box = (min(values[0], values[2]), min(values[1], values[3]), max(values[0], values[2]), max(values[1], values[3]))
+            box = (min(values[0], values[2]), min(values[1], values[3]),
+                   max(values[0], values[2]), max(values[1], values[3]))
             if in_obs:
                 macro["obstructions"][layer].append(box)
             elif pin is not None:
@@ -120,7 +121,8 @@ def read_def(path):
             elif word == "PORT":
                 shapes = []
             elif word == "LAYER":
-                numbers = [int(value) for value in words[index + 2:index + 10] if re.fullmatch(r"-?\d+", value)][:4]
+                numbers = [int(value) for value in words[index + 2:index + 10]
+                           if re.fullmatch(r"-?\d+", value)][:4]
                 shapes.append((words[index + 1], numbers))
             elif word in ("FIXED", "PLACED", "COVER"):
                 x, y, orient = int(words[index + 2]), int(words[index + 3]), words[index + 5]
@@ -252,10 +254,13 @@ def main():
         drawn_sides = sorted(sides(pin["shapes"], width, height))
         abstract_sides = sorted(sides(abstract["shapes"], width, height))
         if drawn_sides != abstract_sides:
-            failures["pin-sides"].append(f"{name} on {'/'.join(abstract_sides)}, the layout has {'/'.join(drawn_sides)}")
+            failures["pin-sides"].append(
+                f"{name} on {'/'.join(abstract_sides)}, the layout has {'/'.join(drawn_sides)}")
         if drawn_layers != abstract_layers:
-            failures["pin-layers"].append(f"{name} on {'/'.join(abstract_layers)}, the layout has {'/'.join(drawn_layers)}")
-        if drawn_sides == abstract_sides and drawn_layers == abstract_layers and sorted(pin["shapes"]) != sorted(abstract["shapes"]):
+            failures["pin-layers"].append(
+                f"{name} on {'/'.join(abstract_layers)}, the layout has {'/'.join(drawn_layers)}")
+        same_place = drawn_sides == abstract_sides and drawn_layers == abstract_layers
+        if same_place and sorted(pin["shapes"]) != sorted(abstract["shapes"]):
             failures["pin-shapes"].append(f"{name} drawn elsewhere on its side")
     for name, pin in macro["pins"].items():
         if pin["use"] not in ("POWER", "GROUND") and name not in design["pins"]:
@@ -279,7 +284,8 @@ def main():
             failures["supply-pins"].append(f"{net} has no pin in the layout")
         missing = [box for layer, box in drawn if not covered(box, by_layer[layer])]
         if missing:
-            failures["supply-pins"].append(f"{net}: {len(missing)} of {len(drawn)} drawn pin shapes not in the abstract")
+            failures["supply-pins"].append(
+                f"{net}: {len(missing)} of {len(drawn)} drawn pin shapes not in the abstract")
 
     signal_pins = sum(1 for pin in design["pins"].values() if pin["use"] not in ("POWER", "GROUND"))
     summary = f"{arguments.lef}: {signal_pins} signal pins, supplies {' '.join(sorted(design['supplies']))}, "
