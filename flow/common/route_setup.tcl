@@ -25,6 +25,19 @@ proc load_corners {checkpoint} {
   set_scene slow
 }
 
+# Sign-off judges slew and load on nets that case analysis holds constant too, the scan enable's tree among
+# them, so this repair runs with the test controls free and the constraints are read again after it.
+proc repair_design_unheld {} {
+  set held [get_ports -quiet {scan_en test_mode}]
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis $held
+  }
+  set_mode func
+  repair_design
+  read_constraints
+}
+
 # After the tree is built, port delays refer to the registers' mean clock arrival, which the constraints
 # find only once ::clock_tree_built is set.
 proc read_constraints {} {
@@ -138,8 +151,9 @@ proc pin_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Each memory clock pin gets a repeater of its own beside the leaf driver nearest to it, fed from the same net,
-# so that the memory is clocked about when the registers around it are.
+# Each memory clock pin gets a repeater of its own, fed from the net of the leaf driver nearest to it, so that
+# the memory is clocked about when the registers around it are. The repeater stands at the memory's pin, so
+# that the tree's stronger buffer drives the long wire and the repeater only the short one into the pin.
 proc attach_macro_clocks {detached tap_cell} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
@@ -175,10 +189,10 @@ proc attach_macro_clocks {detached tap_cell} {
     [input_of $tap] connect [[input_of $best] getNet]
     [$tap getFirstOutput] connect $tap_net
     $iterm connect $tap_net
-    $tap setLocation {*}[$best getLocation]
+    $tap setLocation {*}[pin_center $iterm]
     $tap setPlacementStatus PLACED
     lappend taps [list $tap "$inst_name/$pin_name"]
-    puts [format "clock: %s/%s on %s, beside %s (%.1f um away)" $inst_name $pin_name $name [$best getName] \
+    puts [format "clock: %s/%s on %s, fed from %s (%.1f um away)" $inst_name $pin_name $name [$best getName] \
       [expr {double($best_distance) / $unit}]]
   }
   global_connect
@@ -226,7 +240,6 @@ proc balance_macro_clocks {taps clock tolerance} {
       set upper [[input_of [$driver getInst]] getNet]
       [input_of $tap] disconnect
       [input_of $tap] connect $upper
-      $tap setLocation {*}[[$driver getInst] getLocation]
       incr moved
       puts [format "clock: %s %.1f ps after the mean, its tap moves from %s to %s" $pin_name $late \
         [$feed getName] [$upper getName]]

@@ -64,6 +64,8 @@ trim_partition_clocks core_clk ipp_port 5 $partition_delay_cells 0
 repair_design
 repair_timing -setup -setup_margin 0
 repair_hold 5
+# the setup repair can leave a small driver on a wide net, so slew and load are repaired last
+repair_design_unheld
 detailed_placement
 global_route -end_incremental
 clear_touched_wires $before
