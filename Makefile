@@ -12,7 +12,8 @@ all: synth
 
 # memory release
 platform: build/platform/asap7.done
-build/platform/asap7.done: flow/release/make_platform.sh
+build/platform/asap7.sums: flow/release/make_platform.sh
+build/platform/asap7.done: build/platform/asap7.sums
 	flow/release/make_platform.sh $(PLATFORM_DIR)
 	touch $@
 
