@@ -7,6 +7,12 @@ read_verilog $::env(PORT_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design shiyan_ipp
 read_mode_constraints $::env(SDC_FILE)
+
+# With scan_en held at 1 the timer passes no clock edge through a clock gate, so the gated registers would go
+# untimed in shift mode. Left free, scan_en times both inputs of every scan flop, a superset of the shift paths.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 read_spef $::env(TOP_SPEF)
 set partitions [get_cells -filter "ref_name == ipp_port" *]
 foreach inst $partitions {
