@@ -52,6 +52,7 @@ build/rtl/shiyan_ipp.files: design.json
 # tool steps
 include $(wildcard tools/*.mk)
 -include model/model.mk
+-include tests/cases/model_cases/cases.mk
 
 # sign-off
 lock:
