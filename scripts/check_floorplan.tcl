@@ -39,6 +39,14 @@ proc verdict {ok name detail} {
   }
 }
 
+# ": first; second; ..." of a failing item's findings, or nothing
+proc listed {items {last 9}} {
+  if {![llength $items]} {
+    return ""
+  }
+  return ": [join [lrange $items 0 $last] {; }]"
+}
+
 proc um {value} {
   global unit
   return [format %.3f [expr {double($value) / $unit}]]
@@ -117,7 +125,7 @@ foreach first $macros {
     }
   }
 }
-verdict [expr {[llength $bad] == 0}] macros "[llength $macros] macros[expr {[llength $bad] ? ": [join [lrange $bad 0 9] {; }]" : ""}]"
+verdict [expr {[llength $bad] == 0}] macros "[llength $macros] macros[listed $bad]"
 
 # keep-outs: no cell within the halo of a macro
 set halo_dx [expr {round($halo_x * $unit) - 1}]
@@ -138,7 +146,7 @@ foreach inst $cells {
   }
 }
 verdict [expr {[llength $intruders] == 0}] keep-outs \
-  "[llength $intruders] cells within $halo_x x $halo_y um of a macro[expr {[llength $intruders] ? ": [join [lrange $intruders 0 4] {; }]" : ""}]"
+  "[llength $intruders] cells within $halo_x x $halo_y um of a macro[listed $intruders 4]"
 
 # channels between partitions
 if {$level eq "shiyan_ipp"} {
@@ -168,7 +176,7 @@ if {$level eq "shiyan_ipp"} {
     lappend bad "order west to east is $names"
   }
   verdict [expr {[llength $row] == 4 && [llength $bad] == 0}] channels \
-    "[llength $row] partitions, channels [join $widths {, }] um, at most $channel_limit[expr {[llength $bad] ? ": [join $bad {; }]" : ""}]"
+    "[llength $row] partitions, channels [join $widths {, }] um, at most $channel_limit[listed $bad end]"
 }
 
 # pin sides and layers
@@ -214,7 +222,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 verdict [expr {[llength $bad] == 0}] pin-sides \
-  "south [dict get $counts south], north [dict get $counts north], east [dict get $counts east], west [dict get $counts west][expr {[llength $bad] ? ": [join [lrange $bad 0 9] {; }]" : ""}]"
+  "south [dict get $counts south], north [dict get $counts north], east [dict get $counts east], west [dict get $counts west][listed $bad]"
 
 # the update and status chains cross each channel straight
 if {$level eq "ipp_port"} {
@@ -238,7 +246,7 @@ if {$level eq "ipp_port"} {
     }
   }
   verdict [expr {$pairs > 0 && [llength $bad] == 0}] chain-heights \
-    "$pairs east and west pins at equal heights[expr {[llength $bad] ? ": [join [lrange $bad 0 4] {; }]" : ""}]"
+    "$pairs east and west pins at equal heights[listed $bad 4]"
 }
 
 # routing layers: the flow's setting, the pins and any signal wire stay at or below the level's top layer,
@@ -256,58 +264,53 @@ if {$highest > $limit} {
 }
 
 # signal wiring as the DEF writes it: layers, and the x of every M7 segment or M7 via
-proc scan_signal_wires {def_file} {
-  set channel [open $def_file]
-  set in_nets 0
-  set result {highest 0 routed 0 m7_x {}}
-  while {[gets $channel line] >= 0} {
-    if {!$in_nets} {
-      if {[regexp {^NETS } $line]} {
-        set in_nets 1
-      }
-      continue
+set wires {highest 0 routed 0 m7_x {}}
+set channel [open $::env(DEF_FILE)]
+set in_nets 0
+while {[gets $channel line] >= 0} {
+  if {!$in_nets} {
+    set in_nets [regexp {^NETS } $line]
+    continue
+  }
+  if {[regexp {^END NETS} $line]} {
+    break
+  }
+  if {![regexp {(?:ROUTED|FIXED|COVER|NEW) (M[0-9]+) (.*)$} $line -> layer rest]} {
+    continue
+  }
+  if {[regexp {ROUTED} $line]} {
+    dict incr wires routed
+  }
+  set number [layer_number $layer]
+  set on_m7 [expr {$layer eq "M7"}]
+  if {[regexp -nocase {via[^ ]*(6_?7|7_?8)} $rest]} {
+    set on_m7 1
+    set number [expr {max($number, 8)}]
+  } elseif {[regexp -nocase {(via|VIA)} $rest]} {
+    incr number
+  }
+  if {$number > [dict get $wires highest]} {
+    dict set wires highest $number
+  }
+  if {!$on_m7} {
+    continue
+  }
+  set x ""
+  foreach {all px} [regexp -all -inline {\( ([0-9*-]+) [0-9*-]+} $rest] {
+    if {$px ne "*"} {
+      set x $px
     }
-    if {[regexp {^END NETS} $line]} {
-      break
-    }
-    if {![regexp {(?:ROUTED|FIXED|COVER|NEW) (M[0-9]+) (.*)$} $line -> layer rest]} {
-      continue
-    }
-    if {[regexp {ROUTED} $line]} {
-      dict incr result routed
-    }
-    set number [string range $layer 1 end]
-    set x ""
-    set m7 [expr {$layer eq "M7"}]
-    if {[regexp -nocase {via[^ ]*(6_?7|7_?8)} $rest]} {
-      set m7 1
-      set number [expr {max($number, 8)}]
-    } elseif {[regexp -nocase {(via|VIA)} $rest]} {
-      incr number
-    }
-    if {$number > [dict get $result highest]} {
-      dict set result highest $number
-    }
-    if {$m7} {
-      foreach {all px} [regexp -all -inline {\( ([0-9*-]+) [0-9*-]+} $rest] {
-        if {$px ne "*"} {
-          set x $px
-        }
-        if {$x ne ""} {
-          dict lappend result m7_x $x
-        }
-      }
+    if {$x ne ""} {
+      dict lappend wires m7_x $x
     }
   }
-  close $channel
-  return $result
 }
-set wires [scan_signal_wires $::env(DEF_FILE)]
+close $channel
 if {[dict get $wires highest] > $limit} {
   lappend bad "a signal wire reaches M[dict get $wires highest]"
 }
 verdict [expr {[llength $bad] == 0}] routing-layers \
-  "signal layers $signal_layers, top layer $top_routing_layer, limit $layer_limit, [dict get $wires routed] routed nets[expr {[llength $bad] ? ": [join [lrange $bad 0 4] {; }]" : ""}]"
+  "signal layers $signal_layers, top layer $top_routing_layer, limit $layer_limit, [dict get $wires routed] routed nets[listed $bad 4]"
 
 # M7 at the top: one track in three free over the whole outline, supply only in minimum-width via landings off
 # the free track, M8 and M9 for supply alone
@@ -339,7 +342,7 @@ if {$level eq "shiyan_ipp"} {
     lappend bad "$missing free tracks missing"
   }
   verdict [expr {[llength $bad] == 0}] m7-tracks \
-    "[llength $tracks] of [expr {[$die dx] / $track_pitch}] M7 tracks, none at [um $reserved] + k [um $pitch][expr {[llength $bad] ? ": [join [lrange $bad 0 4] {; }]" : ""}]"
+    "[llength $tracks] of [expr {[$die dx] / $track_pitch}] M7 tracks, none at [um $reserved] + k [um $pitch][listed $bad 4]"
 
   # keep clear of the free track by the layer's spacing
   proc clear_of_reserved {x1 x2} {
@@ -375,9 +378,7 @@ if {$level eq "shiyan_ipp"} {
           }
           continue
         }
-        set layer [$sbox getTechLayer]
-        set layer_name [$layer getName]
-        if {$layer eq $m7} {
+        if {[$sbox getTechLayer] eq $m7} {
           incr landings
           set x1 [$sbox xMin]
           set x2 [$sbox xMax]
@@ -394,7 +395,7 @@ if {$level eq "shiyan_ipp"} {
     }
   }
   verdict [expr {[llength $bad] == 0}] m7-use \
-    "$landings supply landings, [llength [dict get $wires m7_x]] signal points on M7[expr {[llength $bad] ? ": [join [lrange $bad 0 4] {; }]" : ""}]"
+    "$landings supply landings, [llength [dict get $wires m7_x]] signal points on M7[listed $bad 4]"
 
   set bad {}
   foreach layer_name {M8 M9} {
@@ -416,7 +417,7 @@ if {$level eq "shiyan_ipp"} {
     lappend bad "a signal wire on M[dict get $wires highest]"
   }
   verdict [expr {[llength $bad] == 0}] supply-only-m8-m9 \
-    "no signal pin or wire on M8 or M9[expr {[llength $bad] ? ": [join [lrange $bad 0 4] {; }]" : ""}]"
+    "no signal pin or wire on M8 or M9[listed $bad 4]"
 }
 
 # scan chains: scan_in to scan_out through scan flops, buffers and inverters, every scan flop on one chain,
@@ -524,7 +525,7 @@ if {$found_chains != $scan_chains || $scan_chains != $chain_count} {
   lappend bad "the flow stitches $scan_chains chains and the specification asks $chain_count"
 }
 verdict [expr {[llength $bad] == 0 && [llength $stray] == 0}] scan-chains \
-  "$found_chains chains of [join $lengths {, }] flops, [llength $stray] flops off the chains[expr {[llength $bad] ? ": [join [lrange $bad 0 9] {; }]" : ""}]"
+  "$found_chains chains of [join $lengths {, }] flops, [llength $stray] flops off the chains[listed $bad]"
 
 puts "$passed passed, $failed failed"
 if {$failed} {

@@ -1,12 +1,39 @@
-# stage figures: slack at the slow corner, area and cell counts
-proc core_area_um2 {} {
-  set block [ord::get_db_block]
-  set unit [$block getDbUnitsPerMicron]
-  set core [$block getCoreArea]
-  return [expr {double([$core dx]) * [$core dy] / $unit / $unit}]
+# worst late paths, one line for each register group (the instance path up to its last level)
+proc report_register_groups {count} {
+  set groups {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set slack [expr {[$path_end slack] * 1e12}]
+    set end [get_full_name [$path_end pin]]
+    set start [get_full_name [[[$path_end path] start_path] pin]]
+    set group [regsub {/[^/]+$} $end ""]
+    set group [regsub {\$.*$} $group ""]
+    set group [regsub {(\\?\[[0-9]+\\?\])+$} $group ""]
+    set group [regsub {_reg$|_q$} $group ""]
+    if {![dict exists $groups $group]} {
+      dict set groups $group [list $slack 1 $start $end]
+    } else {
+      lassign [dict get $groups $group] worst number first last
+      dict set groups $group [list $worst [incr number] $first $last]
+    }
+  }
+  set rows {}
+  foreach {group entry} $groups {
+    lappend rows [concat [list $group] $entry]
+  }
+  puts [format "%-44s %9s %6s  %s" "endpoint group" "slack_ps" "ends" "worst path"]
+  foreach row [lrange [lsort -real -index 1 $rows] 0 39] {
+    lassign $row group worst number start end
+    puts [format "%-44s %9.1f %6d  %s -> %s" $group $worst $number $start $end]
+  }
 }
 
-proc instance_area_um2 {} {
+# stage figures: slack at the slow corner, area and cell counts
+proc report_stage {stage} {
+  global layout_dir
+  set wns [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
   set cells 0.0
@@ -26,52 +53,11 @@ proc instance_area_um2 {} {
       }
     }
   }
-  return [list $cells $macros $count $slvt]
-}
-
-# worst late paths, one line for each register group (the instance path up to its last level)
-proc report_register_groups {count} {
-  set groups {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set slack [expr {[$path_end slack] * 1e12}]
-    set end [get_full_name [$path_end pin]]
-    set start [get_full_name [[[$path_end path] start_path] pin]]
-    set group [register_group $end]
-    if {![dict exists $groups $group]} {
-      dict set groups $group [list $slack 1 $start $end]
-    } else {
-      lassign [dict get $groups $group] worst number first last
-      dict set groups $group [list $worst [incr number] $first $last]
-    }
-  }
-  set rows {}
-  foreach {group entry} $groups {
-    lappend rows [concat [list $group] $entry]
-  }
-  puts [format "%-44s %9s %6s  %s" "endpoint group" "slack_ps" "ends" "worst path"]
-  foreach row [lrange [lsort -real -index 1 $rows] 0 39] {
-    lassign $row group worst number start end
-    puts [format "%-44s %9.1f %6d  %s -> %s" $group $worst $number $start $end]
-  }
-}
-
-proc register_group {pin_name} {
-  set name [regsub {/[^/]+$} $pin_name ""]
-  set name [regsub {\$.*$} $name ""]
-  set name [regsub {(\\?\[[0-9]+\\?\])+$} $name ""]
-  set name [regsub {_reg$|_q$} $name ""]
-  return $name
-}
-
-proc report_stage {stage} {
-  global layout_dir
-  set wns [expr {[sta::worst_slack_cmd max] * 1e12}]
-  set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
-  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-  lassign [instance_area_um2] cells macros count slvt
-  set core [core_area_um2]
+  set box [$block getCoreArea]
+  set core [expr {double([$box dx]) * [$box dy] / $unit / $unit}]
   set utilization [expr {100.0 * ($cells + $macros) / $core}]
   set slvt_share [expr {100.0 * $slvt / max($count, 1)}]
+
   puts [format "%s: wns %.1f ps, tns %.1f ps, hold %.1f ps, cells %d, cell area %.1f um2, macro area %.1f um2, utilization %.1f%%, SLVT %.1f%%" \
     $stage [expr {min($wns, 0.0)}] $tns $hold $count $cells $macros $utilization $slvt_share]
   set out [open $layout_dir/$stage.metrics w]

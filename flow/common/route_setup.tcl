@@ -1,6 +1,5 @@
-# Stages behind placement time both modes at two corners in one session: setup at the slow corner, hold at
-# both. The design has no generated clock, so the corners share no latency through a divider. Scenes of the
-# functional mode keep the corners' names.
+# Stages after placement time both modes at two corners in one session: setup at the slow corner, hold at
+# both. The design has no generated clock, so the corners share no latency through a divider.
 proc load_corners {checkpoint} {
   global layout_dir
   read_db $layout_dir/$checkpoint.odb
@@ -25,21 +24,8 @@ proc load_corners {checkpoint} {
   set_scene slow
 }
 
-# Sign-off judges slew and load on nets that case analysis holds constant too, the scan enable's tree among
-# them, so this repair runs with the test controls free and the constraints are read again after it.
-proc repair_design_unheld {} {
-  set held [get_ports -quiet {scan_en test_mode}]
-  foreach mode {func shift} {
-    set_mode $mode
-    unset_case_analysis $held
-  }
-  set_mode func
-  repair_design
-  read_constraints
-}
-
-# After the tree is built, port delays refer to the registers' mean clock arrival, which the constraints
-# find only once ::clock_tree_built is set.
+# Once the tree is built, port delays refer to the registers' mean clock arrival, which the constraints find
+# only when ::clock_tree_built is set.
 proc read_constraints {} {
   foreach mode {func shift} {
     read_sdc -mode $mode [string map [list .func.sdc .$mode.sdc] $::env(SDC_FILE)]
@@ -53,27 +39,55 @@ proc read_constraints {} {
   }
 }
 
-# slew limit on clock paths as the constraints state it, or empty
+# Sign-off judges slew and load on nets that case analysis holds constant too, the scan enable's tree among
+# them, so this repair runs with the test controls free and the constraints are read again after it.
+proc repair_design_unheld {} {
+  set held [get_ports -quiet {scan_en test_mode}]
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis $held
+  }
+  set_mode func
+  repair_design
+  read_constraints
+}
+
+# clock path slew limit of the constraints, or empty
 proc clock_path_slew_limit {sdc_file} {
   set channel [open $sdc_file]
-  set text [read $channel]
+  set text [string map {"\\\n" " "} [read $channel]]
   close $channel
   set limit ""
-  foreach line [split [string map {"\\\n" " "} $text] "\n"] {
-    if {[regexp {^\s*set_max_transition\s} $line] && [string match *-clock_path* $line]} {
-      foreach word [lrange [regexp -all -inline {\S+} $line] 1 end] {
-        if {[string is double -strict $word]} {
-          set limit [expr {$limit eq "" ? $word : min($limit, $word)}]
-          break
-        }
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*set_max_transition\s} $line] || ![string match *-clock_path* $line]} {
+      continue
+    }
+    foreach word [lrange [regexp -all -inline {\S+} $line] 1 end] {
+      if {[string is double -strict $word]} {
+        set limit [expr {$limit eq "" ? $word : min($limit, $word)}]
+        break
       }
     }
   }
   return $limit
 }
 
-# memory clock pins
-proc macro_clock_pins {} {
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
+}
+
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The tree builder would put the memories on a tree of their own, clocked well ahead of the registers. Their
+# clock pins leave the net for the build and are hung on the register tree afterwards.
+proc detach_macro_clocks {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -81,21 +95,13 @@ proc macro_clock_pins {} {
       continue
     }
     foreach iterm [$inst getITerms] {
-      if {[$iterm isClocked] || [string match -nocase *clk [[$iterm getMTerm] getName]]} {
-        if {[$iterm getNet] ne "NULL"} {
-          lappend pins $iterm
-        }
+      if {([$iterm isClocked] || [string match -nocase *clk [[$iterm getMTerm] getName]]) && [$iterm getNet] ne "NULL"} {
+        lappend pins $iterm
       }
     }
   }
-  return $pins
-}
-
-# The tree builder would put the memories on a tree of their own, clocked well ahead of the registers. Their
-# clock pins leave the net for the build and are hung on the register tree afterwards.
-proc detach_macro_clocks {} {
   set detached {}
-  foreach iterm [macro_clock_pins] {
+  foreach iterm $pins {
     lappend detached [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
     $iterm disconnect
   }
@@ -103,15 +109,7 @@ proc detach_macro_clocks {} {
   return $detached
 }
 
-proc is_repeater {inst} {
-  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
-}
-
-proc is_inverter {inst} {
-  return [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
-}
-
-# leaf nets of the tree below a net, in its own polarity: those that reach a register clock pin; clock gates
+# leaf nets of the tree below a net in its own polarity, those that reach a register clock pin; clock gates
 # sit higher up and do not count
 proc tree_leaves {root} {
   set leaves {}
@@ -130,12 +128,13 @@ proc tree_leaves {root} {
         continue
       }
       set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
       if {[is_repeater $inst]} {
         set output [$inst getFirstOutput]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend queue [list [$output getNet] [expr {$inverted ^ [is_inverter $inst]}]]
+          lappend queue [list [$output getNet] [expr {$inverted ^ [regexp {^(INV|CKINV)} $master_name]}]]
         }
-      } elseif {[$iterm isClocked] && ![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
+      } elseif {[$iterm isClocked] && ![[$inst getMaster] isBlock] && ![string match ICG* $master_name]} {
         incr sinks
       }
     }
@@ -146,14 +145,9 @@ proc tree_leaves {root} {
   return $leaves
 }
 
-proc pin_center {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Each memory clock pin gets a repeater of its own, fed from the net of the leaf driver nearest to it, so that
-# the memory is clocked about when the registers around it are. The repeater stands at the memory's pin, so
-# that the tree's stronger buffer drives the long wire and the repeater only the short one into the pin.
+# Each memory clock pin gets a tap of its own, fed from the net of the nearest leaf driver, so that the memory
+# is clocked about when the registers around it are. The tap stands at the memory's pin, so that the tree's
+# stronger buffer drives the long wire and the tap only the short one into the pin.
 proc attach_macro_clocks {detached tap_cell} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
@@ -166,7 +160,9 @@ proc attach_macro_clocks {detached tap_cell} {
     if {![dict exists $leaves_of $net_name]} {
       dict set leaves_of $net_name [tree_leaves $root]
     }
-    lassign [pin_center $iterm] x y
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
     foreach leaf [dict get $leaves_of $net_name] {
       set driver [[$leaf getFirstOutput] getInst]
@@ -189,7 +185,7 @@ proc attach_macro_clocks {detached tap_cell} {
     [input_of $tap] connect [[input_of $best] getNet]
     [$tap getFirstOutput] connect $tap_net
     $iterm connect $tap_net
-    $tap setLocation {*}[pin_center $iterm]
+    $tap setLocation $x $y
     $tap setPlacementStatus PLACED
     lappend taps [list $tap "$inst_name/$pin_name"]
     puts [format "clock: %s/%s on %s, fed from %s (%.1f um away)" $inst_name $pin_name $name [$best getName] \
@@ -199,16 +195,7 @@ proc attach_macro_clocks {detached tap_cell} {
   return $taps
 }
 
-proc input_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# clock arrival at a pin, midway between early and late, at one corner
+# clock arrival at a pin, midway between early and late
 proc clock_midpoint {pin_name corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins $pin_name]}
   if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -217,9 +204,9 @@ proc clock_midpoint {pin_name corner} {
   return [expr {($early + $late) / 2}]
 }
 
-# A tap carries its memory's pin later than its leaf neighbours, since it drives a longer wire. A memory that
-# arrives over the tolerance after the registers' mean moves its tap up the tree one level at a time, to
-# beside the driver that fed it, which keeps its own input wire short.
+# A tap drives a longer wire than its leaf neighbours, so its memory is clocked later. A memory more than the
+# tolerance after the registers' mean moves its tap up the tree one level at a time, to beside the driver
+# that fed it, which keeps the tap's own input wire short.
 proc balance_macro_clocks {taps clock tolerance} {
   set ::clock_tree_built 1
   for {set round 0} {$round < 3} {incr round} {
@@ -257,7 +244,7 @@ proc balance_macro_clocks {taps clock tolerance} {
   }
 }
 
-# clock figures: latency range at register pins and the memories, and skew
+# clock latency and skew
 proc report_clock_figures {stage} {
   foreach corner {slow fast} {
     puts "$stage: clock latency at $corner"
@@ -267,7 +254,7 @@ proc report_clock_figures {stage} {
   }
 }
 
-# timing of both corners: setup at the slow one, hold at both, and hold of the shift mode
+# setup at the slow corner, hold at both, and hold of the shift mode
 proc report_corners {stage} {
   foreach corner {slow fast} {
     puts "$stage: worst setup and hold at $corner"
@@ -281,7 +268,7 @@ proc report_corners {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# one row of figures for the run table
+# corner figures for the run table
 proc write_route_metrics {stage overflow drc} {
   global layout_dir
   set out [open $layout_dir/$stage.metrics a]
@@ -295,7 +282,7 @@ proc write_route_metrics {stage overflow drc} {
   close $out
 }
 
-# markers in a router report; a missing report counts as none written
+# markers in a router report; a missing report counts as none
 proc route_violations {report} {
   if {![file exists $report]} {
     puts "route: no marker report at $report"
@@ -308,7 +295,7 @@ proc route_violations {report} {
   return $count
 }
 
-# extracted parasitics, handed to the timer through SPEF, which serves both corners on this kit
+# extracted parasitics reach the timer through SPEF, which serves both corners on this kit
 proc read_extraction {spef} {
   global platform_dir
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -316,11 +303,11 @@ proc read_extraction {spef} {
   read_spef $spef
 }
 
-# registers on port paths against the mean clock arrival, the figure that sign-off bounds
+# port registers against the mean clock arrival, the figure that sign-off bounds
 proc report_port_registers {stage clock} {
-  set inputs [all_inputs -no_clocks]
   set port_pins {}
-  foreach pin [concat [get_fanout -from $inputs -endpoints_only -only_cells] [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+  foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+      [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
     dict set port_pins [get_full_name $pin] 1
   }
   dict for {corner pins} [::clock_arrival::sinks $clock] {
@@ -329,8 +316,7 @@ proc report_port_registers {stage clock} {
     set high 0.0
     set count 0
     dict for {pin latency} $pins {
-      set instance [get_full_name [$pin instance]]
-      if {![dict exists $port_pins $instance]} {
+      if {![dict exists $port_pins [get_full_name [$pin instance]]]} {
         continue
       }
       incr count
@@ -351,7 +337,7 @@ proc final_physical_cells {} {
   return $cells
 }
 
-# GDS from the final DEF and the cells' layouts, streamed by KLayout; memories have no layout in the kit
+# GDS from the final DEF and the cells' layouts; the memories have no layout in the kit
 proc stream_gds {name} {
   global platform_dir layout_dir
   set lefs [list $platform_dir/lef/asap7_tech_1x_201209.lef]
@@ -372,7 +358,7 @@ proc stream_gds {name} {
 }
 set route_gds_script [file join [file dirname [file normalize [info script]]] route_gds.py]
 
-# a clock tree path table of a block's timing view: its slew index and values
+# slew index and values of a clock tree path table in a block's timing view
 proc view_table {lib_file timing_type} {
   set channel [open $lib_file]
   set text [read $channel]
@@ -416,7 +402,6 @@ proc partition_clock_offsets {clock master} {
 }
 
 proc report_partition_clocks {stage clock master} {
-  set ::clock_tree_built 1
   set estimates {}
   dict for {name entry} [partition_clock_offsets $clock $master] {
     lassign $entry offset arrival slew insertion
@@ -430,75 +415,34 @@ proc report_partition_clocks {stage clock master} {
   }
 }
 
-# The tree builder balances a block's pin by its longest clock tree path, which leaves the block's registers
-# early. A partition whose registers lead the top's mean gets buffers at its pin, one at a time, while a
-# buffer's step brings it closer.
-proc balance_partition_clocks {clock master tolerance cell} {
-  set ::clock_tree_built 1
-  set steps {}
-  set last {}
-  for {set round 0} {$round < 6} {incr round} {
-    estimate_parasitics -placement
-    set added 0
-    dict for {name entry} [partition_clock_offsets $clock $master] {
-      set offset [lindex $entry 0]
-      if {[dict exists $last $name]} {
-        dict set steps $name [expr {$offset - [dict get $last $name]}]
+proc partition_offset {name clock master} {
+  return [lindex [dict get [partition_clock_offsets $clock $master] $name] 0]
+}
+
+# delay buffers at a partition's clock pin, from the pin up
+proc delay_chain {name clock} {
+  set chain {}
+  set net [[[[ord::get_db_block] findInst $name] findITerm $clock] getNet]
+  while 1 {
+    set buffer NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
       }
-      set step [expr {[dict exists $steps $name] ? [dict get $steps $name] : 2 * $tolerance}]
-      if {$offset >= -$tolerance || -$offset < $step / 2} {
-        dict unset last $name
-        continue
-      }
-      insert_buffer -buffer_cell $cell -load_pins [get_pins $name/$clock] -buffer_name ${name}_clock_delay \
-        -net_name ${name}_clock_delay
-      dict set last $name $offset
-      incr added
     }
-    if {!$added} {
-      break
+    if {$buffer eq "NULL" || ![string match ${name}_clock_delay* [$buffer getName]]} {
+      return $chain
     }
-    detailed_placement
+    lappend chain [$buffer getName]
+    set net [[input_of $buffer] getNet]
   }
-  estimate_parasitics -placement
 }
 
 # The delay buffers at a partition's clock pin come in steps of 20 to 45 ps, coarser than the tolerance. With
 # insert set, a partition whose registers lead the top's mean gains buffers until it is within the tolerance.
 # Then each buffer of the chain, from the pin up, takes the cell that brings the partition's registers closest
 # to the top's mean. A resize keeps every wire, so that on extracted wires the chain is only resized.
-proc pin_driver {inst_name pin} {
-  set iterm [[[ord::get_db_block] findInst $inst_name] findITerm $pin]
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      return [$other getInst]
-    }
-  }
-  return NULL
-}
-
-proc partition_offset {name clock master} {
-  return [lindex [dict get [partition_clock_offsets $clock $master] $name] 0]
-}
-
-proc delay_chain {name clock} {
-  set chain {}
-  set buffer [pin_driver $name $clock]
-  while {$buffer ne "NULL" && [string match ${name}_clock_delay* [$buffer getName]]} {
-    lappend chain [$buffer getName]
-    set driver NULL
-    foreach iterm [[[input_of $buffer] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    set buffer $driver
-  }
-  return $chain
-}
-
 proc trim_partition_clocks {clock master tolerance cells insert} {
-  set ::clock_tree_built 1
   foreach inst [get_cells -filter "ref_name == $master" *] {
     set name [get_full_name $inst]
     foreach buffer [delay_chain $name $clock] {
@@ -527,10 +471,7 @@ proc trim_partition_clocks {clock master tolerance cells insert} {
   }
 }
 
-# A related clock whose tree ends earlier than the reference clock's gets a chain of buffers at its root, one
-# at a time, until its registers' mean arrival is within the tolerance; otherwise every crossing towards the
-# reference clock would need that much hold delay. The chain stands beside the root buffer, so that the port,
-# and not a small chain buffer, drives the wire from the edge.
+# place beside the root buffer of a clock port, for the delay chain at the root
 proc chain_place {port} {
   set unit [[ord::get_db_block] getDbUnitsPerMicron]
   foreach iterm [[$port getNet] getITerms] {
@@ -542,46 +483,16 @@ proc chain_place {port} {
   error "[$port getName] drives no cell"
 }
 
-proc balance_related_clock {clock reference tolerance cell} {
-  set block [ord::get_db_block]
-  set port [$block findBTerm [get_name [get_ports [get_property [get_clocks $clock] sources]]]]
-  set added 0
-  set ::clock_tree_built 1
-  set place [chain_place $port]
-  for {set stage 0} {$stage < 40} {incr stage} {
-    estimate_parasitics -placement
-    set gap [expr {[mean_clock_arrival $reference slow] - [mean_clock_arrival $clock slow]}]
-    if {$gap <= $tolerance} {
-      break
-    }
-    set root [$port getNet]
-    set buffer [insert_buffer -buffer_cell $cell -net [$root getName] -location $place -buffer_name ${clock}_delay \
-      -net_name ${clock}_delay]
-    incr added
+# pins of every signal net with the place and cell of their instances, to find the nets that an edit touched
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]"
   }
-  detailed_placement
-  estimate_parasitics -placement
-  puts [format "clock: %s %d delay buffers at its root, registers' mean %.1f ps against %.1f ps for %s" $clock $added \
-    [mean_clock_arrival $clock slow] [mean_clock_arrival $reference slow] $reference]
+  return [lsort $pins]
 }
 
-# routing obstructions of the layer's width along every reserved M7 track
-proc reserve_m7_tracks {offset pitch} {
-  set block [ord::get_db_block]
-  set unit [$block getDbUnitsPerMicron]
-  set layer [[ord::get_db_tech] findLayer M7]
-  set half [expr {[$layer getWidth] / 2}]
-  set die [$block getDieArea]
-  set count 0
-  for {set x [expr {round($offset * $unit)}]} {$x < [$die xMax]} {incr x [expr {round($pitch * $unit)}]} {
-    odb::dbObstruction_create $block $layer [expr {$x - $half}] [$die yMin] [expr {$x + $half}] [$die yMax]
-    incr count
-  }
-  puts "route: $count reserved M7 tracks obstructed"
-}
-
-# the pins of every signal net with the place and cell of their instances, to find the nets that an edit
-# touched
 proc net_snapshot {} {
   set snapshot {}
   foreach net [[ord::get_db_block] getNets] {
@@ -590,15 +501,6 @@ proc net_snapshot {} {
     }
   }
   return $snapshot
-}
-
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]"
-  }
-  return [lsort $pins]
 }
 
 # Wires of nets whose pins changed or moved are taken out, so that detailed routing routes them anew.
@@ -621,71 +523,11 @@ proc clear_touched_wires {before} {
   puts "route: wires of $cleared touched nets cleared"
 }
 
-# a repeater taken out of its net, its loads joined to its input
-proc remove_repeater {inst} {
-  set input_net [[input_of $inst] getNet]
-  set output_net [[$inst getFirstOutput] getNet]
-  set loads {}
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      lappend loads $iterm
-    }
-  }
-  odb::dbInst_destroy $inst
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $input_net
-  }
-  odb::dbNet_destroy $output_net
-}
-
-# On extracted wires the related clock's delay chain is shortened or lengthened, a buffer at a time, until
-# its registers' mean arrival is within the tolerance of the reference clock's; the estimates that built the
-# chain read long clock wires slower than extraction does.
-proc trim_related_clock {clock reference tolerance cell} {
-  set ::clock_tree_built 1
-  set block [ord::get_db_block]
-  set port [$block findBTerm [get_name [get_ports [get_property [get_clocks $clock] sources]]]]
-  set last_sign 0
-  set changed 0
-  for {set step 0} {$step < 20} {incr step} {
-    set gap [expr {[mean_clock_arrival $reference slow] - [mean_clock_arrival $clock slow]}]
-    set sign [expr {$gap > $tolerance ? 1 : ($gap < -$tolerance ? -1 : 0)}]
-    if {$sign == 0 || $sign == -$last_sign} {
-      break
-    }
-    set last_sign $sign
-    set root [$port getNet]
-    if {$sign > 0} {
-      insert_buffer -buffer_cell $cell -net [$root getName] -location [chain_place $port] -buffer_name ${clock}_delay \
-        -net_name ${clock}_delay
-      incr changed
-      continue
-    }
-    set first ""
-    foreach iterm [$root getITerms] {
-      if {[string match ${clock}_delay* [[$iterm getInst] getName]] && [is_repeater [$iterm getInst]]} {
-        set first [$iterm getInst]
-      }
-    }
-    if {$first eq ""} {
-      break
-    }
-    remove_repeater $first
-    incr changed -1
-  }
-  puts [format "clock: %s chain changed by %+d buffers, registers' mean %.1f ps against %.1f ps for %s" $clock $changed \
-    [mean_clock_arrival $clock slow] [mean_clock_arrival $reference slow] $reference]
-}
-
-# signal nets of two pins or more that carry no wire
+# signal nets of two pins or more without a wire
 proc unrouted_nets {} {
   set open {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
-      continue
-    }
-    if {[$net getITermCount] + [$net getBTermCount] >= 2} {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] >= 2} {
       lappend open [$net getName]
     }
   }

@@ -8,17 +8,6 @@ set cell_flavours {R L SL}
 set cell_groups {AO INVBUF OA SEQ SIMPLE}
 set cell_dates {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
 
-proc read_technology {} {
-  global platform_dir cell_flavours
-  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-  foreach flavour $cell_flavours {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-  }
-  foreach lef [lsort [glob -nocomplain $platform_dir/lef/fake*.lef]] {
-    read_lef $lef
-  }
-}
-
 proc liberty_files {corner} {
   global platform_dir cell_flavours cell_groups cell_dates
   set files {}
@@ -55,8 +44,14 @@ proc read_corner {corner} {
 }
 
 proc load_netlist {} {
-  global design
-  read_technology
+  global design platform_dir cell_flavours
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach flavour $cell_flavours {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  foreach lef [lsort [glob -nocomplain $platform_dir/lef/fake*.lef]] {
+    read_lef $lef
+  }
   foreach lef [env_files EXTRA_LEF] {
     read_lef $lef
   }

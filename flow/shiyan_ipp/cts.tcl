@@ -27,10 +27,59 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
   -max_slew $clock_slew -no_inverters
 set macro_taps [attach_macro_clocks $macro_clocks BUFx12_ASAP7_75t_L]
 balance_macro_clocks $macro_taps core_clk 10
-balance_partition_clocks core_clk ipp_port 10 BUFx4_ASAP7_75t_R
+
+# The tree builder balances a partition's pin by its longest clock tree path, which leaves the partition's
+# registers early. A partition whose registers lead the top's mean gets buffers at its pin, one at a time,
+# while a buffer's step brings it closer.
+set tolerance 10
+set steps {}
+set last {}
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  set added 0
+  dict for {name entry} [partition_clock_offsets core_clk ipp_port] {
+    set offset [lindex $entry 0]
+    if {[dict exists $last $name]} {
+      dict set steps $name [expr {$offset - [dict get $last $name]}]
+    }
+    set step [expr {[dict exists $steps $name] ? [dict get $steps $name] : 2 * $tolerance}]
+    if {$offset >= -$tolerance || -$offset < $step / 2} {
+      dict unset last $name
+      continue
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $name/core_clk] -buffer_name ${name}_clock_delay \
+      -net_name ${name}_clock_delay
+    dict set last $name $offset
+    incr added
+  }
+  if {!$added} {
+    break
+  }
+  detailed_placement
+}
+estimate_parasitics -placement
 trim_partition_clocks core_clk ipp_port 5 $partition_delay_cells 1
 estimate_parasitics -placement
-balance_related_clock cfg_clk core_clk 10 BUFx2_ASAP7_75t_R
+
+# The tree of cfg_clk ends earlier than that of core_clk, and every crossing would need that much hold delay.
+# Buffers go onto its root, one at a time, until its registers' mean arrival is within 10 ps. The chain
+# stands beside the root buffer, so that the port, and not a small chain buffer, drives the wire from the edge.
+set cfg_port [[ord::get_db_block] findBTerm [get_name [get_ports [get_property [get_clocks cfg_clk] sources]]]]
+set cfg_place [chain_place $cfg_port]
+set added 0
+for {set round 0} {$round < 40} {incr round} {
+  estimate_parasitics -placement
+  if {[mean_clock_arrival core_clk slow] - [mean_clock_arrival cfg_clk slow] <= 10} {
+    break
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$cfg_port getNet] getName] -location $cfg_place \
+    -buffer_name cfg_clk_delay -net_name cfg_clk_delay
+  incr added
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "clock: cfg_clk %d delay buffers at its root, registers' mean %.1f ps against %.1f ps for core_clk" $added \
+  [mean_clock_arrival cfg_clk slow] [mean_clock_arrival core_clk slow]]
 detailed_placement
 report_cts
 

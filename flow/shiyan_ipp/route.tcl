@@ -11,7 +11,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The chip's crossbar keeps one M7 track in three over the whole outline. Each of those tracks carries an
 # obstruction of the layer's width, so that neither a wire along it nor a wrong-way jog across it is routed.
-reserve_m7_tracks $m7_reserved_offset $m7_reserved_pitch
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set m7 [[ord::get_db_tech] findLayer M7]
+set half [expr {[$m7 getWidth] / 2}]
+set count 0
+for {set x [expr {round($m7_reserved_offset * $unit)}]} {$x < [$die xMax]} {incr x [expr {round($m7_reserved_pitch * $unit)}]} {
+  odb::dbObstruction_create $block $m7 [expr {$x - $half}] [$die yMin] [expr {$x + $half}] [$die yMax]
+  incr count
+}
+puts "route: $count reserved M7 tracks obstructed"
 
 # global route; overflow stops the stage here
 set_global_routing_layer_adjustment $signal_layers 0.25
@@ -59,7 +69,55 @@ report_port_registers 6_2_route core_clk
 # one repair round on the extracted wires; the touched nets are routed again
 set before [net_snapshot]
 global_route -start_incremental
-trim_related_clock cfg_clk core_clk 10 BUFx2_ASAP7_75t_R
+
+# The estimates that built the chain at the root of cfg_clk read long clock wires slower than extraction does,
+# so the chain gains or loses a buffer at a time until its registers' mean is within 10 ps of core_clk's.
+set cfg_port [$block findBTerm [get_name [get_ports [get_property [get_clocks cfg_clk] sources]]]]
+set last_sign 0
+set changed 0
+for {set step 0} {$step < 20} {incr step} {
+  set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival cfg_clk slow]}]
+  set sign [expr {$gap > 10 ? 1 : ($gap < -10 ? -1 : 0)}]
+  if {$sign == 0 || $sign == -$last_sign} {
+    break
+  }
+  set last_sign $sign
+  set root [$cfg_port getNet]
+  if {$sign > 0} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$root getName] -location [chain_place $cfg_port] \
+      -buffer_name cfg_clk_delay -net_name cfg_clk_delay
+    incr changed
+    continue
+  }
+
+  # first chain buffer out, its loads onto its input
+  set first ""
+  foreach iterm [$root getITerms] {
+    if {[string match cfg_clk_delay* [[$iterm getInst] getName]] && [is_repeater [$iterm getInst]]} {
+      set first [$iterm getInst]
+    }
+  }
+  if {$first eq ""} {
+    break
+  }
+  set input_net [[input_of $first] getNet]
+  set output_net [[$first getFirstOutput] getNet]
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $first} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $first
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbNet_destroy $output_net
+  incr changed -1
+}
+puts [format "clock: cfg_clk chain changed by %+d buffers, registers' mean %.1f ps against %.1f ps for core_clk" $changed \
+  [mean_clock_arrival cfg_clk slow] [mean_clock_arrival core_clk slow]]
 trim_partition_clocks core_clk ipp_port 5 $partition_delay_cells 0
 repair_design
 repair_timing -setup -setup_margin 0
