@@ -60,9 +60,9 @@
       "+test=workload",
       "+test=packets",
       "+test=credits",
-      "+test=backpressure",
       "+test=drops",
       "+test=inserts",
+      "+test=fill +seed=2",
       "+test=counters",
       "+test=core_reset",
       "+test=cfg_reset",
