@@ -29,3 +29,6 @@ signoff-shiyan_ipp-2,0552993,shiyan_ipp,signoff,0,0,11.4,0,0,1748.1,13896,SIGNOF
 own-checks-final-2,0552993,both,final,-23.0,,25.3,,,,,flat timing fails at SS func (-23.0 ps xbr0_ready to u_port0 skid count); SLVT 2.73%; M7 clear; scan shift and four-state pass; floorplan checks pass
 scan-list,371bb88,ipp_port,place,0,0,-0.6,,,3786.4,24092,placed again from the current 3_scan.odb in 6.4 s on 4 threads; chain list written; list and shift pass; traded and cut chains fail
 scan-list,371bb88,shiyan_ipp,place,0,0,-59.2,,,1560.4,13645,placed again from the current 3_scan.odb in 7.4 s on 4 threads; chain list written; list and shift pass over the partition
+route-closure,711d592,ipp_port,final,0,0,11.6,0,0,4134.3,28311,chains stitched along the tree's leaves and hold repaired with delay cells: 3667 hold cells against 6297; utilization 54.1%; memory taps at their pins; sign-off slack and electrical pass (setup +30.2 ps; hold +11.1 ps)
+route-closure,fcb8025,shiyan_ipp,final,0,0,12.9,0,0,2192.8,19261,rotation engine of 55ed6b4; partitions' registers -0.7 to +0.7 ps from the top's mean; sign-off slack and electrical pass (setup +37.6 ps; hold +12.4 ps); SLVT 6.3% of the top's own cells
+own-checks-closure,fcb8025,both,final,25.2,,11.6,,,,,flat timing passes in both modes at SS TT and FF (worst setup on crossbar ready); clock slew passes at every corner and mode (worst 56.7 ps against 75 ps); SLVT 2.55% and 3.22%; M7 clear

@@ -41,7 +41,7 @@ read_constraints
 estimate_parasitics -placement
 report_clock_figures 5_cts
 
-# setup first, then hold with room for the memories' 50 ps at the fast corner
+# setup first, then hold; the memories ask 50 ps of hold at every corner, which the delay cells give
 set setup_margin 10
 set hold_margin 10
 repair_timing -setup -setup_margin $setup_margin
