@@ -75,8 +75,31 @@ Outline and pins
      - 557 pins on M6: ``upd_in``, ``sts_out``
      - 557 pins on M6: ``upd_out``, ``sts_in``
 
-``u_port0`` is the west partition. The block's ``core_clk`` and ``cfg_clk`` pins are on the east edge, at
-y = 204.876 um and 205.260 um.
+``u_port0`` is the west partition. The block's ``core_clk`` pin is on the east edge at y = 205.260 um, and its
+``cfg_clk`` pin at y = 204.876 um.
+
+The layouts of commit 711d592 (partition) and fcb8025 (top) hold the cells below (run route-closure).
+Utilization is the area of the cells and macros against the core, so the top's figure counts its four
+partitions and two SRAMs as macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - standard cells of the level, without fillers
+     - cell area
+     - SRAMs
+     - utilization
+   * - ``ipp_port``
+     - 28,311
+     - 4,134.3 um2
+     - 18
+     - 54.1%
+   * - ``shiyan_ipp``
+     - 19,261
+     - 2,192.8 um2
+     - 2
+     - 80.5%
 
 The block routes signals on M1 to M7, and M8 and M9 carry its power grid. The chip's crossbar buses cross the
 block on M7, on the reserved tracks at x = 0.144 + 0.192 k um from the block's west edge (2,592 tracks, k = 0 to
@@ -121,9 +144,13 @@ is timed with ``cfg_clk`` anywhere in its 0 to 80 ps window, at both ends, and h
 two clocks, so the chip's clock controller must keep the skew between the two pins inside that window at all
 corners. In ``shift`` both pins carry the scan clock at up to 100 MHz.
 
+The constraints of both levels limit the transition on every clock path to 75 ps, in both modes and at every
+corner. The worst clock pin of the layouts of 711d592 and fcb8025 reaches 56.7 ps in the partition and 56.4 ps
+in the top, at SS (run own-checks-closure).
+
 The insertion delays below are those of the timing models, from the pin to the earliest and the latest
 register or SRAM clock pin, for a rising edge with no slew at the pin and without derates. The models are those
-of the layouts of commit 3b241f2 (partition) and 0552993 (top).
+of the layouts of commit 711d592 (partition) and fcb8025 (top).
 
 .. list-table::
    :header-rows: 1
@@ -133,21 +160,24 @@ of the layouts of commit 3b241f2 (partition) and 0552993 (top).
      - TT
      - FF
    * - ``shiyan_ipp`` ``core_clk``
-     - 439.0 to 530.4 ps
-     - 330.5 to 397.3 ps
-     - 268.5 to 324.0 ps
+     - 411.0 to 500.2 ps
+     - 317.8 to 381.9 ps
+     - 262.8 to 315.3 ps
    * - ``shiyan_ipp`` ``cfg_clk``
-     - 370.9 to 396.3 ps
-     - 263.1 to 281.4 ps
-     - 201.0 to 216.2 ps
+     - 401.5 to 431.7 ps
+     - 285.5 to 304.8 ps
+     - 218.4 to 232.5 ps
    * - ``ipp_port`` ``core_clk``
-     - 166.3 to 244.4 ps
-     - 130.7 to 181.8 ps
-     - 111.4 to 149.1 ps
+     - 183.5 to 263.2 ps
+     - 141.3 to 197.8 ps
+     - 117.2 to 162.2 ps
 
-The top's tree balances its own registers to the partitions' registers, so the block's ``core_clk`` insertion
-includes that of the partitions. ``cfg_clk`` is delayed at its root so that its registers are clocked about when
-the ``core_clk`` registers are, once its source latency is added.
+Each partition's clock pin is fed through a short chain of delay buffers, which the top's tree trims cell by
+cell until the partition's registers' mean arrival is within 5 ps of the mean at the top's own registers. In
+the top of fcb8025 the four partitions sit -0.7 to +0.7 ps from the top's mean of 474.9 ps at SS, so the
+block's ``core_clk`` insertion includes that of the partitions. ``cfg_clk`` is delayed at its root so that its
+registers are clocked about when the ``core_clk`` registers are, once its source latency is added (479.9 ps
+against 474.9 ps at SS, with the middle of the window).
 
 Timing models
 -------------
@@ -170,11 +200,11 @@ views. The timing session gives the ports delays of zero against the ideal clock
 uncertainty and source latency. It derives the setup and hold of each input, with the derates, from its worst
 slacks, and the clock-to-output times of each output and the insertion delays without them. The comparison is
 for no slew at the inputs and clock pins and the constraints' 5 fF load at the outputs. A difference is flagged
-when it exceeds both 2 ps and 1% of the arc. The tables below come from the layouts of commit 3b241f2
-(partition) and 0552993 (top), whose views the hand-off then held. The target writes the same tables for any
+when it exceeds both 2 ps and 1% of the arc. The tables below come from the layouts of commit 711d592
+(partition) and fcb8025 (top), whose views the hand-off holds. The target writes the same tables for any
 later layout into ``build/route/checks/model_check/LEVEL.rst``, and every arc into ``LEVEL.csv`` beside them.
 
-.. list-table:: ``ipp_port``, worst difference of model and layout (partition layout of commit 3b241f2)
+.. list-table:: ``ipp_port``, worst difference of model and layout (partition layout of commit 711d592)
    :header-rows: 1
 
    * - arc
@@ -184,34 +214,34 @@ later layout into ``build/route/checks/model_check/LEVEL.rst``, and every arc in
      - fast
    * - setup
      - 1652
-     - +1.03 ps, ``upd_in_op[0]`` rise
-     - +4.99 ps, ``rst_n`` fall
-     - +1.45 ps, ``rst_n`` fall
+     - +0.83 ps, ``upd_in_addr[3]`` rise
+     - +0.51 ps, ``upd_in_addr[4]`` fall
+     - +0.75 ps, ``upd_in_addr[4]`` fall
    * - hold
      - 1652
-     - +0.44 ps, ``sts_in_data[28]`` fall
-     - +4.85 ps, ``upd_in_valid`` rise
-     - +3.88 ps, ``upd_in_valid`` rise
+     - +0.61 ps, ``sts_in_data[0]`` fall
+     - +5.21 ps, ``upd_in_valid`` rise
+     - +3.73 ps, ``upd_in_valid`` rise
    * - clock to output max
      - 1656
-     - +0.97 ps, ``upd_out_data[504]`` rise
-     - +0.42 ps, ``upd_out_data[489]`` fall
-     - +0.52 ps, ``upd_out_data[293]`` fall
+     - +0.90 ps, ``scan_out[7]`` fall
+     - +0.48 ps, ``upd_out_data[75]`` fall
+     - +0.56 ps, ``upd_out_data[385]`` rise
    * - clock to output min
      - 1656
-     - -0.91 ps, ``xbr_data[42]`` rise
-     - -0.42 ps, ``xbr_data[116]`` rise
-     - -0.37 ps, ``upd_out_op[1]`` rise
+     - -0.73 ps, ``xbr_data[153]`` rise
+     - -0.42 ps, ``xbr_data[51]`` rise
+     - -0.28 ps, ``scan_out[3]`` rise
    * - insertion max
      - 2
-     - +0.07 ps, ``core_clk`` fall
-     - -0.02 ps, ``core_clk`` rise
-     - +0.01 ps, ``core_clk`` fall
+     - +0.07 ps, ``core_clk`` rise
+     - +0.06 ps, ``core_clk`` fall
+     - +0.06 ps, ``core_clk`` rise
    * - insertion min
      - 2
-     - +0.10 ps, ``core_clk`` rise
-     - +0.01 ps, ``core_clk`` fall
-     - +0.03 ps, ``core_clk`` fall
+     - -0.02 ps, ``core_clk`` fall
+     - +0.02 ps, ``core_clk`` rise
+     - +0.02 ps, ``core_clk`` fall
 
 .. list-table:: ``ipp_port``, arcs that differ by more than 2 ps and 1%
    :header-rows: 1
@@ -223,25 +253,19 @@ later layout into ``build/route/checks/model_check/LEVEL.rst``, and every arc in
      - layout
      - difference
    * - typical
-     - ``rst_n`` fall
-     - setup
-     - 203.41 ps
-     - 198.42 ps
-     - +4.99 ps
-   * - typical
      - ``upd_in_valid`` rise
      - hold
-     - 96.39 ps
-     - 91.54 ps
-     - +4.85 ps
+     - 93.73 ps
+     - 88.52 ps
+     - +5.21 ps
    * - fast
      - ``upd_in_valid`` rise
      - hold
-     - 84.76 ps
-     - 80.88 ps
-     - +3.88 ps
+     - 84.97 ps
+     - 81.24 ps
+     - +3.73 ps
 
-.. list-table:: ``shiyan_ipp``, worst difference of model and layout (top layout of commit 0552993)
+.. list-table:: ``shiyan_ipp``, worst difference of model and layout (top layout of commit fcb8025)
    :header-rows: 1
 
    * - arc
@@ -251,34 +275,34 @@ later layout into ``build/route/checks/model_check/LEVEL.rst``, and every arc in
      - fast
    * - setup
      - 2278
-     - -0.36 ps, ``scan_in[17]`` rise
-     - -0.16 ps, ``core_rst_n`` fall
-     - +0.17 ps, ``scan_in[16]`` fall
+     - +0.43 ps, ``axi_awvalid`` fall
+     - +0.16 ps, ``scan_in[14]`` fall
+     - +0.18 ps, ``scan_in[32]`` fall
    * - hold
      - 2278
-     - +15.07 ps, ``axi_wvalid`` fall
-     - +10.23 ps, ``axi_wvalid`` fall
-     - +7.38 ps, ``axi_wvalid`` fall
+     - +0.90 ps, ``axi_awvalid`` rise
+     - +0.63 ps, ``axi_awvalid`` rise
+     - +0.40 ps, ``axi_awvalid`` rise
    * - clock to output max
      - 2254
-     - +1.53 ps, ``axi_arready`` fall
-     - +1.01 ps, ``axi_arready`` fall
-     - +0.72 ps, ``axi_rdata[26]`` fall
+     - +1.46 ps, ``xbr2_data[114]`` fall
+     - +0.79 ps, ``xbr3_data[98]`` fall
+     - +0.73 ps, ``xbr2_data[23]`` fall
    * - clock to output min
      - 2254
-     - -0.79 ps, ``scan_out[23]`` rise
-     - -0.55 ps, ``scan_out[24]`` rise
-     - -0.46 ps, ``scan_out[13]`` rise
+     - -0.91 ps, ``scan_out[19]`` rise
+     - -0.65 ps, ``scan_out[12]`` rise
+     - -0.54 ps, ``scan_out[13]`` fall
    * - insertion max
      - 4
-     - +0.12 ps, ``core_clk`` rise
-     - +0.10 ps, ``core_clk`` fall
-     - -0.01 ps, ``core_clk`` rise
+     - +0.03 ps, ``cfg_clk`` rise
+     - +0.02 ps, ``cfg_clk`` fall
+     - -0.01 ps, ``cfg_clk`` rise
    * - insertion min
      - 4
-     - +0.18 ps, ``core_clk`` rise
-     - +0.13 ps, ``core_clk`` rise
-     - +0.11 ps, ``core_clk`` fall
+     - +0.02 ps, ``cfg_clk`` rise
+     - -0.04 ps, ``core_clk`` fall
+     - -0.02 ps, ``core_clk`` fall
 
 .. list-table:: ``shiyan_ipp``, arcs that differ by more than 2 ps and 1%
    :header-rows: 1
@@ -289,32 +313,20 @@ later layout into ``build/route/checks/model_check/LEVEL.rst``, and every arc in
      - model
      - layout
      - difference
-   * - slow
-     - ``axi_wvalid`` fall
-     - hold
-     - 82.80 ps
-     - 67.73 ps
-     - +15.07 ps
-   * - typical
-     - ``axi_wvalid`` fall
-     - hold
-     - 84.41 ps
-     - 74.18 ps
-     - +10.23 ps
-   * - fast
-     - ``axi_wvalid`` fall
-     - hold
-     - 76.76 ps
-     - 69.38 ps
-     - +7.38 ps
+   * - none
+     -
+     -
+     -
+     -
+     -
 
-Of 19,860 partition arcs and 27,216 block arcs over the three corners, six are flagged, all of them check arcs
-on which the model asks more of the chip than the open timer finds. On each of their paths the router's own
-timer, which writes the models, reproduces the model's figure on the same netlist and parasitics, so the
-difference lies between the two timers and not in the model. They differ on the AND-OR cells with
-state-dependent arcs, on ``AO32x2`` of the ``rst_n`` path (55.0 ps in the router's timer against 47.6 ps at TT),
-on ``AO33x2`` of the ``upd_in_valid`` path (25.0 ps against 30.1 ps at TT, on the hold side) and on ``AO32x1`` of
-the ``axi_wvalid`` path (17.4 ps against 31.5 ps at SS, on the hold side). The other arcs agree within 1.6 ps.
+Of 19,860 partition arcs and 27,216 block arcs over the three corners, two are flagged, both the hold of
+``upd_in_valid`` rise in the partition, at TT and FF, where the model asks more of the chip than the open timer
+finds. Timed on the same netlist and parasitics, the router's own timer, which writes the models, gives the
+model's figures (93.73 ps and 84.97 ps), so the difference lies between the two timers and not in the model.
+As on the earlier layouts, the timers differ on the AND-OR cell ``AO33x2`` of that path, which takes 24.5 ps in
+the router's timer against 29.4 ps in the open timer at TT, and 17.3 ps against 20.8 ps at FF, with the hold
+derate. The other arcs agree within 1.5 ps.
 
 Port budgets
 ------------
@@ -365,6 +377,59 @@ the mean clock arrival at the block's registers, and the early side of every bud
      - ``shift``
      - 3.0 ns input and output delay
      - scan clock
+
+Each partition is timed alone against budgets that count from the mean clock arrival at its own registers.
+Those of the link and crossbar pins are the block's plus 60 ps, which cover the top's port buffer and wire,
+the derate on the top's clock trunk and the 5 ps to which the partitions' registers are trimmed (same section
+of the specification). The partition's constraints and timing models use these budgets, and a derivative that
+places ``ipp_port`` must meet them at its pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - mode
+     - late
+     - early
+   * - ``lnk_*`` in
+     - ``func``
+     - 436 ps
+     - -25 ps
+   * - ``crd_*`` out
+     - ``func``
+     - 483 ps
+     - -25 ps
+   * - ``xbr_ready`` in
+     - ``func``
+     - 530 ps
+     - -25 ps
+   * - ``xbr_valid``, ``xbr_data``, ``xbr_last``, ``xbr_abort`` out
+     - ``func``
+     - 577 ps
+     - -25 ps
+   * - ``upd_in_*``, ``sts_in_*`` in
+     - ``func`` and ``shift``
+     - 477 ps
+     - 0
+   * - ``upd_out_*``, ``sts_out_*`` out
+     - ``func`` and ``shift``
+     - 477 ps
+     - -30 ps
+   * - ``rst_n`` in
+     - ``func``
+     - 300 ps
+     - 0
+   * - ``scan_in``, ``scan_en`` in, ``scan_out`` out
+     - ``func``
+     - 300 ps
+     - 0
+   * - all other pins
+     - ``shift``
+     - 3,055 ps
+     - -25 ps
+
+All partition budgets are on ``core_clk``, or on the scan clock in ``shift``. Each chain hop runs from a
+register in one partition to a register in the next, and leaves each side 436 ps of the period.
 
 Resets
 ------
@@ -417,10 +482,10 @@ AXI4-Lite
 ---------
 
 The slave runs on ``cfg_clk`` with 940 ps of input and output delay for the outside logic. It takes one write
-and one read at a time. An insert can be refused before the table holds its full 511 endpoints when keys
-arrive in random order, because the tree is never rebalanced. Software that needs the full capacity should
-load the endpoints in ascending or descending order. A refused insert sets bit 1 of ``STATUS`` and changes
-nothing.
+and one read at a time. Inserts rotate keys between neighbouring nodes before a node splits, so an insert is
+refused only when the table holds all 511 endpoints, in whatever order the keys arrive. An insert that rotates
+keys can keep ``STATUS`` busy for up to 4,000 ``core_clk`` cycles (3.8 us). A refused insert sets bit 1 of
+``STATUS`` and changes nothing.
 
 Power
 -----
@@ -449,7 +514,10 @@ hold for these sites and no fewer.
      - 17.34 + 36 k um, k = 0 to 13
      - 36, 84, 132 and 180 um
 
-The currents come from the power of the sustained workload run at TT, as sign-off of each level measured it.
+The currents come from the power of the sustained workload run at TT, as sign-off of each level measured it
+on the layouts of 3b241f2 (partition) and 0552993 (top). Power and drop have not been measured again on the
+layouts of 711d592 and fcb8025, whose partition has fewer hold cells and whose top carries the larger update
+engine.
 
 .. list-table::
    :header-rows: 1
@@ -506,15 +574,15 @@ synchronizers.
      - 753 or 754 each, 6,029 a partition
      - ``core_clk``
    * - 32, 33, 34
-     - 511, 512, 512
+     - 600 each
      - ``core_clk``
    * - 35
      - 202
      - ``cfg_clk``
 
-The lengths are those of the lists of commit 371bb88 (run record "Scan chain list"). The longest chain shifts in
-7.54 us at 100 MHz. In ``shift`` the scan inputs and outputs are timed with 3.0 ns of input and output delay
-against the scan clock.
+The lengths are those of the lists of the layouts of 711d592 (partition) and fcb8025 (top). The longest chain
+shifts in 7.54 us at 100 MHz. In ``shift`` the scan inputs and outputs are timed with 3.0 ns of input and
+output delay against the scan clock.
 
 Chain list
 ~~~~~~~~~~
@@ -542,9 +610,10 @@ order to its scan output, one entry per line, each line starting with the chain 
 
 Flop names are the netlist's instance names without the Verilog escape, so
 ``u_counters.g_counter[0].value[0]$_SDFF_PP0_`` stands for ``\u_counters.g_counter[0].value[0]$_SDFF_PP0_``.
-The partition's clock tree stage stitches each chain again, with the same flops, in the order of the tree's
-leaf nets, and writes the list anew. Later repair adds buffers and inverters to a chain but never reorders it,
-so the delivered list holds for the routed netlist. The scan shift simulation traces every chain of a netlist
+The partition's clock tree stage stitches each chain again, with the same flops and ends, in the order of the
+tree's leaf nets, and writes the list anew. The top's chains keep the order by location given at placement.
+Later repair adds delay cells and buffers to a chain but never reorders it, so the delivered list holds for
+the routed netlist. The scan shift simulation traces every chain of a netlist
 back from its scan output and fails where a flop, the length or the scan input differs from the list.
 
 Placing the partition in a derivative
