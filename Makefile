@@ -74,13 +74,15 @@ SIGNOFF_BUILD := platform synth place-port route-port handoff-port place-top rou
 SIGNOFF_LEVELS := ipp_port shiyan_ipp
 SIGNOFF_CHECKS := route-checks route-checks-fail verify check-floorplan check-floorplan-fails check-abstract check-abstract-fails
 signoff_failed := build/signoff/failed
+# --record renews runs/signoff.csv after a change that moves the main figures, --release applies the release bars
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory steps STEPS="$(SIGNOFF_BUILD)"
 	@mkdir -p build/signoff && rm -f $(signoff_failed)
 	@for level in $(SIGNOFF_LEVELS); do \
 		echo "== signoff $$level"; \
-		signoff run signoff/$$level.toml -j 4 2>&1 | tee build/signoff/$$level.log || echo $$level >> $(signoff_failed); \
+		signoff run signoff/$$level.toml -j 4 $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/$$level.log || echo $$level >> $(signoff_failed); \
 	done
 	@for check in $(SIGNOFF_CHECKS); do \
 		echo "== $$check"; \
@@ -118,3 +120,13 @@ steps:
 
 clean:
 	rm -rf build/synth build/rtl build/equiv build/signoff/*.early build/signoff/*.bench
+
+# committed pictures of the routed levels, drawn from their final DEF
+.PHONY: pictures
+pictures: build/layout/shiyan_ipp/final.def build/layout/ipp_port/final.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=build/layout/shiyan_ipp/final.def \
+		EXTRA_LEF=build/layout/ipp_port/ipp_port.lef PNG_FILE=doc/layout.png PNG_WIDTH=640 \
+		openroad -no_splash -exit scripts/layout_picture.tcl > build/layout/pictures.log 2>&1
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=build/layout/ipp_port/final.def \
+		PNG_FILE=doc/ipp_port.png PNG_WIDTH=400 \
+		openroad -no_splash -exit scripts/layout_picture.tcl >> build/layout/pictures.log 2>&1
