@@ -369,15 +369,15 @@ Update protocol
 
 The top's update engine inserts endpoints into its master copy and sends the changes down the chain. An insert
 is carried out in steps, each of which is sent whole before the next starts: a write into a leaf with room, a
-split, a rotation or a split across the root. Every lookup returns the result of the old or of the new table
+split, a rotation or a spill. Every lookup returns the result of the old or of the new table
 for its own key, never a mix. A rotation keeps the set of endpoints, so a lookup that meets one returns the
 unchanged result. The messages of every step follow three rules:
 
 #. First the step writes what no lookup can reach: a result into a free entry, and for a split the new node
    and its results into free slots.
 #. It then makes the change visible. A split writes top-down: root, then level 1, then leaf. A rotation and a
-   split across the root write the receiving node first, then the node that holds the separator, then the
-   giving node. Every message follows the one before it by at least four cycles on the chain.
+   spill write the receiving leaf first, then the node that holds the separator, then the giving leaf. Every
+   message follows the one before it by at least four cycles on the chain.
 #. A result write that depends on a commit (an entry the commit releases, or the old leaf's gap-0 entry in a
    split to the left) is sent no earlier than six cycles after that commit. This includes the first result
    write of a step into an entry that the last write of the step before it released. A root commit can be
@@ -389,7 +389,11 @@ A lookup reads level 1 one cycle after its root compare and the leaf two cycles 
 partition applies writes in order. In a split, a lookup that passed the old parent therefore reads the old
 child. In a rotation the receiver gains keys only in a range that the old separator still sends elsewhere,
 and the giver loses keys only in a range that the new separator already sends elsewhere, so a lookup that
-passed the old separator reads the giver before its write lands.
+passed the old separator reads the giver before its write lands. In a rotation through the root this needs
+the full four cycles between the root write and the giver's write. The root write can be held one cycle by a
+bank read, a lookup whose root compare falls in that cycle reads the giving leaf three cycles later, and a
+giver's write sent three cycles after the root write could land first. The pipeline model shows that three
+cycles fail there and four hold.
 
 Splits
 ^^^^^^
@@ -432,23 +436,19 @@ receiver always has room, so its block has a free entry.
        has room
      - S: the result of x into a free entry e of R's block. N: R with the keys s, r0, r1 and so on, gap 0 to
        e and gap 1 to R's old gap-0 entry. N or R: s replaced by x. L is not written.
-   * - level-1 rotation to the right: level-1 node P1 gives its largest key p and its last child C to its
-       right neighbour P2 through the root key r
-     - N: P2 with the keys r, q0, q1 and so on, child 0 C and child 1 P2's old child 0. R: r replaced by p.
-       N: P1 without p and C.
-   * - level-1 rotation to the left: P2 gives its smallest key q0 and its child 0 D to P1 through r
-     - N: P1 with r added as its largest key and D as its last child. R: r replaced by q0. N: P2 without q0
-       and D.
-   * - split across the root: L is the last child of the full level-1 node P, whose right neighbour Q has
-       room, and r is the root key between P and Q
-     - L splits with x so that the new leaf L' lies to its right: as above every key when x is, and evenly
-       otherwise, also when x is below every key. The results of L' and L' itself are written as in a split.
-       N: Q with the keys r, q0, q1 and so on, child 0 L' and child 1 Q's old child 0. R: r replaced by the
-       separator of the split. For an even split the old leaf follows as in a split, with the dependent
-       result write when x stays in L.
+   * - spill to the right: the level-1 node Q has room and lies left of P, and its last child Y gives its
+       largest key y to a new leaf E on Y's right
+     - S: the result of y, copied from the entry of Y's last gap, into entry 0 of E's block. N: E with no keys
+       and gap 0 to that entry. N: Q with y added as its largest key and E as its last child. N: Y without y,
+       which releases the entry of Y's last gap.
+   * - spill to the left: Q has room and lies right of P, and its child 0 Y gives its smallest key y0 to a
+       new leaf E on Y's left
+     - S: the result in Y's gap-0 entry (that of the key left of Y) copied into entry 0 of E's block. N: E
+       with no keys and gap 0 to that entry. N: Q with y0 added as its key 0, child 0 E and child 1 Y. N: Y
+       without y0, gap 0 to Y's old gap-1 entry (the result of y0), which releases Y's old gap-0 entry.
 
-A level-1 rotation moves no result, because the result of an internal key is held in gap 0 of the first leaf
-of its right subtree, and that leaf is the same before and after.
+A spill takes the lowest free leaf slot. It happens only while every leaf is full and some level-1 node has
+room, so fewer than ``(K + 1)^2`` leaves are in use and a slot is free.
 
 Insert policy
 ^^^^^^^^^^^^^
@@ -456,7 +456,8 @@ Insert policy
 An insert of a key that is already an endpoint writes its new result into the endpoint's entry and nothing
 else. For any other key x, let L be the leaf that x searches to and P its level-1 node. Distances are counted
 in leaves, or in level-1 nodes, along the key order. The engine takes the first rule that applies, and after a
-step that has not placed x it searches again from the root:
+step that has not placed x it searches again from the root. It may instead follow the room from one rotation
+of rule 6 to the next, which gives the same steps:
 
 #. L has room: x is written into L (a result write, then the leaf).
 #. L's right neighbour has room: when x is above every key of L, x is inserted by rotation. Otherwise L
@@ -467,14 +468,13 @@ step that has not placed x it searches again from the root:
 #. Some leaf has room: of these, N is the nearest to L, the right one of two at the same distance. N's
    neighbour on L's side gives one key to N by a leaf rotation.
 #. Some level-1 node has room: of these, Q is the nearest to P, the right one of two at the same distance.
-   When Q is P's right neighbour and L is P's last child, L splits across the root into Q. Otherwise Q's
-   neighbour on P's side gives Q one key, with its child on Q's side, by a level-1 rotation.
+   Q's child nearest to P spills its edge key into a new leaf, which then has room for rule 6.
 #. Every node is full: the table holds ``(K + 1)^3 - 1`` endpoints, and the insert is refused with nothing
    written.
 
 An insert is therefore refused only when the table is full, whatever the order of the keys. Ascending and
 descending loads never rotate, because each new key lands in the last or the first leaf and the leaf next to
-it is full. One insert sends at most ``4(K + 1)^2 - 1`` chain messages (255 at K = 7, which are 63 leaf
+it is full. One insert sends at most ``4(K + 1)^2 - 1`` chain messages (255 at K = 7, for example 63 leaf
 rotations and an insert by rotation), and the Shiyan-IPP specification, section Range table and updates,
 derives its longest time.
 
