@@ -10,7 +10,8 @@ outside CI::
 
 The target generates each verifier, compiles it with ``cc -std=c11 -O2 -mcx16``, runs it with four threads
 and a limit of five minutes, and then runs the seeded faults listed under Negative runs, each of which must
-fail with its own message. Build products and logs go to ``build/model/``.
+fail with its own message. Build products and logs go to ``build/model/``. The whole target takes about six
+minutes.
 
 Message sequences
 -----------------
@@ -62,15 +63,47 @@ least 6 cycles.
    * - 12
      - level-1 descending split over an ascending leaf split
      - S, N, N, R, N (old level-1 node, new gap-0 child)
+   * - 13
+     - leaf rotation to the right through a level-1 separator
+     - S (free entry of the receiver), N (receiver), N (separator's level-1 node), N (giver)
+   * - 14
+     - leaf rotation to the left through a level-1 separator
+     - S (copy of the separator's result), N (receiver), N (separator's level-1 node), N (giver)
+   * - 15
+     - leaf rotation to the right through the root
+     - S, N (receiver), R, N (giver)
+   * - 16
+     - leaf rotation to the left through the root
+     - S, N (receiver), R, N (giver)
+   * - 17
+     - spill to the right
+     - S (copy of the giver's last result into the new leaf), N (new leaf), N (level-1 node that gains the
+       key), N (giver)
+   * - 18
+     - spill to the left
+     - S (copy of the giver's gap-0 result into the new leaf), N (new leaf), N (level-1 node that gains the
+       key), N (giver)
+   * - 19
+     - insert by rotation
+     - S, N (receiver), N (separator's level-1 node)
+   * - 20
+     - kind 15, then kind 13 into the entry that the first giver released
+     - S, N, R, N, S*, N, N, N
+   * - 21
+     - kind 14 twice, the second into the entry that the first giver released
+     - S, N, N, N, S*, N, N, N
 
-Kinds 11 and 12 are in the pipeline model only. Kind 12 has the same sequence as kind 6 on the chain.
+Kinds 11, 12 and 13 to 21 are in the pipeline model. Kind 12 has the same sequence as kind 6 on the chain.
+The chain model treats root and node writes alike, so one more sequence covers the rotations: its kind
+``LEAF_ROTATION`` (S, N, R, N) stands for kinds 13 to 18. Kind 19 has the sequence of kind 2, and a pair of
+``LEAF_ROTATION`` inserts, the second after the dependent gap, stands for kinds 20 and 21.
 
 Update chain model
 ------------------
 
 ``model/chain.m`` holds the top's message issue, the four partitions with their hop register, holding
-register and status register, and the cfg side's counter reads. The top issues two inserts of any two kinds
-(100 ordered pairs) and up to two counter reads, each of any port and at any time allowed by the spacing.
+register and status register, and the cfg side's counter reads. The top issues two inserts of any two of its 11 kinds
+(121 ordered pairs) and up to two counter reads, each of any port and at any time allowed by the spacing.
 The cfg side may withdraw a read at any time, as a cfg reset does. A partition applies a write from its hop
 register in the cycle after it was on ``upd_in``, or keeps it in the holding register until its memory is
 free, strictly in arrival order. A counter read whose distance is 0 is answered on ``sts_out`` one cycle
@@ -82,8 +115,8 @@ the result table. The pipeline model shows that lookups started at least three c
 this, so the chain model covers every lookup pattern. The model leaves out the contents of messages, the
 results of lookups, the counter values, the AXI4-Lite slave and the cfg clock, and core reset.
 
-Size and run: 4 partitions, 2 inserts of up to 7 messages, 2 counter reads. 477,750 states of 172 bits,
-about 75 s with four threads, of which the liveness proof takes about 55 s.
+Size and run: 4 partitions, 2 inserts of up to 7 messages, 2 counter reads. 579,348 states of 172 bits,
+about 83 s with four threads, of which the liveness proof takes about 65 s.
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +148,8 @@ Pipeline model
 read port, a result table of 30 entries, pipeline stages 1 to 6 (root compare, level-1 read, level-1
 compare, leaf read, leaf compare, result read), the hop register and the holding register. Lookups start at
 any cycle, at least three cycles apart, with any probe key. The top sends one insert's messages with the
-spacing rules above and any further delay. A node or root write is applied only in a cycle in which no
+spacing rules above and any further delay. Kinds 20 and 21 send two rotations, the steps of one insert, in
+the same way. A node or root write is applied only in a cycle in which no
 lookup reads the node bank, and a result write only in a cycle in which no lookup reads the result table.
 Lookups are never delayed. A node-bank or result-table write in cycle c is seen by reads from cycle c+1 on,
 and a root write in cycle c by root compares from cycle c+1 on. While the tree is not valid a lookup returns
@@ -151,14 +185,48 @@ table, one key in each interval.
    * - 9
      - empty tree over unwritten memories
      - 5
+   * - 13
+     - level-1 node 10 over leaf 0 holding 4 and 8 and leaf 1 holding 12
+     - none, 8 moves to leaf 1 and 10 into it
+   * - 14
+     - level-1 node 10 over leaf 0 holding 4 and leaf 1 holding 12 and 14
+     - none, 10 moves to leaf 0 and 12 up
+   * - 15, 16
+     - root 20 over two level-1 nodes with one leaf each, leaf 0 holding 4 and 8 (15) or 4 and leaf 1 24 (16)
+     - none, 8 and 20 move right (15), 20 and 24 move left (16)
+   * - 17
+     - a level-1 node with no keys over leaf 0 holding 4 and 8
+     - none, 8 moves into the level-1 node over the new leaf 1
+   * - 18
+     - root 20 over two level-1 nodes with one leaf each, leaf 1 holding 24 and 28
+     - none, 24 moves into the second level-1 node, with the new leaf 2 left of leaf 1
+   * - 19
+     - level-1 node 10 over leaf 0 holding 8 and an empty leaf 1
+     - 9
+   * - 20
+     - root 20 over level-1 node 10 (leaves 0 and 1) and an empty one (leaf 2), leaf 0 holding 4 and 8, leaf
+       1 12 and 16
+     - none, 16 moves to leaf 2, then 8 to leaf 1
+   * - 21
+     - level-1 node 10, 20 over leaf 0 empty, leaf 1 holding 14 and leaf 2 holding 24
+     - none, 14 moves to leaf 0, then 24 to leaf 1
+
+The rotations use the smallest trees in which every write of the step changes the answer that some probe
+key would get from a mix of old and new nodes: two leaves with one or two keys each, one separator, and for
+the rotations through the root one leaf under each of two level-1 nodes. Nothing in the rules depends on the
+leaves being full, so the policy that chooses a rotation is not modelled, only its writes. A rotation keeps
+the endpoint set, and so does a spill, so in kinds 13 to 18, 20 and 21 the old and the new table agree and
+every lookup must return the unchanged result.
 
 The model leaves out the ingress, rewrite and queue stages, packets without a lookup, K = 5 to 7, more than
-one insert (except kind 11), core reset in the middle of an insert, and the other partitions. Before it
+one insert (except kind 11), more than two steps of one insert, the insert policy itself (which step is
+chosen, and where the room is), a rotation chain through the root in the leftward direction, core reset in
+the middle of an insert, and the other partitions. Before it
 starts, the model walks every key through the tree before and after each scenario and checks it against the
 old and the new table, so a wrong scenario table cannot pass.
 
-Size and run: 12 scenarios, up to 2 lookups in flight and 10 probe keys. 152,820 states of 1077 bits, about
-9 s with four threads.
+Size and run: 21 scenarios, up to 2 lookups in flight and 10 probe keys. 209,519 states of 1078 bits, about
+10 s with four threads.
 
 .. list-table::
    :header-rows: 1
@@ -196,22 +264,31 @@ Results
      - pipeline model
      - chain model
    * - none: pacing 4, dependent gap 6, lookups 3 apart
-     - passes, 152,820 states
-     - passes, 477,750 states
+     - passes, 209,519 states
+     - passes, 579,348 states
    * - pacing 3
-     - passes, 153,136 states
-     - passes, 804,710 states, 152 s
+     - fails in kinds 15, 16 and 20, which rotate through the root, and passes the others
+     - passes, 978,088 states, 179 s
    * - pacing 2
      - fails: a write waits three cycles
      - fails: a write waits three cycles
    * - dependent gap 5
-     - fails in kind 7, passes kinds 3 and 5
+     - fails in kind 7, passes the others
      - not relevant
    * - dependent gap 4
      - fails in kinds 3, 5 and 7
      - not relevant
+   * - dependent gap 2, kinds 20 and 21 alone
+     - passes, and with 1 only the holding register overflows
+     - not relevant
    * - root writes in any cycle, dependent gap 5
-     - passes, 152,641 states
+     - passes, 209,139 states
+     - not relevant
+   * - root writes in any cycle, pacing 3
+     - passes, 209,671 states
+     - not relevant
+   * - kind 13 writes the giver before the receiver, or the separator before the receiver
+     - fails: a lookup returns neither the old nor the new result
      - not relevant
    * - lookups 2 apart
      - fails: two node-bank reads in one cycle
@@ -220,8 +297,10 @@ Results
 Rules of the protocol
 ---------------------
 
-What the models found, and what had to be decided to write them, is listed here as rules. None of them
-changes a rule of the interface specification. Rules 2, 7, 8 and 9 fill places where it is silent.
+What the models found, and what had to be decided to write them, is listed here as rules. Rule 4 changed
+with the rotations: the pacing of four cycles, kept as margin for splits, is now needed by the rotations
+through the root, and the interface specification says so. Rules 2, 7, 8 and 9 fill places where it is
+silent.
 
 #. A write that depends on a root commit needs the full six cycles, and five are not enough. The root write
    can wait one cycle behind a leaf read, so a lookup whose root compare falls in that very cycle still sees
@@ -231,10 +310,14 @@ changes a rule of the interface specification. Rules 2, 7, 8 and 9 fill places w
    like the reuse of a released entry. It is sent at least six cycles after the commit that takes its lower
    keys to the new leaf, whether that commit is a level-1 write (case 2) or the root write (case 1).
 #. Four cycles between a commit and the reuse of an entry it released are not enough (case 3). Six hold.
-#. Node and root writes need no spacing beyond strict arrival order. A lookup that read an old parent reads
-   the child one or two cycles later and then holds the node bank, so an in-order child write cannot land
-   before that read. The chain's pacing of four cycles serves the holding register. Three would be enough in
-   both models and two are not; four is kept as margin.
+#. For splits, node and root writes need no spacing beyond strict arrival order. A lookup that read an old
+   parent reads the child one or two cycles later and then holds the node bank, so an in-order child write
+   cannot land before that read. A rotation through the root is different, because the write after the root
+   is a leaf, which a lookup reads three cycles after its root compare. The root write can be held one cycle
+   by a bank read, a lookup whose root compare falls in that cycle still takes the old separator, and with
+   three cycles of pacing the giver's write lands before that lookup reads the giver (case 11). Four cycles
+   are exactly enough: the giver's write then meets the lookup's own leaf read and waits behind it. With
+   root writes applied in any cycle three would do. Two cycles also overflow the holding register.
 #. A write waits at most two cycles only while lookups start at least three cycles apart. Two cycles apart,
    two lookups read the node bank in one cycle (the short GRH packet of the design review, case 7).
 #. A root write need not wait for a bank-free cycle for correctness. Applied in its arrival cycle, it would
@@ -253,6 +336,21 @@ changes a rule of the interface specification. Rules 2, 7, 8 and 9 fill places w
 #. An entry released by a split may be reused by a later insert at the ordinary spacing once the old leaf
    has been rewritten (kind 11). An engine that waits six cycles after every node write before any result
    write is stricter and also covered.
+#. A rotation writes receiver, separator, giver, and no other order holds (case 12). The receiver gains keys
+   only in a range that the old separator sends elsewhere, and the giver loses keys only in a range that
+   the new separator sends elsewhere, so the giver must come last.
+#. The entry that a rotation's giver write releases is out of reach from the separator write on, one write
+   earlier, so the next rotation may reuse it at any spacing that the chain allows (kinds 20 and 21 pass
+   with a gap of two cycles). The interface keeps the six cycles for every dependent write, which costs
+   nothing because the engine reads the master copy between the steps.
+#. A spill is a rotation whose receiver is a new leaf. Its result write goes into entry 0 of a slot that
+   was never used since the last core reset, so it needs no gap, and its separator write adds a key to a
+   level-1 node, never to the root, so the pacing of rule 4 is not at stake.
+#. Level-1 rotations, which move a key and a whole leaf through the root, were considered in place of the
+   spill and left out because they do not always end (Shiyan-IPP specification, section Range table and
+   updates). Modelled as their writes alone (receiver, root, giver) they passed with pacing 3, and a split
+   of the leaf across the root, which would end them, failed with a dependent gap of five after its root
+   commit, like rule 1.
 
 Negative runs
 -------------
@@ -279,11 +377,26 @@ catches it.
      - write scheduler ignores lookup reads
      - macro access
    * - ``pipeline_pacing2``
-     - pacing 2
+     - pacing 2, kind 4 only, because with one thread kind 15 fails first on the ownership check
      - holding register: a write waits more than two cycles
    * - ``pipeline_lookup_spacing2``
      - lookups two cycles apart
      - two node-bank reads in one cycle
+   * - ``pipeline_pacing3``
+     - pacing 3
+     - ownership: a write takes away the old value that a lookup in flight still needs (kind 15)
+   * - ``pipeline_pacing3_data``
+     - pacing 3, ownership checks off
+     - data: a lookup returns neither the old nor the new result (kind 15)
+   * - ``pipeline_giver_first``
+     - kind 13 writes the giver before the receiver
+     - ownership: a write takes away the old value that a lookup in flight still needs
+   * - ``pipeline_giver_first_data``
+     - the same, ownership checks off
+     - data: a lookup returns neither the old nor the new result
+   * - ``pipeline_separator_first_data``
+     - kind 13 writes the separator before the receiver, ownership checks off
+     - data: a lookup returns neither the old nor the new result
    * - ``chain_withdrawn_read``
      - a withdrawn read frees the top before its answer returns
      - an answer arrives with no counter read outstanding
@@ -400,3 +513,38 @@ Case 9, counter read of the nearest port
 Case 10, order of writes in a partition
    As case 6, with a scoreboard on each partition's macro write ports. Expected: every partition writes the
    same locations in the order the top sent them, each once.
+
+Case 11, rotation through the root (rule 4)
+   Tree: root with key 20, gap 0 to slot 64 and gap 1 to slot 65. Slots 64 and 65 have no keys, gap 0 to
+   leaf 0 and leaf 1. Leaf 0 holds 4, 8 with gaps 0 to 2 to entries 0 to 2 (no route, R 4, R 8). Leaf 1 has
+   no keys, gap 0 to entry 8 (R 20).
+
+   Messages: cycle 0 result 9 = R 8; 4 node 1 with key 20, gap 0 to its entry 1, gap 1 to its entry 0; 8 root
+   with key 8, gap 0 to 64, gap 1 to 65; 12 node 0 with key 4, gaps 0 and 1 to entries 0 and 1.
+
+   Lookups: key 0 at 5 and key 8 at 9. Expected: R 8 for key 8.
+
+   The first lookup's leaf read in cycle 9 holds the root write to cycle 10, in which the second lookup
+   compares against the old root. It reads leaf 0 in cycle 13, which holds the giver's write to 14. Sent in
+   cycle 11 instead, the giver's write lands in 12 and the lookup returns R 4.
+
+   Block recipe: load the even keys 2 to 128 in ascending order at K = 7, then insert 121 while looking up 126
+   and 127. The last leaf of the first level-1 node gives 126 to the empty first leaf of the second through
+   the root key 128, which becomes 126. Expected: R 126 throughout.
+
+Case 12, order of a rotation's writes (rule 12)
+   Tree: root with no keys, gap 0 to slot 64. Slot 64 holds 10, gaps 0 and 1 to leaves 0 and 1. Leaf 0 holds
+   4, 8 with gaps 0 to 2 to entries 0 to 2 (no route, R 4, R 8). Leaf 1 holds 12, gap 0 to entry 8 (R 10)
+   and gap 1 to entry 9 (R 12).
+
+   Messages: cycle 0 result 10 = R 8; 4 node 1 with keys 10, 12, gaps 0 to 2 to its entries 2, 0 and 1; 8
+   node 64 with key 8, gaps 0 and 1 to leaves 0 and 1; 12 node 0 with key 4, gaps 0 and 1 to entries 0 and
+   1.
+
+   Lookups: keys 8 and 10 at every cycle from 0 to 16, three cycles apart, in three runs. Expected: R 8 and
+   R 10. With the giver written first a lookup of 8 returns R 4, and with the separator written first it
+   reaches leaf 1's gap 0 and returns R 10.
+
+   Block recipe: load the even keys 2 to 16 in ascending order at K = 7 (a full leaf and an empty one under
+   separator 16), then insert 13 while looking up 14, 15 and 16. Leaf 0 gives 14 to leaf 1 and 16 becomes
+   14 in the level-1 node. Expected: R 14 for 14 and 15, R 16 for 16.

@@ -1,6 +1,6 @@
 const
   PARTITIONS: 4;
-  KINDS: 10;
+  KINDS: 11;
   LONGEST: 7;
   WRITES: 14;
   READS: 2;
@@ -26,6 +26,7 @@ const
   LEVEL1_ASCENDING_SPLIT: 8;
   FIRST_INSERT: 9;
   RESULT_UPDATE: 10;
+  LEAF_ROTATION: 11;
 
 type
   kind_t: 1..KINDS;
@@ -103,6 +104,7 @@ begin
   case LEVEL1_ASCENDING_SPLIT: return 4;
   case FIRST_INSERT: return 5;
   case RESULT_UPDATE: return 1;
+  case LEAF_ROTATION: return 4;
   endswitch;
 end;
 
@@ -127,6 +129,8 @@ begin
     if i < 2 then return RESULT_WRITE; elsif i = 4 then return ROOT_WRITE; else return NODE_WRITE; end;
   case RESULT_UPDATE:
     return RESULT_WRITE;
+  case LEAF_ROTATION:
+    if i = 0 then return RESULT_WRITE; elsif i = 2 then return ROOT_WRITE; else return NODE_WRITE; end;
   endswitch;
 end;
 
@@ -152,11 +156,12 @@ begin
   if s < Length(first) then return s; else return s - Length(first); end;
 end;
 
+-- a leaf rotation that follows another one takes the entry that the other released
 function Gap(s: sequence_t): 0..SATURATE;
 begin
   if s = 0 then
     return 0;
-  elsif Dependent(Kind(s), Step(s)) then
+  elsif Dependent(Kind(s), Step(s)) | (s = Length(first) & first = LEAF_ROTATION & second = LEAF_ROTATION) then
     return DEPENDENT_GAP;
   else
     return PACING;

@@ -6,7 +6,7 @@ const
   NO_ROUTE: 0;
   REPLACED: 64;
   JUNK: 127;
-  SCENARIOS: 12;
+  SCENARIOS: 21;
   MESSAGES: 8;
   REPRESENTATIVES: 10;
   SATURATE: 7;
@@ -19,7 +19,9 @@ const
   DEPENDENT_GAP: 6;
 
   -- seeded faults for the negative runs: 0 none, 1 commit before the new
-  -- node, 2 write scheduler ignores lookup reads
+  -- node, 2 write scheduler ignores lookup reads, 3 a rotation writes the
+  -- giver before the receiver, 4 a rotation writes the separator before the
+  -- receiver
   FAULT: 0;
 
   -- 0 checks every scenario, otherwise only the one named
@@ -40,6 +42,15 @@ const
   RESULT_UPDATE: 10;
   RELEASED_ENTRY_INSERT: 11;
   LEVEL1_DESCENDING_REWRITE: 12;
+  LEAF_ROTATION_RIGHT: 13;
+  LEAF_ROTATION_LEFT: 14;
+  ROOT_ROTATION_RIGHT: 15;
+  ROOT_ROTATION_LEFT: 16;
+  SPILL_RIGHT: 17;
+  SPILL_LEFT: 18;
+  INSERT_BY_ROTATION: 19;
+  ROTATION_CHAIN_RIGHT: 20;
+  ROTATION_CHAIN_LEFT: 21;
 
 type
   key_t: 0..63;
@@ -252,6 +263,65 @@ begin
   m.result[20] := 40;
 end;
 
+-- root -> level-1 slot 6 [10] over leaves 0 and 1, both empty
+procedure TwoLeafTree(var m: memory_t);
+begin
+  Erase(m);
+  m.tree_valid := true;
+  m.root := Empty(6);
+  m.bank[6] := Node(1, 10, 0, 0, 0, 0, 1, 0, 0, 0);
+  m.bank[0] := Empty(0);
+  m.bank[1] := Empty(0);
+  m.result[0] := NO_ROUTE;
+  m.result[5] := 10;
+end;
+
+-- root [20] over level-1 slots 6 and 7 with leaves 0 and 1, both empty
+procedure TwoNodeTree(var m: memory_t);
+begin
+  Erase(m);
+  m.tree_valid := true;
+  m.root := Node(1, 20, 0, 0, 0, 6, 7, 0, 0, 0);
+  m.bank[6] := Empty(0);
+  m.bank[7] := Empty(1);
+  m.bank[0] := Empty(0);
+  m.bank[1] := Empty(0);
+  m.result[0] := NO_ROUTE;
+  m.result[5] := 20;
+end;
+
+procedure ThreeEmptyLeaves(var m: memory_t);
+begin
+  for s := 0 to 2 do
+    m.bank[s] := Empty(0);
+  end;
+  m.result[0] := NO_ROUTE;
+  m.result[5] := 10;
+  m.result[10] := 20;
+end;
+
+-- root [20] over level-1 slot 6 [10] with leaves 0 and 1 and slot 7 with
+-- leaf 2, all empty
+procedure SplitLevel1Tree(var m: memory_t);
+begin
+  Erase(m);
+  m.tree_valid := true;
+  m.root := Node(1, 20, 0, 0, 0, 6, 7, 0, 0, 0);
+  m.bank[6] := Node(1, 10, 0, 0, 0, 0, 1, 0, 0, 0);
+  m.bank[7] := Empty(2);
+  ThreeEmptyLeaves(m);
+end;
+
+-- root -> level-1 slot 6 [10 20] over leaves 0, 1 and 2, all empty
+procedure ThreeLeafTree(var m: memory_t);
+begin
+  Erase(m);
+  m.tree_valid := true;
+  m.root := Empty(6);
+  m.bank[6] := Node(2, 10, 20, 0, 0, 0, 1, 2, 0, 0);
+  ThreeEmptyLeaves(m);
+end;
+
 procedure Initial(var m: memory_t; s: scenario_t);
 begin
   switch s
@@ -290,6 +360,74 @@ begin
     m.result[24] := 48;
   case FIRST_INSERT:
     Erase(m);
+
+  -- level-1 slot 6 [10] over leaves 0 and 1
+  case LEAF_ROTATION_RIGHT:
+    TwoLeafTree(m);
+    m.bank[0] := Node(2, 4, 8, 0, 0, 0, 1, 2, 0, 0);
+    m.result[1] := 4;
+    m.result[2] := 8;
+    m.bank[1] := Node(1, 12, 0, 0, 0, 0, 1, 0, 0, 0);
+    m.result[6] := 12;
+  case LEAF_ROTATION_LEFT:
+    TwoLeafTree(m);
+    m.bank[0] := Node(1, 4, 0, 0, 0, 0, 1, 0, 0, 0);
+    m.result[1] := 4;
+    m.bank[1] := Node(2, 12, 14, 0, 0, 0, 1, 2, 0, 0);
+    m.result[6] := 12;
+    m.result[7] := 14;
+  case INSERT_BY_ROTATION:
+    TwoLeafTree(m);
+    m.bank[0] := Node(1, 8, 0, 0, 0, 0, 1, 0, 0, 0);
+    m.result[1] := 8;
+
+  -- root [20] over level-1 slots 6 and 7, one leaf each
+  case ROOT_ROTATION_RIGHT:
+    TwoNodeTree(m);
+    m.bank[0] := Node(2, 4, 8, 0, 0, 0, 1, 2, 0, 0);
+    m.result[1] := 4;
+    m.result[2] := 8;
+  case ROOT_ROTATION_LEFT:
+    TwoNodeTree(m);
+    m.bank[0] := Node(1, 4, 0, 0, 0, 0, 1, 0, 0, 0);
+    m.result[1] := 4;
+    m.bank[1] := Node(1, 24, 0, 0, 0, 0, 1, 0, 0, 0);
+    m.result[6] := 24;
+  case SPILL_LEFT:
+    TwoNodeTree(m);
+    m.bank[1] := Node(2, 24, 28, 0, 0, 0, 1, 2, 0, 0);
+    m.result[6] := 24;
+    m.result[7] := 28;
+
+  -- root -> level-1 slot 6 with no keys -> leaf 0 holding [4 8]
+  case SPILL_RIGHT:
+    Erase(m);
+    m.tree_valid := true;
+    m.root := Empty(6);
+    m.bank[6] := Empty(0);
+    m.bank[0] := Node(2, 4, 8, 0, 0, 0, 1, 2, 0, 0);
+    m.result[0] := NO_ROUTE;
+    m.result[1] := 4;
+    m.result[2] := 8;
+
+  -- root [20] over level-1 slot 6 [10] with leaves 0 and 1 and slot 7 with
+  -- leaf 2
+  case ROTATION_CHAIN_RIGHT:
+    SplitLevel1Tree(m);
+    m.bank[0] := Node(2, 4, 8, 0, 0, 0, 1, 2, 0, 0);
+    m.result[1] := 4;
+    m.result[2] := 8;
+    m.bank[1] := Node(2, 12, 16, 0, 0, 0, 1, 2, 0, 0);
+    m.result[6] := 12;
+    m.result[7] := 16;
+
+  -- level-1 slot 6 [10 20] over leaves 0, 1 and 2
+  case ROTATION_CHAIN_LEFT:
+    ThreeLeafTree(m);
+    m.bank[1] := Node(1, 14, 0, 0, 0, 0, 1, 0, 0, 0);
+    m.result[6] := 14;
+    m.bank[2] := Node(1, 24, 0, 0, 0, 0, 1, 0, 0, 0);
+    m.result[11] := 24;
   endswitch;
 end;
 
@@ -310,7 +448,23 @@ begin
   case RESULT_UPDATE: return 1;
   case RELEASED_ENTRY_INSERT: return 8;
   case LEVEL1_DESCENDING_REWRITE: return 5;
+  case LEAF_ROTATION_RIGHT, LEAF_ROTATION_LEFT, ROOT_ROTATION_RIGHT, ROOT_ROTATION_LEFT: return 4;
+  case SPILL_RIGHT, SPILL_LEFT: return 4;
+  case INSERT_BY_ROTATION: return 3;
+  case ROTATION_CHAIN_RIGHT, ROTATION_CHAIN_LEFT: return 8;
   endswitch;
+end;
+
+-- order of a rotation's receiver, separator and giver writes (steps 1 to 3)
+function RotationStep(i: index_t): index_t;
+begin
+  if FAULT = 3 & (i = 1 | i = 3) then
+    return 4 - i;
+  elsif FAULT = 4 & (i = 1 | i = 2) then
+    return 3 - i;
+  else
+    return i;
+  end;
 end;
 
 function Message(s: scenario_t; i: index_t): message_t;
@@ -432,6 +586,97 @@ begin
   -- new result for the existing endpoint 3
   case RESULT_UPDATE:
     m := ResultWrite(1, 3 + REPLACED, COMMIT, 0);
+
+  -- leaf 0 gives 8 to leaf 1 through 10 in slot 6, releasing entry 2
+  case LEAF_ROTATION_RIGHT:
+    switch RotationStep(i)
+    case 0: m := ResultWrite(7, 8, PREPARE, 0);
+    case 1: m := NodeWrite(1, Node(2, 10, 12, 0, 0, 2, 0, 1, 0, 0), COMMIT, PACING);
+    case 2: m := NodeWrite(6, Node(1, 8, 0, 0, 0, 0, 1, 0, 0, 0), COMMIT, PACING);
+    case 3: m := NodeWrite(0, Node(1, 4, 0, 0, 0, 0, 1, 0, 0, 0), COMMIT, PACING);
+    endswitch;
+
+  -- leaf 1 gives 12 to leaf 0 through 10 in slot 6, releasing entry 5
+  case LEAF_ROTATION_LEFT:
+    switch i
+    case 0: m := ResultWrite(2, 10, PREPARE, 0);
+    case 1: m := NodeWrite(0, Node(2, 4, 10, 0, 0, 0, 1, 2, 0, 0), COMMIT, PACING);
+    case 2: m := NodeWrite(6, Node(1, 12, 0, 0, 0, 0, 1, 0, 0, 0), COMMIT, PACING);
+    case 3: m := NodeWrite(1, Node(1, 14, 0, 0, 0, 1, 2, 0, 0, 0), COMMIT, PACING);
+    endswitch;
+
+  -- leaf 0 gives 8 to leaf 1 through the root key 20
+  case ROOT_ROTATION_RIGHT:
+    switch i
+    case 0: m := ResultWrite(6, 8, PREPARE, 0);
+    case 1: m := NodeWrite(1, Node(1, 20, 0, 0, 0, 1, 0, 0, 0, 0), COMMIT, PACING);
+    case 2: m := RootWrite(Node(1, 8, 0, 0, 0, 6, 7, 0, 0, 0), PACING);
+    case 3: m := NodeWrite(0, Node(1, 4, 0, 0, 0, 0, 1, 0, 0, 0), COMMIT, PACING);
+    endswitch;
+
+  -- leaf 1 gives 24 to leaf 0 through the root key 20
+  case ROOT_ROTATION_LEFT:
+    switch i
+    case 0: m := ResultWrite(2, 20, PREPARE, 0);
+    case 1: m := NodeWrite(0, Node(2, 4, 20, 0, 0, 0, 1, 2, 0, 0), COMMIT, PACING);
+    case 2: m := RootWrite(Node(1, 24, 0, 0, 0, 6, 7, 0, 0, 0), PACING);
+    case 3: m := NodeWrite(1, Empty(1), COMMIT, PACING);
+    endswitch;
+
+  -- leaf 0 gives 8 to the new leaf 1 on its right, and 8 goes into slot 6
+  case SPILL_RIGHT:
+    switch i
+    case 0: m := ResultWrite(5, 8, PREPARE, 0);
+    case 1: m := NodeWrite(1, Empty(0), PREPARE, PACING);
+    case 2: m := NodeWrite(6, Node(1, 8, 0, 0, 0, 0, 1, 0, 0, 0), COMMIT, PACING);
+    case 3: m := NodeWrite(0, Node(1, 4, 0, 0, 0, 0, 1, 0, 0, 0), COMMIT, PACING);
+    endswitch;
+
+  -- leaf 1 gives 24 to the new leaf 2 on its left, which takes a copy of
+  -- the result of 20, and 24 goes into slot 7
+  case SPILL_LEFT:
+    switch i
+    case 0: m := ResultWrite(10, 20, PREPARE, 0);
+    case 1: m := NodeWrite(2, Empty(0), PREPARE, PACING);
+    case 2: m := NodeWrite(7, Node(1, 24, 0, 0, 0, 2, 1, 0, 0, 0), COMMIT, PACING);
+    case 3: m := NodeWrite(1, Node(1, 28, 0, 0, 0, 1, 2, 0, 0, 0), COMMIT, PACING);
+    endswitch;
+
+  -- insert 9 above every key of leaf 0: 10 moves into leaf 1 and 9 goes up
+  case INSERT_BY_ROTATION:
+    switch i
+    case 0: m := ResultWrite(6, 9, PREPARE, 0);
+    case 1: m := NodeWrite(1, Node(1, 10, 0, 0, 0, 1, 0, 0, 0, 0), COMMIT, PACING);
+    case 2: m := NodeWrite(6, Node(1, 9, 0, 0, 0, 0, 1, 0, 0, 0), COMMIT, PACING);
+    endswitch;
+
+  -- leaf 1 gives 16 to leaf 2 through the root key 20, releasing entry 7,
+  -- then leaf 0 gives 8 to leaf 1 into entry 7 through 10 in slot 6
+  case ROTATION_CHAIN_RIGHT:
+    switch i
+    case 0: m := ResultWrite(11, 16, PREPARE, 0);
+    case 1: m := NodeWrite(2, Node(1, 20, 0, 0, 0, 1, 0, 0, 0, 0), COMMIT, PACING);
+    case 2: m := RootWrite(Node(1, 16, 0, 0, 0, 6, 7, 0, 0, 0), PACING);
+    case 3: m := NodeWrite(1, Node(1, 12, 0, 0, 0, 0, 1, 0, 0, 0), COMMIT, PACING);
+    case 4: m := ResultWrite(7, 8, REUSE, DEPENDENT_GAP);
+    case 5: m := NodeWrite(1, Node(2, 10, 12, 0, 0, 2, 0, 1, 0, 0), COMMIT, PACING);
+    case 6: m := NodeWrite(6, Node(1, 8, 0, 0, 0, 0, 1, 0, 0, 0), COMMIT, PACING);
+    case 7: m := NodeWrite(0, Node(1, 4, 0, 0, 0, 0, 1, 0, 0, 0), COMMIT, PACING);
+    endswitch;
+
+  -- leaf 1 gives 14 to leaf 0, releasing entry 5, then leaf 2 gives 24 to
+  -- leaf 1, whose entry 5 takes the result of 20
+  case ROTATION_CHAIN_LEFT:
+    switch i
+    case 0: m := ResultWrite(1, 10, PREPARE, 0);
+    case 1: m := NodeWrite(0, Node(1, 10, 0, 0, 0, 0, 1, 0, 0, 0), COMMIT, PACING);
+    case 2: m := NodeWrite(6, Node(2, 14, 20, 0, 0, 0, 1, 2, 0, 0), COMMIT, PACING);
+    case 3: m := NodeWrite(1, Empty(1), COMMIT, PACING);
+    case 4: m := ResultWrite(5, 20, REUSE, DEPENDENT_GAP);
+    case 5: m := NodeWrite(1, Node(1, 20, 0, 0, 0, 1, 0, 0, 0, 0), COMMIT, PACING);
+    case 6: m := NodeWrite(6, Node(2, 14, 24, 0, 0, 0, 1, 2, 0, 0), COMMIT, PACING);
+    case 7: m := NodeWrite(2, Empty(1), COMMIT, PACING);
+    endswitch;
   endswitch;
   return m;
 end;
@@ -461,6 +706,24 @@ begin
     return k = 10 | k = 20 | k = 30 | k = 40 | k = 42 | k = 44 | k = 46 | k = 48;
   case FIRST_INSERT:
     return false;
+  case LEAF_ROTATION_RIGHT:
+    return k = 4 | k = 8 | k = 10 | k = 12;
+  case LEAF_ROTATION_LEFT:
+    return k = 4 | k = 10 | k = 12 | k = 14;
+  case ROOT_ROTATION_RIGHT:
+    return k = 4 | k = 8 | k = 20;
+  case ROOT_ROTATION_LEFT:
+    return k = 4 | k = 20 | k = 24;
+  case SPILL_RIGHT:
+    return k = 4 | k = 8;
+  case SPILL_LEFT:
+    return k = 20 | k = 24 | k = 28;
+  case INSERT_BY_ROTATION:
+    return k = 8 | k = 10;
+  case ROTATION_CHAIN_RIGHT:
+    return k = 4 | k = 8 | k = 10 | k = 12 | k = 16 | k = 20;
+  case ROTATION_CHAIN_LEFT:
+    return k = 10 | k = 14 | k = 20 | k = 24;
   endswitch;
 end;
 
@@ -479,6 +742,9 @@ begin
   case RESULT_UPDATE: return false;
   case RELEASED_ENTRY_INSERT: return k = 7 | k = 5;
   case LEVEL1_DESCENDING_REWRITE: return k = 9;
+  case INSERT_BY_ROTATION: return k = 9;
+  else
+    return false;
   endswitch;
 end;
 
