@@ -166,12 +166,15 @@ below.
        upper node, because a key below all keys of a full node was split like any other.
      - medium
      - A descending load now fills the tree by the mirror split, with the new empty node on the left.
-       Ascending and descending loads both reach 215, 342 and 511 endpoints at K = 5, 6 and 7 in the
-       reference model, and 511 in the inserts and workload runs. Random orders can still be refused before
-       the tree is full, because there is no rebalancing: at K = 7 the reference model's random load was first
-       refused at 259 endpoints and held 455 after 2,044 attempts, and the RTL's random load in the inserts
-       run was first refused at 194. This remains open as a known weakness.
-     - inserts run
+       Ascending and descending loads both reach 215, 342 and 511 endpoints at K = 5, 6 and 7. Random orders
+       were still refused early, at 194 endpoints in the RTL's random load, because nothing moved keys
+       between nodes. The update engine now rotates keys into a neighbouring leaf and spills a leaf under a
+       level-1 node with room before it refuses (55ed6b4), and the insert policy of the specification follows
+       it (786dc8f), so an insert is refused only when the table holds (K + 1)\ :sup:`3` - 1 endpoints,
+       whatever the order. At K = 7 the RTL's random loads reach 511 endpoints and then refuse the 512th
+       insert: 80,530 cycles for seed 1 in the inserts run, 155,848 and 68,356 cycles for seeds 2 and 3 in
+       the fill run, and the workload's random load.
+     - inserts run (ascending, descending and random fills), fill run, workload run (``capacity_pct``)
    * - DR-19
      - The top's IR analysis carried no current for the four partitions, so its drop left out most of the
        block's power.
@@ -188,3 +191,109 @@ below.
      - After the reset the port discards beats until ``lnk_first`` marks a packet start, and ``xbr_abort``
        tells the crossbar to discard the packet that the reset cut off.
      - core_reset run
+
+Rotations and spills
+--------------------
+
+A reading of the specification's rotation change (commit 0f7da3a) against the requirements found the cases
+below. Each was checked again against the specification after the spill replaced the level-1 rotations
+(786dc8f) and against the RTL of the update engine. Where the RTL was in question, the case was run in the
+simulator on the RTL and on a copy with the fault, and the copy failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-21
+     - The commit after which a dependent result write waits six cycles was not defined. At K = 7, after an
+       ascending load of 79 keys from 1000 in steps of 10, an insert of 1005 splits leaf slot 0 and
+       level-1 slot 64 and the root gains a key. The keys that leaf 0 gives up stay under slot 64, which still
+       leads to the old leaf 0 until its own write. Counted from the root write, the result of 1005 written
+       into an entry that the split releases can land while a lookup of a key in the released range, which
+       compared the new root but read the old slot 64 and the old leaf 0, reads that entry, and the lookup
+       returns the result of 1005.
+     - medium
+     - The commit is the last node or root write before the result write whose old version still leads to the
+       entry, here the level-1 write (Shiyan-IPP interface, section Update protocol). No RTL fault: the engine
+       waits six cycles after every node or root write. The case passes on the RTL, in the even form (keys 2
+       to 158, insert 19) and the descending one (insert 3), and fails on a copy that counts from the root
+       write.
+     - to be added: inserts run, case: ascending load of the even keys 2 to 158 at K = 7, then 19 and, in a
+       second pass, 3, with lookups of 30 and 31 (14 and 15) in three phases and four cycles apart
+   * - DR-22
+     - The insert policy had no rule for an empty table. After a descending load, entry 0 of leaf slot 0 holds
+       the route of the separator left of that leaf. A core reset leaves the result table as it is, and the
+       first insert after it takes slot 0 again. Without a write of entry 0, every key below the first
+       endpoint would leave with that route, and after power-up with a random word that differs between the
+       ports.
+     - medium
+     - The interface (section Insert policy) gives the five messages of an insert into an empty table, the
+       first of them the no-route result into entry 0 of leaf 0. No RTL fault: the engine writes it. A copy
+       that leaves entry 0 unwritten forwards keys below the first endpoint on all four ports.
+     - pipeline model (kind 9, over unwritten memories); to be added: core_reset run, case: descending load of
+       the even keys 2 to 100, core reset, then the first insert of 50 with full-rate lookups of 1, 10 and 49
+       on every port, each of which must be dropped
+   * - DR-23
+     - No bench run put rotations and spills under lookups of the keys that they move. The random fills
+       rotate with the ports idle, and the workload's window, with the load's first 150 inserts, rotates
+       little. The models did not say what they leave out.
+     - medium
+     - The protocol models check every rotation kind, both spills and two-rotation chains cycle by cycle, and
+       state what they leave out (9c2cfc2). The bench cases listed in the next column are to be added. The
+       engine reuses a giver's entry no sooner than 21 cycles after the giver's write, so a reuse exactly six
+       cycles after a commit occurs only in splits, which model case 3 covers.
+     - to be added: model_cases run, cases 11 and 12 (the block recipes of the protocol models); inserts run,
+       cases: each step kind (rotation to either side through a level-1 key and through the root, insert by
+       rotation, spill to either side) under full-rate lookups of the moving keys in three phases, and the
+       ascending load of 10 to 5,030 followed by 4,475; core_reset run, case: a core reset in each cycle of a
+       rotation and of a spill, each followed by a first insert and lookups
+   * - DR-24
+     - The busy bound of 4,000 cycles rested on a derivation that searched from the root before each
+       rotation. It counted neither the reads that find the rotating leaves off that path (3,693 cycles with
+       them) nor how the leaf order is held (about 5,019 cycles if the leaves are read to find it), and counter
+       reads, which go ahead of engine messages, delay messages (about 4,458 cycles).
+     - medium
+     - The specification (section Range table and updates) now follows the engine: room bits in flops, the
+       room's position as root and level-1 gaps, the control words read at each step and no search between
+       rotations of the walk. The longest insert takes at most 2,770 engine cycles at K = 7. Counter reads are
+       budgeted at four cycles per message (1,020), rather than held back, and the crossing at three, 3,793 in
+       all. In simulation a 255-message insert took 2,718 cycles, and 2,944 with counter reads back to back.
+     - every run, by the testbench's check of busy on STATUS reads (007dbee); to be added: counters run, case:
+       descending load of 510 endpoints, then a key just below every key of the last leaf, with counter reads
+       back to back and full-rate lookups of every endpoint, busy within 4,000 cycles
+   * - DR-25
+     - The six-cycle argument said that a root write can be held one cycle by a bank read. It can wait two
+       cycles, like any write, when bank reads of two lookups three cycles apart fall in consecutive cycles.
+     - low
+     - The text is corrected (Shiyan-IPP interface, section Update protocol). The bound holds: a lookup
+       compares in the cycle in which the root write lands only when the write waited one cycle or none.
+     - pipeline model (pacing 3 and dependent gap 5 fail, 4 and 6 pass), model_cases run, case 1
+   * - DR-26
+     - The ascending fill's engine time of about 17,500 cycles did not follow from the cost table, which gives
+       about 15,900.
+     - low
+     - None needed now. The derived figure was dropped in 786dc8f, and the specification gives the fills that
+       the testbench measures (29,494 cycles ascending, with the AXI4-Lite transfers).
+     - inserts run (cycles of each fill)
+   * - DR-27
+     - Section Top described the update engine as inserting with splits, named the master result store
+       ``fakeram_256x64`` unlike the other ``fakeram7_*`` macros, and did not say where the master root is
+       held. Section Chain and partition rules still named the split across the root.
+     - low
+     - Top now lists rotations and spills and the room bits, and places the master root in slot 127 of the
+       master node store. The platform holds ``fakeram_256x64`` and no ``fakeram7_256x64``, so the name stays
+       and the text says so. The chain rules name the spill.
+     - synthesis and floorplan of the top, which place the macro by that name
+   * - DR-28
+     - A random fill inside the steady window would have taken up to about 190,000 cycles, against a run limit
+       of 200,000 cycles that would have to be doubled, without saying what the limit covered.
+     - low
+     - None needed now. Since 786dc8f the window holds the first 150 inserts of the random load (14,358
+       cycles), the rest of the load runs with the ports idle, and the specification names no run limit. The
+       testbench's limit covers a whole run, 400,000 cycles for the workload run, which ends in cycle 109,987.
+     - workload run

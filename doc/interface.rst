@@ -378,22 +378,32 @@ unchanged result. The messages of every step follow three rules:
 #. It then makes the change visible. A split writes top-down: root, then level 1, then leaf. A rotation and a
    spill write the receiving leaf first, then the node that holds the separator, then the giving leaf. Every
    message follows the one before it by at least four cycles on the chain.
-#. A result write that depends on a commit (an entry the commit releases, or the old leaf's gap-0 entry in a
-   split to the left) is sent no earlier than six cycles after that commit. This includes the first result
-   write of a step into an entry that the last write of the step before it released. A root commit can be
-   held one cycle by a bank read, a lookup whose root compare falls in that cycle still sees the old root, and
-   its result read comes five cycles later, so five cycles are not enough. The chain model and the pipeline
-   model (Shiyan-IPP protocol models) show both bounds.
+#. A result write into an entry that a lookup could reach before the step (an entry that the step or the
+   step before it released, or the old leaf's gap-0 entry in a split to the left) depends on a commit. The
+   commit is the last node or root write sent before the result write whose old version still leads to that
+   entry, and the result write is sent no earlier than six cycles after it. In a split the commit is the
+   last of its root and level-1 writes, not the root write alone. When L and P split and the keys that L
+   gives up stay under the slot of P, a lookup of one of them that compared the new root can still read the
+   old P and the old L. After a rotation or a spill the commit is the giver's write. The engine sends every
+   result write at least six cycles after the node or root write before it, which meets the rule in every
+   case.
 
 A lookup reads level 1 one cycle after its root compare and the leaf two cycles after level 1, and a
 partition applies writes in order. In a split, a lookup that passed the old parent therefore reads the old
 child. In a rotation the receiver gains keys only in a range that the old separator still sends elsewhere,
 and the giver loses keys only in a range that the new separator already sends elsewhere, so a lookup that
-passed the old separator reads the giver before its write lands. In a rotation through the root this needs
-the full four cycles between the root write and the giver's write. The root write can be held one cycle by a
-bank read, a lookup whose root compare falls in that cycle reads the giving leaf three cycles later, and a
-giver's write sent three cycles after the root write could land first. The pipeline model shows that three
-cycles fail there and four hold.
+passed the old separator reads the giver before its write lands.
+
+The root write is the one that sets both bounds. Like every write it waits at most two cycles for a cycle
+without a bank read, and it lands at the earliest one cycle after it arrives on ``upd_in``. A lookup whose
+root compare falls in the cycle in which the root write lands still takes the old root. Such a lookup exists
+only when the write waited one cycle or none, because a wait of two cycles is made by the bank reads of two
+lookups three cycles apart, and the next lookup compares only after the write has landed. When the root write
+has waited one cycle, that lookup reads the giving leaf five cycles and its result seven cycles after the root
+write arrived. A giver's write sent four cycles after the root write, or a dependent result write sent six
+cycles after it, can land at the earliest in the cycle of that read, and so waits behind it. Sent three or
+five cycles after the root write, it could land first. The chain model and the pipeline model (Shiyan-IPP protocol models) show
+both bounds.
 
 Splits
 ^^^^^^
@@ -454,8 +464,15 @@ Insert policy
 ^^^^^^^^^^^^^
 
 An insert of a key that is already an endpoint writes its new result into the endpoint's entry and nothing
-else. For any other key x, let L be the leaf that x searches to and P its level-1 node. Distances are counted
-in leaves, or in level-1 nodes, along the key order. The engine takes the first rule that applies, and after a
+else. An insert into an empty table, which is the state after a core reset, sends S: the no-route result into
+entry 0 of leaf slot 0, S: the result of x into entry 1, N: leaf 0 with x, gap 0 to entry 0 and gap 1 to
+entry 1, N: level-1 slot 64 with no keys and child 0 leaf 0, and R: the root with no keys, child 0 slot 64
+and tree valid set. The no-route write is required because a core reset does not clear the result table,
+which may still hold a route of the table before the reset, or a random word after power-up, and gap 0 of
+leaf 0 answers every key below x in all four ports.
+
+For any other key x, let L be the leaf that x searches to and P its level-1 node. Distances are counted in
+leaves, or in level-1 nodes, along the key order. The engine takes the first rule that applies, and after a
 step that has not placed x it searches again from the root. It may instead follow the room from one rotation
 of rule 6 to the next, which gives the same steps:
 
@@ -542,8 +559,9 @@ K = 7), and no insert keeps it longer.
 
 A counter read sends a request down the update chain and waits for the answer on the status chain, which takes
 fewer than 32 ``core_clk`` cycles. The value is the counter's value in the cycle the request reaches the
-port. A counter read issued during an insert is served between the insert's chain messages, and the insert is
-not disturbed.
+port. A counter read issued during an insert is served between the insert's chain messages. It takes the
+chain for four cycles, ahead of an engine message that is ready in the same cycle, so it delays at most one
+message by at most four cycles, and the bound on busy above includes such delays.
 
 .. list-table::
    :header-rows: 1
