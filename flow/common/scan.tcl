@@ -349,6 +349,15 @@ proc stitch_chains_by_leaf {chains first_chain scan_in scan_out} {
     }
     incr after [expr {[dict size $groups] - 1}]
 
+    # The last flop stays last: the path from its QN to the scan output may share an inverter with logic, so
+    # that path is never moved to another flop.
+    set last [lindex $flops end]
+    set last_leaf [[[$last findITerm CLK] getNet] getName]
+    set members [dict get $groups $last_leaf]
+    set members [lsearch -all -inline -not -exact $members $last]
+    dict unset groups $last_leaf
+    dict set groups $last_leaf [concat $members [list $last]]
+
     set net $head
     set order {}
     dict for {leaf members} $groups {
@@ -360,8 +369,6 @@ proc stitch_chains_by_leaf {chains first_chain scan_in scan_out} {
         lappend order [plain_name [$inst getName]]
       }
     }
-    $tail disconnect
-    $tail connect $net
     dict set stitched $chain [list [clock_root [lindex $flops 0]] $order]
   }
   puts "scan: $before hops between leaf nets of the tree before stitching again, $after after"
