@@ -1,6 +1,6 @@
 # Each protocol-model case of the testbench must fail on the RTL fault that it guards against. A case runs
 # alone (+case=N) on a copy of rtl/ with its patch applied, and only a failure of that run counts.
-MODEL_CASES := 1 2 3 4 5 6 7 8 9 10
+MODEL_CASES := 1 2 3 4 5 6 7 8 9 10 11 12
 model_cases_dir := build/model_cases
 model_cases_tests := tests/cases/model_cases
 model_cases_sources := $(wildcard rtl/*.sv) tb/shiyan_ipp_tb.sv tb/ipp_ref_pkg.sv design.json signoff/shiyan_ipp.toml \
