@@ -76,6 +76,11 @@ sdc = ["constraints/ipp_port.func.sdc"]
 name = "shift"
 sdc = ["constraints/ipp_port.shift.sdc"]
 
+# power over the workload's steady window, with the ports at full rate and inserts running
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
 [[macro]]
 name = "fakeram7_128x64"
 lef = "build/platform/asap7/lef/fakeram7_128x64.lef"

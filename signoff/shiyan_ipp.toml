@@ -102,7 +102,10 @@ reason = "the chains are stitched after global placement; in the RTL each scan_o
 
 # feed points at the bump sites over the block, as the power grid stage writes them to bumps.toml in its layout
 # folder; that stage stops if this list differs
+# power over the workload's steady window, with the ports at full rate and inserts running
 [power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 sources.VDD = [
   ["M9", 14.340, 12.000], ["M9", 14.340, 60.000], ["M9", 14.340, 108.000], ["M9", 14.340, 156.000], ["M9", 14.340, 204.000],
   ["M9", 50.340, 12.000], ["M9", 50.340, 60.000], ["M9", 50.340, 108.000], ["M9", 50.340, 156.000], ["M9", 50.340, 204.000],
