@@ -223,8 +223,8 @@ simulator on the RTL and on a copy with the fault, and the copy failed.
        waits six cycles after every node or root write. The case passes on the RTL, in the even form (keys 2
        to 158, insert 19) and the descending one (insert 3), and fails on a copy that counts from the root
        write.
-     - to be added: inserts run, case: ascending load of the even keys 2 to 158 at K = 7, then 19 and, in a
-       second pass, 3, with lookups of 30 and 31 (14 and 15) in three phases and four cycles apart
+     - inserts run, case 21: ascending load of the even keys 2 to 158 at K = 7, then 19 and, in a second
+       pass, 3, with lookups of 30 and 31 (14 and 15) in three phases and four cycles apart
    * - DR-22
      - The insert policy had no rule for an empty table. After a descending load, entry 0 of leaf slot 0 holds
        the route of the separator left of that leaf. A core reset leaves the result table as it is, and the
@@ -235,9 +235,9 @@ simulator on the RTL and on a copy with the fault, and the copy failed.
      - The interface (section Insert policy) gives the five messages of an insert into an empty table, the
        first of them the no-route result into entry 0 of leaf 0. No RTL fault: the engine writes it. A copy
        that leaves entry 0 unwritten forwards keys below the first endpoint on all four ports.
-     - pipeline model (kind 9, over unwritten memories); to be added: core_reset run, case: descending load of
-       the even keys 2 to 100, core reset, then the first insert of 50 with full-rate lookups of 1, 10 and 49
-       on every port, each of which must be dropped
+     - pipeline model (kind 9, over unwritten memories); core_reset run, case 22: descending load of the even
+       keys 2 to 100, core reset, then the first insert of 50 with full-rate lookups of 1, 10 and 49 on every
+       port in three phases, each of which must be dropped
    * - DR-23
      - No bench run put rotations and spills under lookups of the keys that they move. The random fills
        rotate with the ports idle, and the workload's window, with the load's first 150 inserts, rotates
