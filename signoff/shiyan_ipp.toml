@@ -106,6 +106,8 @@ reason = "the chains are stitched after global placement; in the RTL each scan_o
 [power]
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+# each partition at the power of its own sign-off over the same window, as runs/signoff.csv records it
+macro_mw.ipp_port = 115.44
 sources.VDD = [
   ["M9", 14.340, 12.000], ["M9", 14.340, 60.000], ["M9", 14.340, 108.000], ["M9", 14.340, 156.000], ["M9", 14.340, 204.000],
   ["M9", 50.340, 12.000], ["M9", 50.340, 60.000], ["M9", 50.340, 108.000], ["M9", 50.340, 156.000], ["M9", 50.340, 204.000],
