@@ -247,8 +247,8 @@ simulator on the RTL and on a copy with the fault, and the copy failed.
        state what they leave out (9c2cfc2). The bench cases listed in the next column are to be added. The
        engine reuses a giver's entry no sooner than 21 cycles after the giver's write, so a reuse exactly six
        cycles after a commit occurs only in splits, which model case 3 covers.
-     - to be added: model_cases run, cases 11 and 12 (the block recipes of the protocol models); inserts run,
-       cases: each step kind (rotation to either side through a level-1 key and through the root, insert by
+     - model_cases run, cases 11 and 12 (the block recipes of the protocol models, 5aa42f5); to be added:
+       inserts run, cases: each step kind (rotation to either side through a level-1 key and through the root, insert by
        rotation, spill to either side) under full-rate lookups of the moving keys in three phases, and the
        ascending load of 10 to 5,030 followed by 4,475; core_reset run, case: a core reset in each cycle of a
        rotation and of a spill, each followed by a first insert and lookups
