@@ -32,3 +32,8 @@ scan-list,371bb88,shiyan_ipp,place,0,0,-59.2,,,1560.4,13645,placed again from th
 route-closure,711d592,ipp_port,final,0,0,11.6,0,0,4134.3,28311,chains stitched along the tree's leaves and hold repaired with delay cells: 3667 hold cells against 6297; utilization 54.1%; memory taps at their pins; sign-off slack and electrical pass (setup +30.2 ps; hold +11.1 ps)
 route-closure,fcb8025,shiyan_ipp,final,0,0,12.9,0,0,2192.8,19261,rotation engine of 55ed6b4; partitions' registers -0.7 to +0.7 ps from the top's mean; sign-off slack and electrical pass (setup +37.6 ps; hold +12.4 ps); SLVT 6.3% of the top's own cells
 own-checks-closure,fcb8025,both,final,25.2,,11.6,,,,,flat timing passes in both modes at SS TT and FF (worst setup on crossbar ready); clock slew passes at every corner and mode (worst 56.7 ps against 75 ps); SLVT 2.55% and 3.22%; M7 clear
+ci-1.0,515efb4,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME passes in 1072 s (lock; platform checks; synthesis; partition placed with its equivalence; early sign-off; bench coverage and mutants of both levels)
+record-1.0,515efb4,both,signoff,60.6,,12.1,,,,,sign-off --record of both levels on the layouts of 7b619cd built in the working checkout; top power 476.6 mW with the partitions at 115.44 mW
+release-1.0,515efb4,ipp_port,signoff,60.6,0,12.1,0,0,3973.3,23848,SIGNOFF PASS with the release bars from a clean clone; IR 0.448%; power 115.4 mW; coverage 100/100; mutants 27/30 and 17/20
+release-1.0,515efb4,shiyan_ipp,signoff,60.0,0,14.3,0,0,2108.5,,SIGNOFF PASS with the release bars; IR 1.79% at 476.6 mW; coverage 99.3/98.1; mutants 27/30 and 19/20; goals and levels pass
+release-1.0,515efb4,both,final,35.2,,12.4,,,,,make signoff fails on route-checks: clock slew at the partition at SS (87.1 ps against 75 ps on 18 pins); flat timing SLVT M7 scan four-state floorplan and abstract checks pass
