@@ -100,14 +100,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after global placement; in the RTL each scan_out bit only copies its scan_in bit"
 
-# feed points at the bump sites over the block, as the power grid stage writes them to bumps.toml in its layout
-# folder; that stage stops if this list differs
-# power over the workload's steady window, with the ports at full rate and inserts running
+# power over the workload's steady window, with the ports at full rate and inserts running; each partition
+# counts at the power of its own sign-off run over the same window
 [power]
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
-# each partition at the power of its own sign-off over the same window, as runs/signoff.csv records it
-macro_mw.ipp_port = 115.44
+# feed points at the bump sites over the block, as the power grid stage writes them to bumps.toml in its layout
+# folder; that stage stops if this list differs
 sources.VDD = [
   ["M9", 14.340, 12.000], ["M9", 14.340, 60.000], ["M9", 14.340, 108.000], ["M9", 14.340, 156.000], ["M9", 14.340, 204.000],
   ["M9", 50.340, 12.000], ["M9", 50.340, 60.000], ["M9", 50.340, 108.000], ["M9", 50.340, 156.000], ["M9", 50.340, 204.000],
