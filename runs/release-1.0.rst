@@ -68,6 +68,18 @@ moved the taps' drivers. The fix belongs in the clock tree stage (a tap midway o
 clock nets after the taps are attached, and a stage stop on any clock pin over the limit), followed by the
 partition's and the top's layout and sign-off again.
 
+Runs before it
+--------------
+
+Two earlier runs decided how this one was made. A rehearsal of the partition's whole sign-off in the working
+checkout (the partition laid out at 711d592, 27 minutes) passed every check but record, whose figures the layout and
+bench changes had moved (``bench_inserts: 150, recorded as 510``, ``power_mw: 108.1, recorded as 116.05``), so
+the record was written first, by runs of their own with ``--record`` (record-1.0). A first clean ``make
+signoff SIGNOFF_FLAGS=--record`` at 920fb3c failed the partition's equivalence
+(``fail outputs: 1 of 820 outputs differ from the synthesised netlist: xbr_data[206]``) and was stopped: the
+stitching along the tree's leaves had moved the path from a chain's last flop to its scan output, and that path
+shared the inverter that drives ``xbr_data[206]``. Commit 7b619cd keeps each chain's last flop last.
+
 Lines from the reports
 ----------------------
 

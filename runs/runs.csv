@@ -37,3 +37,5 @@ record-1.0,515efb4,both,signoff,60.6,,12.1,,,,,sign-off --record of both levels 
 release-1.0,515efb4,ipp_port,signoff,60.6,0,12.1,0,0,3973.3,23848,SIGNOFF PASS with the release bars from a clean clone; IR 0.448%; power 115.4 mW; coverage 100/100; mutants 27/30 and 17/20
 release-1.0,515efb4,shiyan_ipp,signoff,60.0,0,14.3,0,0,2108.5,,SIGNOFF PASS with the release bars; IR 1.79% at 476.6 mW; coverage 99.3/98.1; mutants 27/30 and 19/20; goals and levels pass
 release-1.0,515efb4,both,final,35.2,,12.4,,,,,make signoff fails on route-checks: clock slew at the partition at SS (87.1 ps against 75 ps on 18 pins); flat timing SLVT M7 scan four-state floorplan and abstract checks pass
+rehearsal-port,711d592,ipp_port,signoff,60.6,0,12.1,0,0,4027,,whole partition sign-off in the working checkout: every check passes but record (bench_inserts power_mw cell_area exceptions moved); 27 min
+clean-first,920fb3c,ipp_port,signoff,,,,,,,,first clean make signoff stopped after the partition's equivalence failed on xbr_data[206]: the leaf re-stitch had moved a chain's tail path that shares an inverter with logic; fixed in 7b619cd
