@@ -72,8 +72,11 @@ bench-top:
 # its run. The own checks of the final layouts all run even after a failure, so that one run lists every miss.
 SIGNOFF_BUILD := platform synth place-port route-port handoff-port place-top route-top handoff-top
 SIGNOFF_LEVELS := ipp_port shiyan_ipp
-SIGNOFF_CHECKS := route-checks route-checks-fail verify check-floorplan check-floorplan-fails check-abstract check-abstract-fails
+SIGNOFF_CHECKS := flat-timing flat-timing-fails clock-slew clock-slew-fails slvt-share slvt-share-fails m7-tracks \
+	m7-tracks-fails scan-shift scan-shift-fails four-state four-state-fails check-floorplan check-floorplan-fails \
+	check-abstract check-abstract-fails
 signoff_failed := build/signoff/failed
+signoff_verdicts := build/signoff/own_checks.txt
 # --record renews runs/signoff.csv after a change that moves the main figures, --release applies the release bars
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
@@ -84,11 +87,15 @@ signoff:
 		echo "== signoff $$level"; \
 		signoff run signoff/$$level.toml -j 4 $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/$$level.log || echo $$level >> $(signoff_failed); \
 	done
+	@rm -f $(signoff_verdicts)
 	@for check in $(SIGNOFF_CHECKS); do \
 		echo "== $$check"; \
-		$(MAKE) --no-print-directory $$check VERIFY_STAGE=final || echo $$check >> $(signoff_failed); \
+		if $(MAKE) --no-print-directory $$check VERIFY_STAGE=final; then verdict=PASS; \
+		else verdict=FAIL; echo $$check >> $(signoff_failed); fi; \
+		echo "$$verdict $$check" >> $(signoff_verdicts); \
 	done
 	@for level in $(SIGNOFF_LEVELS); do echo "$$level: $$(tail -1 build/signoff/$$level.log)"; done
+	@cat $(signoff_verdicts)
 	@if [ -s $(signoff_failed) ]; then echo "FAIL make signoff:" $$(cat $(signoff_failed)); exit 1; fi
 	@echo "make signoff: no sign-off run failed and every own check passed"
 
