@@ -1,9 +1,18 @@
 set level $::env(LEVEL)
 set platform_dir $::env(PLATFORM_DIR)
-source flow/$level/settings.tcl
+# the failing cases point this at an edited copy of the flow
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "flow"}]
+set known [info vars]
+source $flow_dir/$level/settings.tcl
 if {[info exists ::env(SETTING)] && $::env(SETTING) ne ""} {
   set [lindex $::env(SETTING) 0] [lindex $::env(SETTING) 1]
   puts "setting changed: $::env(SETTING)"
+}
+set settings {}
+foreach name [info vars] {
+  if {[lsearch -exact $known $name] < 0 && $name ne "known"} {
+    dict set settings $name [set $name]
+  }
 }
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -18,13 +27,7 @@ if {[info exists ::env(EXTRA_LEF)]} {
     read_lef $lef
   }
 }
-read_def $::env(DEF_FILE)
-
-set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set unit [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set core [$block getCoreArea]
 set passed 0
 set failed 0
 
@@ -53,7 +56,18 @@ proc um {value} {
 }
 
 proc layer_number {name} {
-  return [string range $name 1 end]
+  if {![regexp {^M([1-9])$} $name -> number]} {
+    error "$name is no routing layer"
+  }
+  return $number
+}
+
+# "M2-M6" as {2 6}
+proc layer_range {text} {
+  if {![regexp {^(M[1-9])-(M[1-9])$} $text -> low high] || [layer_number $low] > [layer_number $high]} {
+    error "$text is no layer range"
+  }
+  return [list [layer_number $low] [layer_number $high]]
 }
 
 # specification
@@ -61,6 +75,151 @@ set layer_limit [dict get {ipp_port M6 shiyan_ipp M7} $level]
 set chain_count [dict get {ipp_port 8 shiyan_ipp 4} $level]
 set channel_limit 12.0
 set utilization_tolerance 2.0
+
+# Routing layers as the flow sets them. The placed design holds no routed wire, so the wiring itself is left
+# to the sign-off routing check (top_layer, top_supply_layer) and the M7 track check on the final layout.
+set limit [layer_number $layer_limit]
+set bad {}
+if {[catch {
+  set signal [layer_range $signal_layers]
+  set clock [layer_range $clock_layers]
+  set top [layer_number $top_routing_layer]
+  if {$top > $limit} {
+    lappend bad "top routing layer $top_routing_layer"
+  }
+  if {[lindex $signal 1] > $top} {
+    lappend bad "signal layers $signal_layers above the top routing layer"
+  }
+  if {[lindex $clock 0] < [lindex $signal 0] || [lindex $clock 1] > [lindex $signal 1]} {
+    lappend bad "clock layers $clock_layers outside the signal layers"
+  }
+  set supply [layer_number $supply_pin_layer]
+  if {$supply > $limit && !($level eq "shiyan_ipp" && $supply >= 8)} {
+    lappend bad "supply pins on $supply_pin_layer"
+  }
+} message]} {
+  lappend bad $message
+}
+
+# one M7 track in three is the chip's
+if {$level eq "shiyan_ipp"} {
+  set m7 [$tech findLayer M7]
+  set track_pitch [$m7 getPitchX]
+  set db_unit [$tech getDbUnitsPerMicron]
+  set pitch [expr {round($m7_reserved_pitch * $db_unit)}]
+  if {$pitch != 3 * $track_pitch} {
+    lappend bad "reserved M7 pitch $m7_reserved_pitch um, not three tracks of [expr {double($track_pitch) / $db_unit}] um"
+  }
+}
+verdict [expr {[llength $bad] == 0}] routing-layers \
+  "signal $signal_layers, clock $clock_layers, top layer $top_routing_layer, supply pins $supply_pin_layer, limit $layer_limit[listed $bad 4]"
+
+# Every routing command of the level's stages is run again with its arguments substituted from the settings and
+# recorded. A variable that is no setting stands in as <name>, so a layer that does not follow from the settings
+# fails rather than pass unread.
+set recorder [interp create]
+dict for {name value} $settings {
+  $recorder eval [list set $name $value]
+}
+$recorder eval {
+  set found {}
+  proc record {command arguments} {
+    global found
+    lappend found [list $command $arguments]
+  }
+  foreach command {set_routing_layers detailed_route set_global_routing_layer_adjustment} {
+    proc $command args "record $command \$args"
+  }
+}
+set bad {}
+set commands 0
+set routed 0
+set scripts [lsort [concat [glob $flow_dir/$level/*.tcl] [glob $flow_dir/common/*.tcl]]]
+foreach script $scripts {
+  set channel [open $script]
+  set text [string map {"\\\n" " "} [read $channel]]
+  close $channel
+  set file [file tail $script]
+  set sets_layers 0
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    set command [lindex [split $line] 0]
+    if {[lsearch -exact {global_route detailed_route clock_tree_synthesis} $command] >= 0 && !$sets_layers} {
+      lappend bad "$file: $command before set_routing_layers"
+    }
+    if {[lsearch -exact {set_routing_layers detailed_route set_global_routing_layer_adjustment} $command] < 0} {
+      continue
+    }
+    incr commands
+    foreach name [regexp -all -inline -- {\$[A-Za-z_][A-Za-z0-9_]*} $line] {
+      set name [string range $name 1 end]
+      if {![dict exists $settings $name]} {
+        $recorder eval [list set $name <$name>]
+      }
+    }
+    $recorder eval {set found {}}
+    if {[catch {$recorder eval $line} message]} {
+      lappend bad "$file: $command not read ($message)"
+      continue
+    }
+    set arguments [lindex [$recorder eval {set found}] 0 1]
+    switch $command {
+      set_routing_layers {
+        set sets_layers 1
+        set options {-signal -clock}
+      }
+      detailed_route {
+        incr routed
+        set options {-bottom_routing_layer -top_routing_layer}
+      }
+      default {
+        set options {}
+        set arguments [list -layers [lindex $arguments 0]]
+        lappend options -layers
+      }
+    }
+    foreach option $options {
+      set index [lsearch -exact $arguments $option]
+      if {$index < 0} {
+        lappend bad "$file: $command without $option"
+        continue
+      }
+      set value [lindex $arguments [expr {$index + 1}]]
+      if {[catch {
+        set range [expr {[string match *-* $value] ? [layer_range $value] : [list [layer_number $value] [layer_number $value]]}]
+      }]} {
+        lappend bad "$file: $command $option $value does not follow from the settings"
+      } elseif {[lindex $range 1] > $limit} {
+        lappend bad "$file: $command $option $value"
+      }
+    }
+  }
+
+  # the top's route stage closes the reserved tracks to its own router
+  if {$level eq "shiyan_ipp" && [regexp {\ndetailed_route } $text] &&
+      !([regexp {dbObstruction_create \$block \$m7 } $text] && [string match {*$m7_reserved_offset*} $text] &&
+        [string match {*$m7_reserved_pitch*} $text])} {
+    lappend bad "$file: routes without obstructing the reserved M7 tracks"
+  }
+}
+interp delete $recorder
+if {!$routed} {
+  lappend bad "no stage runs detailed_route"
+}
+verdict [expr {[llength $bad] == 0}] stage-layers \
+  "$commands routing commands in [llength $scripts] stage scripts, $routed detailed routes, limit $layer_limit[listed $bad 4]"
+
+# the placed design
+if {![info exists ::env(DEF_FILE)] || $::env(DEF_FILE) eq ""} {
+  puts "FAIL placed-design: no DEF_FILE, so only the settings were judged"
+  puts "$passed passed, [incr failed] failed"
+  exit 1
+}
+read_def $::env(DEF_FILE)
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
 
 # utilization: cells, taps and macros over the core
 set cell_area 0.0
@@ -125,7 +284,7 @@ foreach first $macros {
     }
   }
 }
-verdict [expr {[llength $bad] == 0}] macros "[llength $macros] macros[listed $bad]"
+verdict [expr {[llength $macros] > 0 && [llength $bad] == 0}] macros "[llength $macros] macros[listed $bad]"
 
 # keep-outs: no cell within the halo of a macro
 set halo_dx [expr {round($halo_x * $unit) - 1}]
@@ -199,21 +358,30 @@ if {$level eq "ipp_port"} {
 }
 set bad {}
 set counts {south 0 north 0 east 0 west 0 inside 0}
+set used {}
+set pins 0
 set highest 0
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] isSpecial]} {
     continue
   }
+  incr pins
   set name [$bterm getName]
   set edge [edge_of $bterm]
   dict incr counts $edge
+  set matched 0
   foreach {pattern side} $sides {
     if {[string match $pattern $name]} {
+      set matched 1
+      dict set used $pattern 1
       if {$edge ne $side} {
         lappend bad "$name on $edge, not $side"
       }
       break
     }
+  }
+  if {!$matched} {
+    lappend bad "$name has no side"
   }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
@@ -221,8 +389,14 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-verdict [expr {[llength $bad] == 0}] pin-sides \
-  "south [dict get $counts south], north [dict get $counts north], east [dict get $counts east], west [dict get $counts west][listed $bad]"
+foreach {pattern side} $sides {
+  if {![dict exists $used $pattern]} {
+    lappend bad "no pin matches $pattern"
+  }
+}
+verdict [expr {$pins > 0 && [llength $bad] == 0}] pin-sides \
+  "$pins pins, south [dict get $counts south], north [dict get $counts north], east [dict get $counts east], west [dict get $counts west][listed $bad]"
+verdict [expr {$pins > 0 && $highest <= $limit}] pin-layers "highest signal pin on M$highest, limit $layer_limit"
 
 # the update and status chains cross each channel straight
 if {$level eq "ipp_port"} {
@@ -249,71 +423,8 @@ if {$level eq "ipp_port"} {
     "$pairs east and west pins at equal heights[listed $bad 4]"
 }
 
-# routing layers: the flow's setting, the pins and any signal wire stay at or below the level's top layer,
-# and M8 and M9 carry supply only
-set limit [layer_number $layer_limit]
-set bad {}
-if {[layer_number $top_routing_layer] > $limit} {
-  lappend bad "the flow routes up to $top_routing_layer"
-}
-if {[layer_number [lindex [split $signal_layers -] 1]] > $limit} {
-  lappend bad "signal layers $signal_layers"
-}
-if {$highest > $limit} {
-  lappend bad "a pin on M$highest"
-}
-
-# signal wiring as the DEF writes it: layers, and the x of every M7 segment or M7 via
-set wires {highest 0 routed 0 m7_x {}}
-set channel [open $::env(DEF_FILE)]
-set in_nets 0
-while {[gets $channel line] >= 0} {
-  if {!$in_nets} {
-    set in_nets [regexp {^NETS } $line]
-    continue
-  }
-  if {[regexp {^END NETS} $line]} {
-    break
-  }
-  if {![regexp {(?:ROUTED|FIXED|COVER|NEW) (M[0-9]+) (.*)$} $line -> layer rest]} {
-    continue
-  }
-  if {[regexp {ROUTED} $line]} {
-    dict incr wires routed
-  }
-  set number [layer_number $layer]
-  set on_m7 [expr {$layer eq "M7"}]
-  if {[regexp -nocase {via[^ ]*(6_?7|7_?8)} $rest]} {
-    set on_m7 1
-    set number [expr {max($number, 8)}]
-  } elseif {[regexp -nocase {(via|VIA)} $rest]} {
-    incr number
-  }
-  if {$number > [dict get $wires highest]} {
-    dict set wires highest $number
-  }
-  if {!$on_m7} {
-    continue
-  }
-  set x ""
-  foreach {all px} [regexp -all -inline {\( ([0-9*-]+) [0-9*-]+} $rest] {
-    if {$px ne "*"} {
-      set x $px
-    }
-    if {$x ne ""} {
-      dict lappend wires m7_x $x
-    }
-  }
-}
-close $channel
-if {[dict get $wires highest] > $limit} {
-  lappend bad "a signal wire reaches M[dict get $wires highest]"
-}
-verdict [expr {[llength $bad] == 0}] routing-layers \
-  "signal layers $signal_layers, top layer $top_routing_layer, limit $layer_limit, [dict get $wires routed] routed nets[listed $bad 4]"
-
 # M7 at the top: one track in three free over the whole outline, supply only in minimum-width via landings off
-# the free track, M8 and M9 for supply alone
+# the free track
 if {$level eq "shiyan_ipp"} {
   set m7 [$tech findLayer M7]
   set pitch [expr {round($m7_reserved_pitch * $unit)}]
@@ -389,35 +500,7 @@ if {$level eq "shiyan_ipp"} {
       }
     }
   }
-  foreach x [dict get $wires m7_x] {
-    if {![clear_of_reserved [expr {$x - $min_width / 2}] [expr {$x + $min_width / 2}]]} {
-      lappend bad "a signal on the free track at [um $x]"
-    }
-  }
-  verdict [expr {[llength $bad] == 0}] m7-use \
-    "$landings supply landings, [llength [dict get $wires m7_x]] signal points on M7[listed $bad 4]"
-
-  set bad {}
-  foreach layer_name {M8 M9} {
-    set layer [$tech findLayer $layer_name]
-    foreach bterm [$block getBTerms] {
-      if {[[$bterm getNet] isSpecial]} {
-        continue
-      }
-      foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-          if {[$box getTechLayer] eq $layer} {
-            lappend bad "pin [$bterm getName] on $layer_name"
-          }
-        }
-      }
-    }
-  }
-  if {[dict get $wires highest] >= 8} {
-    lappend bad "a signal wire on M[dict get $wires highest]"
-  }
-  verdict [expr {[llength $bad] == 0}] supply-only-m8-m9 \
-    "no signal pin or wire on M8 or M9[listed $bad 4]"
+  verdict [expr {$landings > 0 && [llength $bad] == 0}] m7-use "$landings supply landings on M7[listed $bad 4]"
 }
 
 # scan chains: scan_in to scan_out through scan flops, buffers and inverters, every scan flop on one chain,
