@@ -101,24 +101,48 @@ $(TOP_LAYOUT)/4_place.odb $(TOP_LAYOUT)/4_place.def $(TOP_LAYOUT)/4_place.v \
 	$(call top_stage,place)
 	@if grep -E 'unconstrained endpoints|PSM-9098' $(@D)/place.log; then echo "place: an endpoint is unconstrained or a supply is cut off"; exit 1; fi
 
-# floorplan and scan targets on the placed design, and once on a deliberately wrong setting
+# floorplan and scan targets on the placed design and the flow's settings; the routed wiring is judged by the
+# sign-off routing check and the M7 track check
 check_floorplan = PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -exit scripts/check_floorplan.tcl
 check-floorplan: check-floorplan-port check-floorplan-top
 check-floorplan-port: $(PORT_PLACED_DEF)
 	LEVEL=ipp_port DEF_FILE=$(PORT_PLACED_DEF) $(check_floorplan)
 check-floorplan-top: $(TOP_PLACED_DEF) $(PORT_LEF)
 	LEVEL=shiyan_ipp DEF_FILE=$(TOP_PLACED_DEF) EXTRA_LEF=$(PORT_LEF) $(check_floorplan)
-# $(call expect_failure,item,environment): the check must fail, and on that item
-expect_failure = if $(2) $(check_floorplan) > $(PORT_LAYOUT)/check_fails.log 2>&1; then \
+
+# The check runs once on each wrong setting, stage script or placement and must fail on that item. The settings
+# items need no placed design, so the top's are run without one: the run then fails as a whole, and only the item
+# tells the wrong input apart.
+floorplan_cases ?= build/layout/floorplan_cases
+# $(call expect_failure,item,environment)
+expect_failure = if $(2) $(check_floorplan) > $(floorplan_cases)/check.log 2>&1; then \
 		echo "the floorplan check passed a wrong input ($(1))"; exit 1; fi; \
-	grep -q 'FAIL $(1)' $(PORT_LAYOUT)/check_fails.log || { cat $(PORT_LAYOUT)/check_fails.log; exit 1; }
+	grep 'FAIL $(1)' $(floorplan_cases)/check.log || { cat $(floorplan_cases)/check.log; exit 1; }
+# $(call edited_flow,level,script,sed expression): a copy of the flow with one stage script changed
+edited_flow = rm -rf $(floorplan_cases)/flow && cp -r flow $(floorplan_cases)/flow && \
+	sed -i -E '$(3)' $(floorplan_cases)/flow/$(1)/$(2) && ! cmp -s flow/$(1)/$(2) $(floorplan_cases)/flow/$(1)/$(2)
 check-floorplan-fails: $(PORT_PLACED_DEF)
-	$(call expect_failure,routing-layers,LEVEL=ipp_port DEF_FILE=$(PORT_PLACED_DEF) SETTING='top_routing_layer M7')
+	rm -rf $(floorplan_cases) && mkdir -p $(floorplan_cases)
+	if LEVEL=shiyan_ipp $(check_floorplan) > $(floorplan_cases)/settings.log 2>&1; then \
+		echo "the floorplan check passed without a placed design"; exit 1; fi
+	grep -E '^(PASS routing-layers|PASS stage-layers|FAIL placed-design)' $(floorplan_cases)/settings.log | cut -c1-100
+	test $$(grep -c -E '^(PASS routing-layers|PASS stage-layers)' $(floorplan_cases)/settings.log) = 2
+	$(call expect_failure,routing-layers,LEVEL=ipp_port SETTING='top_routing_layer M7')
+	$(call expect_failure,routing-layers,LEVEL=shiyan_ipp SETTING='m7_reserved_pitch 0.128')
+	$(call edited_flow,ipp_port,route.tcl,s/-top_routing_layer \$$top_routing_layer/-top_routing_layer M7/)
+	$(call expect_failure,stage-layers,LEVEL=ipp_port FLOW_DIR=$(floorplan_cases)/flow)
+	$(call edited_flow,ipp_port,cts.tcl,/^set_routing_layers/d)
+	$(call expect_failure,stage-layers,LEVEL=ipp_port FLOW_DIR=$(floorplan_cases)/flow)
+	$(call edited_flow,shiyan_ipp,route.tcl,/dbObstruction_create/d)
+	$(call expect_failure,stage-layers,LEVEL=shiyan_ipp FLOW_DIR=$(floorplan_cases)/flow)
 	$(call expect_failure,scan-chains,LEVEL=ipp_port DEF_FILE=$(PORT_PLACED_DEF) SETTING='scan_chains 7')
 	sed -E '0,/fakeram7_128x64 \+ FIXED \( ([0-9]+) ([0-9]+) \) FN/s//fakeram7_128x64 + FIXED ( \1 \2 ) N/' \
-		$(PORT_PLACED_DEF) > $(PORT_LAYOUT)/flipped.def
-	$(call expect_failure,macros,LEVEL=ipp_port DEF_FILE=$(PORT_LAYOUT)/flipped.def)
-	@echo "PASS: the floorplan check refused a wrong routing layer, a wrong chain count and a flipped macro"
+		$(PORT_PLACED_DEF) > $(floorplan_cases)/flipped.def
+	$(call expect_failure,macros,LEVEL=ipp_port DEF_FILE=$(floorplan_cases)/flipped.def)
+	sed -E 's/^( *- )scan_en \+ NET scan_en /\1spare_en + NET scan_en /; s/\( PIN scan_en \)/( PIN spare_en )/' \
+		$(PORT_PLACED_DEF) > $(floorplan_cases)/renamed.def
+	$(call expect_failure,pin-sides,LEVEL=ipp_port DEF_FILE=$(floorplan_cases)/renamed.def)
+	@echo "PASS: the floorplan check refused wrong routing layers and reserved tracks in the settings and the stages, a wrong chain count, a flipped macro and a pin of no side"
 
 # pictures of the placed levels
 layout_picture = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -exit scripts/layout_picture.tcl
