@@ -37,7 +37,7 @@ def routing_layers(tech_lef):
 
 
 def read_lef(path):
-    macro = {"pins": {}, "obstructions": defaultdict(list)}
+    macro = {"pins": {}, "obstructions": defaultdict(list), "unread": []}
     pin = None
     in_obs = False
     layer = None
@@ -70,6 +70,8 @@ def read_lef(path):
                 macro["obstructions"][layer].append(box)
             elif pin is not None:
                 pin["shapes"].append((layer, box))
+        elif words[0] in ("POLYGON", "PATH", "VIA") and (in_obs or pin is not None):
+            macro["unread"].append(f"{words[0]} on {layer} in {'the obstructions' if in_obs else 'a pin'}")
     return macro
 
 
@@ -94,7 +96,7 @@ def def_statements(path, section):
 
 
 def read_def(path):
-    design = {"pins": {}, "supplies": {}}
+    design = {"pins": {}, "supplies": {}, "unread": []}
     for line in open(path):
         if line.startswith("UNITS DISTANCE MICRONS") and int(line.split()[3]) != UNIT:
             raise SystemExit(f"{path}: DEF units other than {UNIT} per micron")
@@ -124,6 +126,8 @@ def read_def(path):
                 numbers = [int(value) for value in words[index + 2:index + 10]
                            if re.fullmatch(r"-?\d+", value)][:4]
                 shapes.append((words[index + 1], numbers))
+            elif word in ("POLYGON", "VIA"):
+                design["unread"].append(f"{word} in pin {words[1]}")
             elif word in ("FIXED", "PLACED", "COVER"):
                 x, y, orient = int(words[index + 2]), int(words[index + 3]), words[index + 5]
                 for layer, numbers in shapes:
@@ -194,6 +198,11 @@ def main():
     design = read_def(arguments.def_file)
     label = f"check-abstract {arguments.level}"
     failures = defaultdict(list)
+
+    # shapes that neither reader takes fail rather than go unjudged
+    unread = [f"abstract: {what}" for what in macro["unread"]] + [f"layout: {what}" for what in design["unread"]]
+    if unread:
+        failures["unread"] = unread
 
     # outline
     die = design["die"]
@@ -288,6 +297,8 @@ def main():
                 f"{net}: {len(missing)} of {len(drawn)} drawn pin shapes not in the abstract")
 
     signal_pins = sum(1 for pin in design["pins"].values() if pin["use"] not in ("POWER", "GROUND"))
+    if not signal_pins:
+        failures["pins"].append("the layout has no signal pin")
     summary = f"{arguments.lef}: {signal_pins} signal pins, supplies {' '.join(sorted(design['supplies']))}, "
     if power_above:
         summary += f"{len(shapes['M7'])} M7 shapes against {tracks} reserved tracks"
