@@ -85,116 +85,6 @@ proc input_of {inst} {
   return NULL
 }
 
-# The tree builder would put the memories on a tree of their own, clocked well ahead of the registers. Their
-# clock pins leave the net for the build and are hung on the register tree afterwards.
-proc detach_macro_clocks {} {
-  set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] || [$master getName] eq "ipp_port"} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {([$iterm isClocked] || [string match -nocase *clk [[$iterm getMTerm] getName]]) && [$iterm getNet] ne "NULL"} {
-        lappend pins $iterm
-      }
-    }
-  }
-  set detached {}
-  foreach iterm $pins {
-    lappend detached [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
-    $iterm disconnect
-  }
-  puts "clock: [llength $detached] memory clock pins set aside"
-  return $detached
-}
-
-# leaf nets of the tree below a net in its own polarity, those that reach a register clock pin; clock gates
-# sit higher up and do not count
-proc tree_leaves {root} {
-  set leaves {}
-  set queue [list [list $root 0]]
-  set seen {}
-  while {[llength $queue]} {
-    lassign [lindex $queue 0] net inverted
-    set queue [lrange $queue 1 end]
-    if {[dict exists $seen [$net getId]]} {
-      continue
-    }
-    dict set seen [$net getId] 1
-    set sinks 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] && ![$iterm isClocked]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master_name [[$inst getMaster] getName]
-      if {[is_repeater $inst]} {
-        set output [$inst getFirstOutput]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend queue [list [$output getNet] [expr {$inverted ^ [regexp {^(INV|CKINV)} $master_name]}]]
-        }
-      } elseif {[$iterm isClocked] && ![[$inst getMaster] isBlock] && ![string match ICG* $master_name]} {
-        incr sinks
-      }
-    }
-    if {$sinks && !$inverted && $net ne $root} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
-# Each memory clock pin gets a tap of its own, fed from the net of the nearest leaf driver, so that the memory
-# is clocked about when the registers around it are. The tap stands at the memory's pin, so that the tree's
-# stronger buffer drives the long wire and the tap only the short one into the pin.
-proc attach_macro_clocks {detached tap_cell} {
-  set block [ord::get_db_block]
-  set unit [$block getDbUnitsPerMicron]
-  set leaves_of {}
-  set taps {}
-  foreach entry $detached {
-    lassign $entry inst_name pin_name net_name
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    set root [$block findNet $net_name]
-    if {![dict exists $leaves_of $net_name]} {
-      dict set leaves_of $net_name [tree_leaves $root]
-    }
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    foreach leaf [dict get $leaves_of $net_name] {
-      set driver [[$leaf getFirstOutput] getInst]
-      lassign [$driver getLocation] dx dy
-      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $driver
-        set best_distance $distance
-      }
-    }
-    if {$best eq ""} {
-      $iterm connect $root
-      puts "clock: $inst_name/$pin_name back on $net_name, which has no tree"
-      continue
-    }
-    set name "clock_tap_[expr {[llength $taps] + 1}]"
-    set tap [odb::dbInst_create $block [[ord::get_db] findMaster $tap_cell] $name]
-    set tap_net [odb::dbNet_create $block "${name}_net"]
-    $tap_net setSigType CLOCK
-    [input_of $tap] connect [[input_of $best] getNet]
-    [$tap getFirstOutput] connect $tap_net
-    $iterm connect $tap_net
-    $tap setLocation $x $y
-    $tap setPlacementStatus PLACED
-    lappend taps [list $tap "$inst_name/$pin_name"]
-    puts [format "clock: %s/%s on %s, fed from %s (%.1f um away)" $inst_name $pin_name $name [$best getName] \
-      [expr {double($best_distance) / $unit}]]
-  }
-  global_connect
-  return $taps
-}
-
 # clock arrival at a pin, midway between early and late
 proc clock_midpoint {pin_name corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins $pin_name]}
@@ -204,43 +94,59 @@ proc clock_midpoint {pin_name corner} {
   return [expr {($early + $late) / 2}]
 }
 
-# A tap drives a longer wire than its leaf neighbours, so its memory is clocked later. A memory more than the
-# tolerance after the registers' mean moves its tap up the tree one level at a time, to beside the driver
-# that fed it, which keeps the tap's own input wire short.
-proc balance_macro_clocks {taps clock tolerance} {
-  set ::clock_tree_built 1
-  for {set round 0} {$round < 3} {incr round} {
-    estimate_parasitics -placement
-    set mean [mean_clock_arrival $clock slow]
-    set moved 0
-    foreach entry $taps {
-      lassign $entry tap pin_name
-      set late [expr {[clock_midpoint $pin_name slow] - $mean}]
-      if {$late <= $tolerance} {
-        continue
-      }
-      set feed [[input_of $tap] getNet]
-      set driver [$feed getFirstOutput]
-      if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
-        continue
-      }
-      set upper [[input_of [$driver getInst]] getNet]
-      [input_of $tap] disconnect
-      [input_of $tap] connect $upper
-      incr moved
-      puts [format "clock: %s %.1f ps after the mean, its tap moves from %s to %s" $pin_name $late \
-        [$feed getName] [$upper getName]]
+# Memory clock pins are sinks of the register tree, so the tree builder balances them with the registers.
+# Each memory's arrival is reported against the registers' mean.
+proc report_memory_clocks {clock} {
+  set mean [mean_clock_arrival $clock slow]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq "ipp_port"} {
+      continue
     }
-    if {!$moved} {
-      break
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+        set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+        puts [format "clock: %s at %+.1f ps from the registers' mean of %.1f ps at the slow corner" $pin_name \
+          [expr {[clock_midpoint $pin_name slow] - $mean}] $mean]
+      }
     }
   }
-  estimate_parasitics -placement
-  set mean [mean_clock_arrival $clock slow]
-  foreach entry $taps {
-    lassign $entry tap pin_name
-    puts [format "clock: %s at %+.1f ps from the registers' mean of %.1f ps at the slow corner" $pin_name \
-      [expr {[clock_midpoint $pin_name slow] - $mean}] $mean]
+}
+
+# The stage stops on any clock pin over the constraints' clock-path limit at the slow corner, in either mode.
+proc stop_on_clock_slew {stage} {
+  set limit [clock_path_slew_limit $::env(SDC_FILE)]
+  if {$limit eq ""} {
+    error "$stage: the constraints set no clock-path slew limit"
+  }
+  set over {}
+  set checked 0
+  foreach scene {slow shift_slow} {
+    set_scene $scene
+    set worst 0
+    set worst_pin ""
+    foreach pin [get_pins -hierarchical *] {
+      if {![llength [get_property $pin clocks]]} {
+        continue
+      }
+      incr checked
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+      if {$slew > $limit} {
+        lappend over [format "%s %.1f ps (%s)" [get_full_name $pin] $slew $scene]
+      }
+    }
+    puts [format "%s: worst clock slew %.1f ps at %s in %s, limit %s ps" $stage $worst $worst_pin $scene $limit]
+  }
+  set_scene slow
+  if {!$checked} {
+    error "$stage: no clock pin found for the clock slew stop"
+  }
+  if {[llength $over]} {
+    error "$stage: [llength $over] clock pins over the $limit ps clock-path limit: [join [lrange $over 0 9] {; }]"
   }
 }
 

@@ -24,11 +24,10 @@ if {$clock_slew_limit eq ""} {
 }
 set clock_slew [expr {0.8 * $clock_slew_limit}]
 
-set macro_clocks [detach_macro_clocks]
+# The memories' clock pins stay on the clock net as sinks, so that the tree drives and balances them like the
+# registers' and no wire to them lies outside the tree.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
   -max_slew $clock_slew -no_inverters
-set macro_taps [attach_macro_clocks $macro_clocks BUFx12_ASAP7_75t_L]
-balance_macro_clocks $macro_taps core_clk 10
 detailed_placement
 report_cts
 
@@ -40,6 +39,7 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 report_clock_figures 5_cts
+report_memory_clocks core_clk
 
 # setup first, then hold; the memories ask 50 ps of hold at every corner, which the delay cells give
 set setup_margin 10
@@ -57,4 +57,5 @@ report_clock_figures 5_cts
 report_register_groups 2000
 report_stage 5_cts
 write_route_metrics 5_cts 0 0
+stop_on_clock_slew 5_cts
 save_checkpoint 5_cts

@@ -70,4 +70,5 @@ report_clock_figures 6_2_route
 report_register_groups 2000
 report_stage 6_2_route
 write_route_metrics 6_2_route 0 $drc
+stop_on_clock_slew 6_2_route
 save_checkpoint 6_2_route

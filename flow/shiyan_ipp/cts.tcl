@@ -10,7 +10,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 
 # trees of both clocks at the constraints' clock slew; the partitions' clock pins are sinks with the
-# insertion delay that their timing view gives
+# insertion delay that their timing view gives, and the memories' clock pins are sinks like the registers'
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
@@ -22,11 +22,8 @@ if {$clock_slew_limit eq ""} {
 }
 set clock_slew [expr {0.8 * $clock_slew_limit}]
 
-set macro_clocks [detach_macro_clocks]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
   -max_slew $clock_slew -no_inverters
-set macro_taps [attach_macro_clocks $macro_clocks BUFx12_ASAP7_75t_L]
-balance_macro_clocks $macro_taps core_clk 10
 
 # The tree builder balances a partition's pin by its longest clock tree path, which leaves the partition's
 # registers early. A partition whose registers lead the top's mean gets buffers at its pin, one at a time,
@@ -88,6 +85,7 @@ read_constraints
 estimate_parasitics -placement
 report_clock_figures 5_cts
 report_partition_clocks 5_cts core_clk ipp_port
+report_memory_clocks core_clk
 
 set setup_margin 10
 set hold_margin 10
@@ -105,4 +103,5 @@ report_partition_clocks 5_cts core_clk ipp_port
 report_register_groups 2000
 report_stage 5_cts
 write_route_metrics 5_cts 0 0
+stop_on_clock_slew 5_cts
 save_checkpoint 5_cts
