@@ -305,7 +305,7 @@ proc next_on_chain {net scan_out} {
   return {}
 }
 
-# flops of a stitched chain in shift order, with the net that feeds the first and the load that the last drives
+# flops of a stitched chain in shift order, with the net that feeds the first; the chain must reach its output
 proc read_chain {chain scan_in scan_out} {
   lassign [next_on_chain [port_net "$scan_in\[$chain\]"] $scan_out] kind item
   if {$kind ne "si"} {
@@ -325,7 +325,7 @@ proc read_chain {chain scan_in scan_out} {
   if {$kind ne "out"} {
     error "scan: chain $chain does not reach $scan_out"
   }
-  return [list $head $flops $item]
+  return [list $head $flops]
 }
 
 # Chains are stitched again once the clock tree stands: each chain keeps its flops, ends and the order in which
@@ -336,7 +336,7 @@ proc stitch_chains_by_leaf {chains first_chain scan_in scan_out} {
   set before 0
   set after 0
   for {set chain $first_chain} {$chain < $first_chain + $chains} {incr chain} {
-    lassign [read_chain $chain $scan_in $scan_out] head flops tail
+    lassign [read_chain $chain $scan_in $scan_out] head flops
     set groups {}
     set previous ""
     foreach inst $flops {

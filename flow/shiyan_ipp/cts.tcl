@@ -2,6 +2,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/../common/setup.tcl
 source $flow_dir/../common/report.tcl
 source $flow_dir/../common/route_setup.tcl
+source $flow_dir/../common/scan.tcl
 source $flow_dir/settings.tcl
 load_corners 4_place
 set_wire_models
@@ -79,6 +80,9 @@ puts [format "clock: cfg_clk %d delay buffers at its root, registers' mean %.1f 
   [mean_clock_arrival cfg_clk slow] [mean_clock_arrival core_clk slow]]
 detailed_placement
 report_cts
+
+# the top's own chains stitched again along the tree's leaf nets, as in the partition
+stitch_chains_by_leaf $scan_chains $scan_first_chain scan_in scan_out
 
 set ::clock_tree_built 1
 read_constraints
