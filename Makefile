@@ -72,7 +72,7 @@ bench-top:
 # its run. The own checks of the final layouts all run even after a failure, so that one run lists every miss.
 SIGNOFF_BUILD := platform synth place-port route-port handoff-port place-top route-top handoff-top
 SIGNOFF_LEVELS := ipp_port shiyan_ipp
-SIGNOFF_CHECKS := flat-timing flat-timing-fails clock-slew clock-slew-fails slvt-share slvt-share-fails m7-tracks \
+SIGNOFF_CHECKS := clock-stop-fails flat-timing flat-timing-fails clock-slew clock-slew-fails slvt-share slvt-share-fails m7-tracks \
 	m7-tracks-fails scan-shift scan-shift-fails four-state four-state-fails check-floorplan check-floorplan-fails \
 	check-abstract check-abstract-fails
 signoff_failed := build/signoff/failed

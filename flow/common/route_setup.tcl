@@ -115,13 +115,13 @@ proc report_memory_clocks {clock} {
 
 # The stage stops on any clock pin over the constraints' clock-path limit at the slow corner, in either mode.
 proc stop_on_clock_slew {stage} {
-  set limit [clock_path_slew_limit $::env(SDC_FILE)]
-  if {$limit eq ""} {
-    error "$stage: the constraints set no clock-path slew limit"
-  }
   set over {}
   set checked 0
-  foreach scene {slow shift_slow} {
+  foreach {scene mode} {slow func shift_slow shift} {
+    set limit [clock_path_slew_limit [string map [list .func.sdc .$mode.sdc] $::env(SDC_FILE)]]
+    if {$limit eq ""} {
+      error "$stage: the $mode constraints set no clock-path slew limit"
+    }
     set_scene $scene
     set worst 0
     set worst_pin ""
@@ -146,7 +146,7 @@ proc stop_on_clock_slew {stage} {
     error "$stage: no clock pin found for the clock slew stop"
   }
   if {[llength $over]} {
-    error "$stage: [llength $over] clock pins over the $limit ps clock-path limit: [join [lrange $over 0 9] {; }]"
+    error "$stage: [llength $over] clock pins over the clock-path limit: [join [lrange $over 0 9] {; }]"
   }
 }
 

@@ -258,16 +258,29 @@ proc write_chain_list {stitched scan_in scan_out} {
   puts "scan: [llength $chains] chains listed in $layout_dir/scan_chains.txt"
 }
 
-# the partition instance and chain whose scan output drives a net, empty if none does
+# the partition instance and chain whose scan output drives a net, through port buffers, empty if none does
 proc partition_chain {net scan_out} {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![[$inst getMaster] isBlock] || [$iterm getIoType] ne "OUTPUT"} {
-      continue
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver $iterm
+      }
     }
-    if {[regexp {^(.+)\[(\d+)\]$} [[$iterm getMTerm] getName] -> pin index] && $pin eq $scan_out} {
-      return "[plain_name [$inst getName]] $index"
+    if {$driver eq ""} {
+      return ""
     }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+      if {[regexp {^(.+)\[(\d+)\]$} [[$driver getMTerm] getName] -> pin index] && $pin eq $scan_out} {
+        return "[plain_name [$inst getName]] $index"
+      }
+      return ""
+    }
+    if {![is_repeater $inst]} {
+      return ""
+    }
+    set net [[input_of $inst] getNet]
   }
   return ""
 }
