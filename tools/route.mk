@@ -58,9 +58,23 @@ $(PORT_VIEWS)/ipp_port.lef $(PORT_VIEWS)/ipp_port_slow.lib $(PORT_VIEWS)/ipp_por
 		$(PORT_VIEWS)/ipp_port_fast.lib &: $(PORT_VIEWS)/views.sums
 	for corner in slow typical fast; do \
 		DESIGN=ipp_port LAYOUT_DIR=$(@D) SOURCE_DB=$(PORT_LAYOUT)/final.odb SPEF_FILE=$(PORT_LAYOUT)/final.spef \
-		SDC_FILE=$(@D)/views.sdc VIEW_CORNER=$$corner VIEW_DIR=$(@D) LAYOUT_THREADS=$(ROUTE_THREADS) \
+		SDC_FILE=$(@D)/views.sdc VIEW_MODE=func VIEW_CORNER=$$corner VIEW_DIR=$(@D) LAYOUT_THREADS=$(ROUTE_THREADS) \
 		PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTE_TOOL) -threads $(ROUTE_THREADS) -no_splash -exit flow/common/route_views.tcl \
 			> $(@D)/views_$$corner.log 2>&1 || { tail -40 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+
+# shift views at SS and FF, beside the functional ones
+$(PORT_VIEWS)/views_shift.sdc: constraints/ipp_port.shift.sdc
+	@mkdir -p $(@D)
+	$(views_sdc)
+$(PORT_VIEWS)/views_shift.sums: flow/common/route_views.tcl $(route_common) $(PORT_LAYOUT)/final.odb $(PORT_LAYOUT)/final.spef \
+	$(PORT_VIEWS)/views_shift.sdc
+$(PORT_VIEWS)/ipp_port_shift_slow.lib $(PORT_VIEWS)/ipp_port_shift_fast.lib &: $(PORT_VIEWS)/views_shift.sums
+	for corner in slow fast; do \
+		DESIGN=ipp_port LAYOUT_DIR=$(@D) SOURCE_DB=$(PORT_LAYOUT)/final.odb SPEF_FILE=$(PORT_LAYOUT)/final.spef \
+		SDC_FILE=$(@D)/views_shift.sdc VIEW_MODE=shift VIEW_CORNER=$$corner VIEW_DIR=$(@D) LAYOUT_THREADS=$(ROUTE_THREADS) \
+		PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTE_TOOL) -threads $(ROUTE_THREADS) -no_splash -exit flow/common/route_views.tcl \
+			> $(@D)/views_shift_$$corner.log 2>&1 || { tail -40 $(@D)/views_shift_$$corner.log; exit 1; }; \
 	done
 
 # top, with the partition's routed views and layout
@@ -90,17 +104,31 @@ $(TOP_VIEWS)/shiyan_ipp.lef $(TOP_VIEWS)/shiyan_ipp_slow.lib $(TOP_VIEWS)/shiyan
 		$(TOP_VIEWS)/shiyan_ipp_fast.lib &: $(TOP_VIEWS)/views.sums
 	for corner in slow typical fast; do \
 		DESIGN=shiyan_ipp LAYOUT_DIR=$(@D) SOURCE_DB=$(TOP_LAYOUT)/final.odb SPEF_FILE=$(TOP_LAYOUT)/final.spef \
-		SDC_FILE=$(@D)/views.sdc VIEW_CORNER=$$corner VIEW_DIR=$(@D) EXTRA_LIBERTY=$(PORT_VIEWS)/ipp_port_$$corner.lib \
-		LAYOUT_THREADS=$(ROUTE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+		SDC_FILE=$(@D)/views.sdc VIEW_MODE=func VIEW_CORNER=$$corner VIEW_DIR=$(@D) \
+		EXTRA_LIBERTY=$(PORT_VIEWS)/ipp_port_$$corner.lib LAYOUT_THREADS=$(ROUTE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(ROUTE_TOOL) -threads $(ROUTE_THREADS) -no_splash -exit flow/common/route_views.tcl \
 			> $(@D)/views_$$corner.log 2>&1 || { tail -40 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+
+$(TOP_VIEWS)/views_shift.sdc: constraints/shiyan_ipp.shift.sdc
+	@mkdir -p $(@D)
+	$(views_sdc)
+$(TOP_VIEWS)/views_shift.sums: flow/common/route_views.tcl $(route_common) $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.spef \
+	$(TOP_VIEWS)/views_shift.sdc $(PORT_VIEWS)/ipp_port_shift_slow.lib $(PORT_VIEWS)/ipp_port_shift_fast.lib
+$(TOP_VIEWS)/shiyan_ipp_shift_slow.lib $(TOP_VIEWS)/shiyan_ipp_shift_fast.lib &: $(TOP_VIEWS)/views_shift.sums
+	for corner in slow fast; do \
+		DESIGN=shiyan_ipp LAYOUT_DIR=$(@D) SOURCE_DB=$(TOP_LAYOUT)/final.odb SPEF_FILE=$(TOP_LAYOUT)/final.spef \
+		SDC_FILE=$(@D)/views_shift.sdc VIEW_MODE=shift VIEW_CORNER=$$corner VIEW_DIR=$(@D) \
+		EXTRA_LIBERTY=$(PORT_VIEWS)/ipp_port_shift_$$corner.lib LAYOUT_THREADS=$(ROUTE_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(ROUTE_TOOL) -threads $(ROUTE_THREADS) -no_splash -exit flow/common/route_views.tcl \
+			> $(@D)/views_shift_$$corner.log 2>&1 || { tail -40 $(@D)/views_shift_$$corner.log; exit 1; }; \
 	done
 
 # The rest of the hand-off is copied as it stands: GDS, netlist, parasitics, constraints and the scan chain
 # list of each level, and a manifest of every file with its sum, the commit and the runs that made it.
 handoff: handoff-port handoff-top
-handoff_files = $(1).gds $(1).lef $(1).v $(1).spef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(1).func.sdc \
-	$(1).shift.sdc $(1).scan_chains.txt
+handoff_files = $(1).gds $(1).lef $(1).v $(1).spef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(1)_shift_slow.lib \
+	$(1)_shift_fast.lib $(1).func.sdc $(1).shift.sdc $(1).scan_chains.txt
 
 # $(call handoff_level,level,layout,views)
 define handoff_level
@@ -112,11 +140,11 @@ define handoff_level
 	$(PYTHON) scripts/handoff_manifest.py --level $(1) --dir $(3) --layout $(2) $(call handoff_files,$(1))
 endef
 
-handoff-port: $(PORT_VIEWS)/ipp_port.lef $(PORT_VIEWS)/ipp_port_slow.lib $(PORT_LAYOUT)/final.gds $(PORT_LAYOUT)/final.v \
-		$(PORT_LAYOUT)/final.spef $(PORT_LAYOUT)/scan_chains.txt
+handoff-port: $(PORT_VIEWS)/ipp_port.lef $(PORT_VIEWS)/ipp_port_slow.lib $(PORT_VIEWS)/ipp_port_shift_slow.lib \
+		$(PORT_LAYOUT)/final.gds $(PORT_LAYOUT)/final.v $(PORT_LAYOUT)/final.spef $(PORT_LAYOUT)/scan_chains.txt
 	$(call handoff_level,ipp_port,$(PORT_LAYOUT),$(PORT_VIEWS))
-handoff-top: $(TOP_VIEWS)/shiyan_ipp.lef $(TOP_VIEWS)/shiyan_ipp_slow.lib $(TOP_LAYOUT)/final.gds $(TOP_LAYOUT)/final.v \
-		$(TOP_LAYOUT)/final.spef $(TOP_LAYOUT)/scan_chains.txt
+handoff-top: $(TOP_VIEWS)/shiyan_ipp.lef $(TOP_VIEWS)/shiyan_ipp_slow.lib $(TOP_VIEWS)/shiyan_ipp_shift_slow.lib \
+		$(TOP_LAYOUT)/final.gds $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/final.spef $(TOP_LAYOUT)/scan_chains.txt
 	$(call handoff_level,shiyan_ipp,$(TOP_LAYOUT),$(TOP_VIEWS))
 
 # The project's own checks of the final layouts, every corner and mode in a session of its own; each check is
@@ -226,11 +254,17 @@ check-abstract-fails: $(TOP_VIEWS)/shiyan_ipp.lef $(TOP_LAYOUT)/final.odb $(TOP_
 	$(call abstract_fails,$(CHECKS)/no_ground.lef,supply-pins)
 	@echo "PASS: the abstract check refused a bloated abstract, a moved pin, a pin on another layer and a missing supply pin"
 
-# each level's timing views against its routed netlist and parasitics, one corner a timing session, the
-# partition first; MODEL_SOURCE names the layout where the hand-off manifest does not
+# each level's timing views of both modes against its routed netlist and parasitics, one corner a timing
+# session, the partition first; MODEL_SOURCE names the layout where the hand-off manifest does not
 model_check = $(check_env) $(PYTHON) scripts/model_check.py --out $(CHECKS)/model_check \
 	$(if $(MODEL_SOURCE),--source "$(MODEL_SOURCE)")
-model-check: $(PORT_VIEWS)/ipp_port_slow.lib $(TOP_VIEWS)/shiyan_ipp_slow.lib $(final_views)
-	$(model_check) --level ipp_port --views $(PORT_VIEWS) --netlist $(PORT_LAYOUT)/final.v --spef $(PORT_LAYOUT)/final.spef
-	$(model_check) --level shiyan_ipp --views $(TOP_VIEWS) --netlist $(TOP_LAYOUT)/final.v --spef $(TOP_LAYOUT)/final.spef \
-		--extra-liberty $(PORT_VIEWS)/ipp_port_CORNER.lib
+model-check: $(PORT_VIEWS)/ipp_port_slow.lib $(PORT_VIEWS)/ipp_port_shift_slow.lib $(TOP_VIEWS)/shiyan_ipp_slow.lib \
+		$(TOP_VIEWS)/shiyan_ipp_shift_slow.lib $(final_views)
+	$(model_check) --level ipp_port --mode func --views $(PORT_VIEWS) --netlist $(PORT_LAYOUT)/final.v \
+		--spef $(PORT_LAYOUT)/final.spef
+	$(model_check) --level ipp_port --mode shift --views $(PORT_VIEWS) --netlist $(PORT_LAYOUT)/final.v \
+		--spef $(PORT_LAYOUT)/final.spef
+	$(model_check) --level shiyan_ipp --mode func --views $(TOP_VIEWS) --netlist $(TOP_LAYOUT)/final.v \
+		--spef $(TOP_LAYOUT)/final.spef --extra-liberty $(PORT_VIEWS)/ipp_port_CORNER.lib
+	$(model_check) --level shiyan_ipp --mode shift --views $(TOP_VIEWS) --netlist $(TOP_LAYOUT)/final.v \
+		--spef $(TOP_LAYOUT)/final.spef --extra-liberty $(PORT_VIEWS)/ipp_port_shift_CORNER.lib
