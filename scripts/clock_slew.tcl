@@ -21,6 +21,14 @@ read_verilog $::env(NETLIST)
 link_design $::env(DESIGN)
 read_mode_constraints $::env(SDC_FILE)
 read_spef $::env(SPEF_FILE)
+if {[catch {unannotated_loaded_drivers} missing]} {
+  puts "FAIL clock-slew $label: $missing"
+  exit 1
+}
+if {[llength $missing]} {
+  puts "FAIL clock-slew $label: [llength $missing] loaded drivers without parasitics: [join [lrange $missing 0 4] {; }]"
+  exit 1
+}
 
 # each limit by clock, the tightest where several apply; the constraint lines run again with their objects
 # evaluated in this session
@@ -81,8 +89,14 @@ foreach pin [get_pins -hierarchical *] {
 dict for {name entry} $worst {
   puts [format "%s: %s worst clock slew %.1f ps at %s, limit %s ps" $label $name {*}$entry [dict get $limits $name]]
 }
-if {!$checked} {
-  puts "FAIL clock-slew $label: no pin of a limited clock was found"
+set unreached {}
+foreach name [dict keys $limits] {
+  if {![dict exists $worst $name]} {
+    lappend unreached $name
+  }
+}
+if {[llength $unreached]} {
+  puts "FAIL clock-slew $label: no pin of the limited clocks [join $unreached {, }] was found"
   exit 1
 }
 if {[llength $over]} {

@@ -20,7 +20,14 @@ foreach inst $partitions {
 }
 
 set label "flat $mode $corner"
-report_parasitic_annotation
+if {[catch {unannotated_loaded_drivers} missing]} {
+  puts "FAIL flat-timing $label: $missing"
+  exit 1
+}
+if {[llength $missing]} {
+  puts "FAIL flat-timing $label: [llength $missing] loaded drivers without parasitics: [join [lrange $missing 0 4] {; }]"
+  exit 1
+}
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded
 report_clock_skew -setup

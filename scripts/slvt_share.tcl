@@ -10,8 +10,14 @@ foreach netlist $::env(NETLISTS) {
 link_design $::env(DESIGN)
 set total 0
 set slvt 0
+set unlinked {}
 foreach cell [get_cells -hierarchical *] {
   set name [get_property $cell ref_name]
+  # a module missing from the netlists is linked as an empty box, which would drop its cells from the count
+  if {![get_property $cell is_hierarchical] && [get_property $cell liberty_cell] in {"" NULL}} {
+    lappend unlinked "[get_full_name $cell] ($name)"
+    continue
+  }
   if {![regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavour]} {
     continue
   }
@@ -19,6 +25,10 @@ foreach cell [get_cells -hierarchical *] {
   if {$flavour eq "SL"} {
     incr slvt
   }
+}
+if {[llength $unlinked]} {
+  puts "FAIL slvt-share $::env(DESIGN): [llength $unlinked] instances of no netlist or library: [join [lrange $unlinked 0 4] {; }]"
+  exit 1
 }
 if {!$total} {
   puts "FAIL slvt-share $::env(DESIGN): no standard cells found"

@@ -32,3 +32,42 @@ proc read_mode_constraints {sdc_file} {
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
 }
+
+# Drivers whose loads carry no extracted parasitics. Drivers without loads, such as unused memory outputs and
+# carry outputs, have no net in the parasitics and are left out.
+proc unannotated_loaded_drivers {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [sta::redirect_string_end]
+  set counts 0
+  set found {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^Found [0-9]+ (partially )?unannotated drivers\.$} $line]} {
+      incr counts
+      continue
+    }
+    set name [string trim $line]
+    if {$name eq ""} {
+      continue
+    }
+    if {![string match " *" $line]} {
+      error "unread line in the annotation report: $line"
+    }
+    set driver [get_pins -quiet $name]
+    if {[llength $driver]} {
+      set net [get_nets -quiet -of_objects $driver]
+    } elseif {[llength [get_ports -quiet $name]]} {
+      set net [get_nets -quiet $name]
+    } else {
+      error "the annotation report names $name, which is no pin or port"
+    }
+    if {[llength $net] && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]] ||
+                           [llength [get_ports -quiet -of_objects $net -filter "direction == output"]])} {
+      lappend found $name
+    }
+  }
+  if {$counts != 2} {
+    error "the annotation report gives no driver counts"
+  }
+  return $found
+}
