@@ -28,6 +28,8 @@ set clock_slew [expr {0.8 * $clock_slew_limit}]
 # registers' and no wire to them lies outside the tree.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
   -max_slew $clock_slew -no_inverters
+# mean arrivals and port delays refer to the built tree from here on
+set ::clock_tree_built 1
 detailed_placement
 report_cts
 
@@ -35,7 +37,6 @@ report_cts
 stitch_chains_by_leaf $scan_chains 0 scan_in scan_out
 
 # constraints again, now against the built tree
-set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 report_clock_figures 5_cts

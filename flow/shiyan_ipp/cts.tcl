@@ -25,6 +25,8 @@ set clock_slew [expr {0.8 * $clock_slew_limit}]
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
   -max_slew $clock_slew -no_inverters
+# mean arrivals and port delays refer to the built tree from here on
+set ::clock_tree_built 1
 
 # The tree builder balances a partition's pin by its longest clock tree path, which leaves the partition's
 # registers early. A partition whose registers lead the top's mean gets buffers at its pin, one at a time,
@@ -84,7 +86,6 @@ report_cts
 # the top's own chains stitched again along the tree's leaf nets, as in the partition
 stitch_chains_by_leaf $scan_chains $scan_first_chain scan_in scan_out
 
-set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 report_clock_figures 5_cts
