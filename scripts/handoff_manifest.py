@@ -5,6 +5,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+KIT_CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
+
 
 def sha256(path):
     digest = hashlib.sha256()
@@ -63,6 +65,20 @@ def main():
         with open(log, errors="replace") as channel:
             first = channel.readline().strip()
         lines.append(f"run {log} {stamp(log)} {first}")
+
+    # mode, corner and constraints of each timing view
+    for name in arguments.files:
+        if not name.endswith(".lib"):
+            continue
+        stem = name.removeprefix(f"{arguments.level}_").removesuffix(".lib")
+        mode, corner = stem.split("_") if "_" in stem else ("func", stem)
+        constraints = folder / ("views.sdc" if mode == "func" else f"views_{mode}.sdc")
+        log = folder / f"views_{stem}.log"
+        for needed in (constraints, log):
+            if not needed.is_file():
+                sys.exit(f"manifest {arguments.level}: no {needed} for {name}")
+        lines.append(f"view {name} mode {mode} corner {KIT_CORNERS[corner]} constraints {constraints.name} "
+                     f"sha256 {sha256(constraints)}")
 
     # Each stage lists the sums of its inputs. An input outside build/ that has changed since means that
     # the views come from other scripts or constraints than the commit above holds.

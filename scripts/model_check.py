@@ -7,7 +7,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-CORNERS = ("slow", "typical", "fast")
+CORNERS = {"func": ("slow", "typical", "fast"), "shift": ("slow", "fast")}
 KINDS = ("setup", "hold", "clock to output max", "clock to output min", "insertion max", "insertion min")
 
 
@@ -69,6 +69,7 @@ def lookup(table, point):
 
 def model_arcs(pins, load):
     arcs = {}
+    through = 0
     for name, pin in pins.items():
         point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0, "input_net_transition": 0.0,
                  "total_output_net_capacitance": pin["capacitance"] + load}
@@ -77,13 +78,14 @@ def model_arcs(pins, load):
                     "min_clock_tree_path": "insertion min"}.get(arc["type"])
             if arc["type"] == "rising_edge":
                 kind = "clock to output min" if arc["early"] else "clock to output max"
+            through += arc["type"] == "combinational"
             if kind is None:
                 continue
             for edge in ("rise", "fall"):
                 for table in (f"{edge}_constraint", f"cell_{edge}"):
                     if table in arc["tables"]:
                         arcs[(name, kind, edge)] = (lookup(arc["tables"][table], point), arc["related"] or name)
-    return arcs
+    return arcs, through
 
 
 def layout_arcs(rows):
@@ -115,10 +117,11 @@ def tolerance(model):
 
 def compare(level, corner, arguments, work):
     views = Path(arguments.views)
-    pins = read_liberty(views / f"{level}_{corner}.lib")
-    sdc = (views / "views.sdc").read_text()
+    mode = arguments.mode
+    pins = read_liberty(views / f"{view_name(level, mode)}_{corner}.lib")
+    sdc = (views / ("views.sdc" if mode == "func" else f"views_{mode}.sdc")).read_text()
     load = float(re.search(r"^set_load\s+([\d.]+)", sdc, re.M).group(1))
-    model = model_arcs(pins, load)
+    model, through = model_arcs(pins, load)
 
     # the constraints the model was written from, without port delays, which the timing session sets to zero
     (work / "model_check.sdc").write_text(
@@ -132,7 +135,7 @@ def compare(level, corner, arguments, work):
             if name not in clock_pins:
                 channel.write(f"{{{name}}} {pin['direction']} {related.get(name, clock_pins[0])}\n")
 
-    environment = dict(os.environ, CORNER=corner, MODE="func", DESIGN=level, NETLIST=arguments.netlist,
+    environment = dict(os.environ, CORNER=corner, MODE=mode, DESIGN=level, NETLIST=arguments.netlist,
                        SPEF_FILE=arguments.spef, SDC_FILE=str(work / "model_check.sdc"),
                        PORT_LIST=str(work / "ports.txt"), OUT_FILE=str(work / "layout.txt"))
     if arguments.extra_liberty:
@@ -144,12 +147,12 @@ def compare(level, corner, arguments, work):
             run = subprocess.run(["sta", "-no_splash", "-exit", str(Path(__file__).parent / "model_check.tcl")],
                                  env=environment, stdout=channel, stderr=subprocess.STDOUT)
         if run.returncode != 0:
-            sys.exit(f"FAIL model-check {level} {corner}: the timing session stopped, see {log}")
+            sys.exit(f"FAIL model-check {level} {mode} {corner}: the timing session stopped, see {log}")
     if not (work / "layout.txt").is_file():
-        sys.exit(f"FAIL model-check {level} {corner}: the timing session stopped, see {log}")
+        sys.exit(f"FAIL model-check {level} {mode} {corner}: the timing session stopped, see {log}")
     rows = [line.split() for line in open(work / "layout.txt")]
     if rows[-1:] != [["end"]]:
-        sys.exit(f"FAIL model-check {level} {corner}: the timing session stopped early, see {log}")
+        sys.exit(f"FAIL model-check {level} {mode} {corner}: the timing session stopped early, see {log}")
     rows.pop()
     layout = layout_arcs(rows)
 
@@ -159,7 +162,7 @@ def compare(level, corner, arguments, work):
         model_value = model[key][0] if key in model else None
         layout_value = layout.get(key)
         results.append((level, corner, name, kind, edge, model_value, layout_value))
-    return results
+    return results, through
 
 
 def worst(rows):
@@ -167,18 +170,20 @@ def worst(rows):
     return max(paired, key=lambda row: abs(row[5] - row[6]), default=None), len(paired), len(rows) - len(paired)
 
 
-def rst(level, results, source):
-    lines = [f".. list-table:: ``{level}``, worst difference of model and layout ({source})", "   :header-rows: 1", "",
-             "   * - arc", "     - arcs a corner, rise and fall"] + [f"     - {corner}" for corner in CORNERS]
+def rst(level, mode, results, source):
+    corners = CORNERS[mode]
+    lines = [f".. list-table:: ``{level}`` in ``{mode}``, worst difference of model and layout ({source})",
+             "   :header-rows: 1", "", "   * - arc", "     - arcs a corner, rise and fall"]
+    lines += [f"     - {corner}" for corner in corners]
     for kind in KINDS:
         rows = [row for row in results if row[3] == kind]
         if not rows:
             continue
-        counts = {worst([row for row in rows if row[1] == corner])[1] for corner in CORNERS}
-        unpaired = sum(worst([row for row in rows if row[1] == corner])[2] for corner in CORNERS)
+        counts = {worst([row for row in rows if row[1] == corner])[1] for corner in corners}
+        unpaired = sum(worst([row for row in rows if row[1] == corner])[2] for corner in corners)
         lines += [f"   * - {kind}", f"     - {'/'.join(str(count) for count in sorted(counts))}"
                   + (f", {unpaired} on one side only" if unpaired else "")]
-        for corner in CORNERS:
+        for corner in corners:
             row = worst([row for row in rows if row[1] == corner])[0]
             if row is None:
                 lines.append("     - none")
@@ -187,8 +192,9 @@ def rst(level, results, source):
 
     over = [row for row in results if row[5] is not None and row[6] is not None
             and abs(row[5] - row[6]) > tolerance(row[5])]
-    lines += ["", f".. list-table:: ``{level}``, arcs that differ by more than 2 ps and 1%", "   :header-rows: 1", "",
-              "   * - corner", "     - port", "     - arc", "     - model", "     - layout", "     - difference"]
+    lines += ["", f".. list-table:: ``{level}`` in ``{mode}``, arcs that differ by more than 2 ps and 1%",
+              "   :header-rows: 1", "", "   * - corner", "     - port", "     - arc", "     - model", "     - layout",
+              "     - difference"]
     for row in over:
         lines += [f"   * - {row[1]}", f"     - ``{row[2]}`` {row[4]}", f"     - {row[3]}", f"     - {row[5]:.2f} ps",
                   f"     - {row[6]:.2f} ps", f"     - {row[5] - row[6]:+.2f} ps"]
@@ -197,13 +203,18 @@ def rst(level, results, source):
     return "\n".join(lines) + "\n", len(over)
 
 
+def view_name(level, mode):
+    return level if mode == "func" else f"{level}_{mode}"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
-    parser.add_argument("--views", required=True, help="folder of the level's timing views and views.sdc")
+    parser.add_argument("--views", required=True, help="folder of the level's timing views and their constraints")
+    parser.add_argument("--mode", choices=sorted(CORNERS), default="func")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", required=True)
-    parser.add_argument("--extra-liberty", help="partition views, with CORNER for the corner's name")
+    parser.add_argument("--extra-liberty", help="partition views of the mode, with CORNER for the corner's name")
     parser.add_argument("--source", help="which layout the views come from; by default the hand-off manifest's "
                         "commit and the date of the finished layout")
     parser.add_argument("--out", required=True)
@@ -219,13 +230,17 @@ def main():
         commit = re.search(r"^commit (\w{7})", text, re.M).group(1)
         finished = re.search(r"^run \S*/finish\.log (\S+)", text, re.M).group(1)
         arguments.source = f"hand-off at commit {commit}, layout finished {finished}"
+    name = view_name(arguments.level, arguments.mode)
     results = []
-    for corner in CORNERS:
-        work = out / arguments.level / corner
+    unchecked = 0
+    for corner in CORNERS[arguments.mode]:
+        work = out / name / corner
         work.mkdir(parents=True, exist_ok=True)
-        results += compare(arguments.level, corner, arguments, work)
+        rows, through = compare(arguments.level, corner, arguments, work)
+        results += rows
+        unchecked += through
 
-    with open(out / f"{arguments.level}.csv", "w", newline="") as channel:
+    with open(out / f"{name}.csv", "w", newline="") as channel:
         writer = csv.writer(channel, lineterminator="\n")
         writer.writerow(["level", "corner", "port", "arc", "edge", "model_ps", "layout_ps", "difference_ps", "over"])
         for row in results:
@@ -234,12 +249,14 @@ def main():
             writer.writerow(list(row[:5]) + [f"{row[5]:.2f}" if row[5] is not None else "",
                                              f"{row[6]:.2f}" if row[6] is not None else "",
                                              f"{difference:.2f}" if difference is not None else "", int(over)])
-    text, over = rst(arguments.level, results, arguments.source)
-    (out / f"{arguments.level}.rst").write_text(text)
+    text, over = rst(arguments.level, arguments.mode, results, arguments.source)
+    if unchecked:
+        text += f"\nThe model's {unchecked} combinational arcs, from an input to an output, are not compared.\n"
+    (out / f"{name}.rst").write_text(text)
     print(text)
     paired = sum(1 for row in results if row[5] is not None and row[6] is not None)
-    print(f"model-check {arguments.level}: {paired} arcs paired, {len(results) - paired} on one side only, {over} "
-          f"differ by more than 2 ps and 1%; every arc in {out / arguments.level}.csv")
+    print(f"model-check {arguments.level} {arguments.mode}: {paired} arcs paired, {len(results) - paired} on one side only, "
+          f"{over} differ by more than 2 ps and 1%, {unchecked} combinational not compared; every arc in {out / name}.csv")
 
 
 main()

@@ -4,6 +4,8 @@ set corner $::env(VIEW_CORNER)
 set kit_corner [dict get {slow SS typical TT fast FF} $corner]
 set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
+set mode $::env(VIEW_MODE)
+set view_name [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
 
 # One corner a session: with several loaded, every view would carry the slow clock-to-output delays. The
 # constraints come without driving cells, which the model would otherwise count into every arc.
@@ -11,12 +13,21 @@ read_db $::env(SOURCE_DB)
 read_corner $kit_corner
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+
+# The writer relates every arc of a clock to the clock's first pin. The top's scan clock enters on both clock
+# pins, so each further pin gets a clock of its own, or the cfg_clk registers would be modelled on core_clk.
+foreach clock [all_clocks] {
+  foreach source [lrange [get_property $clock sources] 1 end] {
+    set pin [get_full_name $source]
+    create_clock -name [get_name $clock]_$pin -period [get_property $clock period] [get_ports $pin]
+  }
+}
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF_FILE)
 
 report_clock_latency -digits 1
-write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
-if {$corner ne "slow"} {
+write_timing_model -library_name $view_name -cell_name $design $view_dir/$view_name.lib
+if {$mode ne "func" || $corner ne "slow"} {
   exit
 }
 
