@@ -290,8 +290,11 @@ verdict [expr {[llength $macros] > 0 && [llength $bad] == 0}] macros "[llength $
 set halo_dx [expr {round($halo_x * $unit) - 1}]
 set halo_dy [expr {round($halo_y * $unit) - 1}]
 set intruders {}
+set unplaced 0
 foreach inst $cells {
   if {![$inst isPlaced]} {
+    incr unplaced
+    lappend intruders "[$inst getName] unplaced"
     continue
   }
   set c [$inst getBBox]
@@ -305,7 +308,7 @@ foreach inst $cells {
   }
 }
 verdict [expr {[llength $intruders] == 0}] keep-outs \
-  "[llength $intruders] cells within $halo_x x $halo_y um of a macro[listed $intruders 4]"
+  "[expr {[llength $intruders] - $unplaced}] cells within $halo_x x $halo_y um of a macro, $unplaced unplaced[listed $intruders 4]"
 
 # channels between partitions
 if {$level eq "shiyan_ipp"} {
