@@ -142,7 +142,10 @@ check-floorplan-fails: $(PORT_PLACED_DEF)
 	sed -E 's/^( *- )scan_en \+ NET scan_en /\1spare_en + NET scan_en /; s/\( PIN scan_en \)/( PIN spare_en )/' \
 		$(PORT_PLACED_DEF) > $(floorplan_cases)/renamed.def
 	$(call expect_failure,pin-sides,LEVEL=ipp_port DEF_FILE=$(floorplan_cases)/renamed.def)
-	@echo "PASS: the floorplan check refused wrong routing layers and reserved tracks in the settings and the stages, a wrong chain count, a flipped macro and a pin of no side"
+	sed -E '0,/^( *- \S+ \S+_ASAP7_75t_\S+) \+ PLACED \( [0-9]+ [0-9]+ \) \S+ ;/s//\1 ;/' \
+		$(PORT_PLACED_DEF) > $(floorplan_cases)/unplaced.def
+	$(call expect_failure,keep-outs,LEVEL=ipp_port DEF_FILE=$(floorplan_cases)/unplaced.def)
+	@echo "PASS: the floorplan check refused wrong routing layers and reserved tracks in the settings and the stages, a wrong chain count, a flipped macro, a pin of no side and an unplaced cell"
 
 # pictures of the placed levels
 layout_picture = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -exit scripts/layout_picture.tcl
