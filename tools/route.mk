@@ -157,8 +157,12 @@ route-checks: flat-timing clock-slew slvt-share m7-tracks
 route-checks-fail: flat-timing-fails clock-slew-fails slvt-share-fails m7-tracks-fails
 final_views = $(PORT_LAYOUT)/final.v $(PORT_LAYOUT)/final.spef $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/final.spef
 
-# $(call flat_timing,mode,corner,sdc,log)
-flat_timing = CORNER=$(2) MODE=$(1) SDC_FILE=$(3) PORT_NETLIST=$(PORT_LAYOUT)/final.v PORT_SPEF=$(PORT_LAYOUT)/final.spef \
+# parasitics of the first 200 nets alone
+cut_spef = awk '/^\*D_NET/ { nets++ } nets > 200 { exit } { print }'
+
+# $(call flat_timing,mode,corner,sdc,log[,partition parasitics])
+flat_timing = CORNER=$(2) MODE=$(1) SDC_FILE=$(3) PORT_NETLIST=$(PORT_LAYOUT)/final.v \
+	PORT_SPEF=$(or $(5),$(PORT_LAYOUT)/final.spef) \
 	TOP_NETLIST=$(TOP_LAYOUT)/final.v TOP_SPEF=$(TOP_LAYOUT)/final.spef $(check_env) \
 	sta -no_splash -exit scripts/flat_timing.tcl > $(4) 2>&1
 flat-timing: $(final_views)
@@ -175,11 +179,15 @@ flat-timing-fails: $(final_views)
 	if $(call flat_timing,func,slow,$(CHECKS)/short_period.sdc,$(CHECKS)/flat_fails.log); then \
 		echo "flat timing passed a 400 ps core_clk"; exit 1; fi
 	grep '^FAIL flat-timing' $(CHECKS)/flat_fails.log
+	$(cut_spef) $(PORT_LAYOUT)/final.spef > $(CHECKS)/port_cut.spef
+	if $(call flat_timing,func,slow,constraints/shiyan_ipp.func.sdc,$(CHECKS)/flat_cut.log,$(CHECKS)/port_cut.spef); then \
+		echo "flat timing passed partitions without parasitics"; exit 1; fi
+	grep '^FAIL flat-timing .* without parasitics' $(CHECKS)/flat_cut.log | cut -c1-200
 
-# $(call clock_slew,level,mode,corner,sdc,log,partition views)
+# $(call clock_slew,level,mode,corner,sdc,log,partition views[,parasitics])
 level_layout = $(if $(filter ipp_port,$(1)),$(PORT_LAYOUT),$(TOP_LAYOUT))
 clock_slew = CORNER=$(3) MODE=$(2) DESIGN=$(1) SDC_FILE=$(4) NETLIST=$(call level_layout,$(1))/final.v \
-	SPEF_FILE=$(call level_layout,$(1))/final.spef $(if $(6),EXTRA_LIBERTY=$(6)) $(check_env) \
+	SPEF_FILE=$(or $(7),$(call level_layout,$(1))/final.spef) $(if $(6),EXTRA_LIBERTY=$(6)) $(check_env) \
 	sta -no_splash -exit scripts/clock_slew.tcl > $(5) 2>&1
 clock-slew: $(final_views) $(PORT_VIEWS)/ipp_port_slow.lib
 	@mkdir -p $(CHECKS)
@@ -199,6 +207,15 @@ clock-slew-fails: $(final_views)
 	if $(call clock_slew,ipp_port,func,slow,$(CHECKS)/tight_clock_slew.sdc,$(CHECKS)/slew_fails.log); then \
 		echo "the clock slew check passed a 20 ps limit"; exit 1; fi
 	grep '^FAIL clock-slew' $(CHECKS)/slew_fails.log | cut -c1-200
+	printf 'create_clock -name spare_clk -period 1000\nset_max_transition 75 -clock_path [get_clocks spare_clk]\n' | \
+		cat constraints/ipp_port.func.sdc - > $(CHECKS)/spare_clock.sdc
+	if $(call clock_slew,ipp_port,func,slow,$(CHECKS)/spare_clock.sdc,$(CHECKS)/slew_spare.log); then \
+		echo "the clock slew check passed a limited clock that reaches no pin"; exit 1; fi
+	grep '^FAIL clock-slew .* spare_clk' $(CHECKS)/slew_spare.log
+	$(cut_spef) $(PORT_LAYOUT)/final.spef > $(CHECKS)/port_cut.spef
+	if $(call clock_slew,ipp_port,func,slow,constraints/ipp_port.func.sdc,$(CHECKS)/slew_cut.log,,$(CHECKS)/port_cut.spef); then \
+		echo "the clock slew check passed without parasitics"; exit 1; fi
+	grep '^FAIL clock-slew .* without parasitics' $(CHECKS)/slew_cut.log | cut -c1-200
 
 # $(call slvt_share,design,netlists,log)
 slvt_share = CORNER=slow MODE=func DESIGN=$(1) NETLISTS="$(2)" $(check_env) sta -no_splash -exit scripts/slvt_share.tcl > $(3) 2>&1
@@ -210,12 +227,15 @@ slvt-share: $(final_views)
 	$(call slvt_share,shiyan_ipp,$(PORT_LAYOUT)/final.v $(TOP_LAYOUT)/final.v,$(CHECKS)/slvt_shiyan_ipp.log) || failed=1; \
 	grep -E '^(PASS|FAIL)' $(CHECKS)/slvt_shiyan_ipp.log || failed=1; \
 	exit $$failed
-slvt-share-fails: $(PORT_LAYOUT)/final.v
+slvt-share-fails: $(PORT_LAYOUT)/final.v $(TOP_LAYOUT)/final.v
 	@mkdir -p $(CHECKS)
 	sed -E 's/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $< > $(CHECKS)/all_slvt.v
 	if $(call slvt_share,ipp_port,$(CHECKS)/all_slvt.v,$(CHECKS)/slvt_fails.log); then \
 		echo "the SLVT check passed a netlist of SLVT cells alone"; exit 1; fi
 	grep '^FAIL slvt-share' $(CHECKS)/slvt_fails.log
+	if $(call slvt_share,shiyan_ipp,$(TOP_LAYOUT)/final.v,$(CHECKS)/slvt_no_partition.log); then \
+		echo "the SLVT check passed the top without its partitions"; exit 1; fi
+	grep '^FAIL slvt-share' $(CHECKS)/slvt_no_partition.log | cut -c1-200
 
 # reserved M7 tracks on the routed top, and once with the reserved tracks moved onto used ones
 m7_tracks = $(check_env) EXTRA_LEF=$(PORT_LEF) DEF_FILE=$(TOP_LAYOUT)/final.def openroad -no_splash -exit scripts/m7_tracks.tcl
@@ -230,7 +250,7 @@ m7-tracks-fails: $(TOP_LAYOUT)/final.def
 	grep '^FAIL m7-tracks' $(CHECKS)/m7_fails.log | cut -c1-200
 
 # abstracts as the chip's router reads them, against the routed DEF of each level, and once each on a bloated
-# abstract, a pin moved to the opposite edge, a pin on another layer and a missing supply pin
+# abstract, a pin moved to the opposite edge, a pin on another layer, a missing supply pin and a polygon
 check_abstract = $(PYTHON) scripts/check_abstract.py --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	--reserved flow/shiyan_ipp/settings.tcl
 check-abstract: $(PORT_VIEWS)/ipp_port.lef $(TOP_VIEWS)/shiyan_ipp.lef $(PORT_LAYOUT)/final.def $(TOP_LAYOUT)/final.def
@@ -252,7 +272,9 @@ check-abstract-fails: $(TOP_VIEWS)/shiyan_ipp.lef $(TOP_LAYOUT)/final.odb $(TOP_
 	$(call abstract_fails,$(CHECKS)/pin_layer.lef,pin-layers)
 	$(PYTHON) $(abstract_cases)/edit_pin.py $< $(CHECKS)/no_ground.lef drop VSS
 	$(call abstract_fails,$(CHECKS)/no_ground.lef,supply-pins)
-	@echo "PASS: the abstract check refused a bloated abstract, a moved pin, a pin on another layer and a missing supply pin"
+	$(PYTHON) $(abstract_cases)/edit_pin.py $< $(CHECKS)/polygon.lef polygon VSS
+	$(call abstract_fails,$(CHECKS)/polygon.lef,unread)
+	@echo "PASS: the abstract check refused a bloated abstract, a moved pin, a pin on another layer, a missing supply pin and an M7 polygon that it cannot read"
 
 # each level's timing views of both modes against its routed netlist and parasitics, one corner a timing
 # session, the partition first; MODEL_SOURCE names the layout where the hand-off manifest does not
