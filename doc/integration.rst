@@ -27,6 +27,9 @@ them on its way. Each level's folder holds the files below and a ``manifest.txt`
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - timing model of the routed layout with its extracted parasitics, one corner a file
      - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), mode ``func``
+   * - ``LEVEL_shift_slow.lib``, ``LEVEL_shift_fast.lib``
+     - timing model as above, written with the shift constraints, described under Timing models
+     - SS and FF, mode ``shift``
    * - ``LEVEL.v``
      - routed gate-level netlist with the scan chains stitched, without tap and filler cells
      - all
@@ -41,9 +44,9 @@ them on its way. Each level's folder holds the files below and a ``manifest.txt`
      - ``shift``
 
 The manifest gives the commit of the checkout with any files changed in it, the time and first line of the log
-of each layout stage and of each timing view, a line that names every script, setting or constraint of the
-layout stages that has changed since the layout was built, and the sha256 of each delivered file in the
-format of ``sha256sum``. The sums are checked with ``sed '1,/^$/d' manifest.txt | sha256sum -c``, run in the
+of each layout stage and of each timing view, the mode, corner and constraints file of each timing view, a line
+that names every script, setting or constraint of the layout stages that has changed since the layout was
+built, and the sha256 of each delivered file in the format of ``sha256sum``. The sums are checked with ``sed '1,/^$/d' manifest.txt | sha256sum -c``, run in the
 folder.
 
 The constraints refer each port budget to the mean clock arrival at the level's registers with the procedure
@@ -182,151 +185,145 @@ against 474.9 ps at SS, with the middle of the window).
 Timing models
 -------------
 
-Each model is written from the routed netlist and its parasitics at one corner, in mode ``func``, with the
-functional constraints less their driving cells. Its arcs count from the clock edge at the level's own clock
-pin. The chip's timing must apply these rules:
+Each model is written from the routed netlist and its parasitics at one corner, with the constraints of its
+mode less their driving cells. The functional models cover SS, TT and FF, and the shift models SS and FF. The
+top's models read the partition's model of the same mode and corner. Arcs count from the clock edge at the
+level's own clock pin, and each arc is related to the pin whose tree clocks its register. The chip's timing must
+apply these rules:
 
 * The setup and hold arcs of the inputs contain the derates of the paths inside (5% on cells and wires, 10% on
   the SRAMs), because timing derates no check arc.
 * The clock-to-output arcs and the insertion delays contain no derate. The chip's own 5% derate applies to them
   as to any cell delay.
 * No arc contains clock uncertainty or the ``cfg_clk`` source latency. Both come from the chip's constraints.
-* There is no model of mode ``shift``. Shift is timed on the netlist and parasitics with the shift
-  constraints.
+
+Shift models
+~~~~~~~~~~~~
+
+In ``shift`` the scan clock enters on ``core_clk`` and, in the top, also on ``cfg_clk``. The chip must define its
+scan clock on both pins of the top, because chain 35 and the AXI4-Lite registers are related to ``cfg_clk`` and
+every other register to ``core_clk``. The shift models carry:
+
+* the setup and hold of each ``scan_in[N]`` at the first flop of chain N;
+* the clock-to-output times, late and early, from the last flop of chain N to ``scan_out[N]``;
+* the insertion delay of each clock pin, latest and earliest, with its minimum period and pulse width;
+* the same arcs as the functional model on every other port, since the held scan enable does not remove a scan
+  flop's data input from the model. Only the top's ``core_rst_n`` and ``cfg_rst_n`` differ, because
+  ``test_mode`` takes them around their synchronizers straight to the registers. ``cfg_rst_n`` then also has
+  combinational arcs to ``axi_awready``, ``axi_wready`` and ``axi_arready``.
+
+The partition's shift models agree with its functional models within 0.5 ps on every arc. The figures below are
+read from the shift models of the release layouts for no slew at the pins and 5 fF at the outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and corner
+     - ``scan_in`` setup
+     - ``scan_in`` hold
+     - ``scan_out`` clock to output
+     - insertion, ``core_clk``
+     - insertion, ``cfg_clk``
+   * - ``ipp_port`` SS
+     - 2.8 to 56.9 ps
+     - 41.5 to 72.3 ps
+     - 360.3 to 424.5 ps
+     - 154.2 to 265.7 ps
+     -
+   * - ``ipp_port`` FF
+     - -21.5 to -3.0 ps
+     - 53.2 to 65.1 ps
+     - 203.1 to 233.9 ps
+     - 100.4 to 158.0 ps
+     -
+   * - ``shiyan_ipp`` SS
+     - -266.8 to 28.8 ps
+     - 117.8 to 376.4 ps
+     - 616.6 to 903.2 ps
+     - 415.8 to 536.6 ps
+     - 409.9 to 436.8 ps
+   * - ``shiyan_ipp`` FF
+     - -180.4 to -13.7 ps
+     - 100.8 to 245.7 ps
+     - 359.4 to 532.6 ps
+     - 261.1 to 326.4 ps
+     - 217.7 to 231.5 ps
+
+The shift models do not carry these:
+
+* ``scan_en`` and ``test_mode``. Both are held at 1 in ``shift`` and at 0 in ``func``, so no model has an arc
+  for them, only their pin capacitance. Their change between the modes is timed by neither set of constraints,
+  and the chip must time it on the netlist and parasitics, to the scan flops and to the clock gates, whose
+  test enable is ``scan_en``.
+* Capture. The block has no constrained capture mode, so capture at the scan clock is not modelled.
+* Register-to-register shift inside a level and the chain hops between partitions. Sign-off of each level and
+  the flat timing check time them on the netlists in ``shift``.
+
+Model check
+~~~~~~~~~~~
 
 ``make model-check`` compares every port arc of each model with the same path timed on the routed netlist and
-its parasitics by the open timer, one corner a session, the partition first since the top's model rests on its
+its parasitics by the open timer, one corner a session, the partition first since the top's models rest on its
 views. The timing session gives the ports delays of zero against the ideal clock edge and removes the clock
 uncertainty and source latency. It derives the setup and hold of each input, with the derates, from its worst
-slacks, and the clock-to-output times of each output and the insertion delays without them. The comparison is
-for no slew at the inputs and clock pins and the constraints' 5 fF load at the outputs. A difference is flagged
-when it exceeds both 2 ps and 1% of the arc. The tables below come from the layouts of commit 711d592
-(partition) and fcb8025 (top), whose views the hand-off holds. The target writes the same tables for any
-later layout into ``build/route/checks/model_check/LEVEL.rst``, and every arc into ``LEVEL.csv`` beside them.
+slacks, and the clock-to-output times of each output and the insertion delays of each clock pin without them.
+The comparison is for no slew at the inputs and clock pins and the constraints' 5 fF load at the outputs. A
+difference is flagged when it exceeds both 2 ps and 1% of the arc. Paths from an input straight to an output
+are left out, so the 12 combinational arcs of the top's shift models are not compared. In ``shift`` the
+session leaves ``scan_en`` free, because the open timer passes no clock edge through a clock gate whose test
+enable is held at 1. ``scan_en`` then shows 4 arcs a corner that the models lack.
 
-.. list-table:: ``ipp_port``, worst difference of model and layout (partition layout of commit 711d592)
+The results below come from the release layouts (commit 515efb4), whose functional views run release-1.0
+delivered. The shift views were written from the same layouts with the same script. The target writes the
+full tables for any later layout into ``build/route/checks/model_check/LEVEL.rst`` and
+``LEVEL_shift.rst``, with every arc in a ``.csv`` file beside them.
+
+.. list-table::
    :header-rows: 1
 
-   * - arc
-     - arcs a corner, rise and fall
-     - slow
-     - typical
-     - fast
-   * - setup
-     - 1652
-     - +0.83 ps, ``upd_in_addr[3]`` rise
-     - +0.51 ps, ``upd_in_addr[4]`` fall
-     - +0.75 ps, ``upd_in_addr[4]`` fall
-   * - hold
-     - 1652
-     - +0.61 ps, ``sts_in_data[0]`` fall
-     - +5.21 ps, ``upd_in_valid`` rise
-     - +3.73 ps, ``upd_in_valid`` rise
-   * - clock to output max
-     - 1656
-     - +0.90 ps, ``scan_out[7]`` fall
-     - +0.48 ps, ``upd_out_data[75]`` fall
-     - +0.56 ps, ``upd_out_data[385]`` rise
-   * - clock to output min
-     - 1656
-     - -0.73 ps, ``xbr_data[153]`` rise
-     - -0.42 ps, ``xbr_data[51]`` rise
-     - -0.28 ps, ``scan_out[3]`` rise
-   * - insertion max
-     - 2
-     - +0.07 ps, ``core_clk`` rise
-     - +0.06 ps, ``core_clk`` fall
-     - +0.06 ps, ``core_clk`` rise
-   * - insertion min
-     - 2
-     - -0.02 ps, ``core_clk`` fall
-     - +0.02 ps, ``core_clk`` rise
-     - +0.02 ps, ``core_clk`` fall
-
-.. list-table:: ``ipp_port``, arcs that differ by more than 2 ps and 1%
-   :header-rows: 1
-
-   * - corner
-     - port
-     - arc
-     - model
-     - layout
-     - difference
-   * - typical
-     - ``upd_in_valid`` rise
-     - hold
-     - 93.73 ps
-     - 88.52 ps
-     - +5.21 ps
-   * - fast
-     - ``upd_in_valid`` rise
-     - hold
-     - 84.97 ps
-     - 81.24 ps
-     - +3.73 ps
-
-.. list-table:: ``shiyan_ipp``, worst difference of model and layout (top layout of commit fcb8025)
-   :header-rows: 1
-
-   * - arc
-     - arcs a corner, rise and fall
-     - slow
-     - typical
-     - fast
-   * - setup
-     - 2278
-     - +0.43 ps, ``axi_awvalid`` fall
-     - +0.16 ps, ``scan_in[14]`` fall
-     - +0.18 ps, ``scan_in[32]`` fall
-   * - hold
-     - 2278
-     - +0.90 ps, ``axi_awvalid`` rise
-     - +0.63 ps, ``axi_awvalid`` rise
-     - +0.40 ps, ``axi_awvalid`` rise
-   * - clock to output max
-     - 2254
-     - +1.46 ps, ``xbr2_data[114]`` fall
-     - +0.79 ps, ``xbr3_data[98]`` fall
-     - +0.73 ps, ``xbr2_data[23]`` fall
-   * - clock to output min
-     - 2254
-     - -0.91 ps, ``scan_out[19]`` rise
-     - -0.65 ps, ``scan_out[12]`` rise
-     - -0.54 ps, ``scan_out[13]`` fall
-   * - insertion max
-     - 4
-     - +0.03 ps, ``cfg_clk`` rise
-     - +0.02 ps, ``cfg_clk`` fall
-     - -0.01 ps, ``cfg_clk`` rise
-   * - insertion min
-     - 4
-     - +0.02 ps, ``cfg_clk`` rise
-     - -0.04 ps, ``core_clk`` fall
-     - -0.02 ps, ``core_clk`` fall
-
-.. list-table:: ``shiyan_ipp``, arcs that differ by more than 2 ps and 1%
-   :header-rows: 1
-
-   * - corner
-     - port
-     - arc
-     - model
-     - layout
-     - difference
-   * - none
+   * - level and mode
+     - arcs compared at each corner
+     - flagged at SS
+     - flagged at TT
+     - flagged at FF
+     - largest difference
+   * - ``ipp_port`` ``func``
+     - 6,620
+     - 12
+     - 13
+     - 8
+     - +12.78 ps, ``sts_in_data[2]`` fall hold at SS (138.02 against 125.24 ps)
+   * - ``ipp_port`` ``shift``
+     - 6,620, and 4 of ``scan_en`` in the layout only
+     - 12
      -
+     - 8
+     - the same as in ``func``
+   * - ``shiyan_ipp`` ``func``
+     - 9,072
+     - 0
+     - 0
+     - 0
+     - +1.35 ps, ``xbr3_data[18]`` fall clock to output at SS
+   * - ``shiyan_ipp`` ``shift``
+     - 9,072, and 4 of ``scan_en`` in the layout only
+     - 1
      -
-     -
-     -
-     -
+     - 1
+     - +12.16 ps, ``core_rst_n`` fall setup at SS (312.17 against 300.01 ps)
 
-Of 19,860 partition arcs and 27,216 block arcs over the three corners, two are flagged, both the hold of
-``upd_in_valid`` rise in the partition, at TT and FF, where the model asks more of the chip than the open timer
-finds. Timed on the same netlist and parasitics, the router's own timer, which writes the models, gives the
-model's figures (93.73 ps and 84.97 ps), so the difference lies between the two timers and not in the model.
-As on the earlier layouts, the timers differ on the AND-OR cell ``AO33x2`` of that path, which takes 24.5 ps in
-the router's timer against 29.4 ps in the open timer at TT, and 17.3 ps against 20.8 ps at FF, with the hold
-derate. The other arcs agree within 1.5 ps.
+Every flagged arc is a setup or hold arc of an input in which the model asks more of the chip than the open
+timer finds. In the partition they are the hold of ``sts_in_data`` bits 2, 4, 5, 7 and 8 at every corner and
+their setup at SS and TT, and the hold of ``rst_n``, ``upd_in_valid`` and ``xbr_ready``. Timed on the same
+netlist and parasitics, the router's own timer, which writes the models, gives the model's figures (138.02 ps
+for the hold of ``sts_in_data[2]`` and 312.17 ps for the setup of the top's ``core_rst_n``), so the difference
+lies between the two timers and not in the models. As on earlier layouts, the paths run through AND-OR cells
+(``AO32x1`` and ``AO332x1``), on which the timers differ.
+
+The check was run once on a wrong input: the top's shift models written with the scan clock as one clock on
+both clock pins. Those models related the ``cfg_clk`` registers to ``core_clk`` and had no ``cfg_clk``
+insertion arcs, and the check flagged 415 arcs at SS and FF (the earliest ``core_clk`` insertion at FF 49.8 ps
+under the layout's) and listed the ``cfg_clk`` insertion arcs as missing from the models.
 
 Port budgets
 ------------
@@ -514,10 +511,9 @@ hold for these sites and no fewer.
      - 17.34 + 36 k um, k = 0 to 13
      - 36, 84, 132 and 180 um
 
-The currents come from the power of the sustained workload run at TT, as sign-off of each level measured it
-on the layouts of 3b241f2 (partition) and 0552993 (top). Power and drop have not been measured again on the
-layouts of 711d592 and fcb8025, whose partition has fewer hold cells and whose top carries the larger update
-engine.
+The figures below come from run release-1.0 (commit 515efb4). Power is that of the sustained workload at TT over
+its steady window, as sign-off of each level measured it, and the top counts each partition at the partition's
+own figure. Each current is the power divided by 0.7 V. The SRAM share is taken from the run's power report.
 
 .. list-table::
    :header-rows: 1
@@ -525,20 +521,31 @@ engine.
    * - part
      - power
      - current per rail
-     - source
+     - static drop, ``VDD``
+     - static drop, ``VSS``
+     - drop limit
    * - each ``ipp_port``
-     - 116.0 mW, 104 mW of it in its 18 SRAMs
-     - 0.166 A
-     - run ``signoff-ipp_port-2``, commit 3b241f2
+     - 115.4 mW, 104.1 mW of it in its 18 SRAMs
+     - 0.165 A
+     - 0.448% (3.14 mV)
+     - 0.424% (2.97 mV)
+     - 0.5%
    * - ``shiyan_ipp``
-     - 478.8 mW
-     - 0.684 A, about 9.8 mA a ``VDD`` site and 12.2 mA a ``VSS`` site
-     - run ``signoff-shiyan_ipp-2``, commit 0552993
+     - 476.6 mW
+     - 0.681 A, about 9.7 mA a ``VDD`` site and 12.2 mA a ``VSS`` site
+     - 1.67% (11.7 mV)
+     - 1.79% (12.6 mV)
+     - 2.5%
+   * - block and partition together
+     -
+     -
+     - 2.12%
+     - 2.21%
+     - 3%
 
 Of the static drop limit of 3% per rail (21 mV), 2.5% (17.5 mV) is the block's, from the bumps to the
-partitions' M6 supply pins, and 0.5% (3.5 mV) the partition's, from those pins to its cells. The block dropped
-1.68% on ``VDD`` and 1.80% on ``VSS`` (run record "Power grid of the top", commit 633c491, and 1.80% in run
-``signoff-shiyan_ipp-2``), and the partition 0.40% (run ``signoff-ipp_port-2``).
+partitions' M6 supply pins, and 0.5% (3.5 mV) the partition's, from those pins to its cells, because the drops
+of the two levels add.
 
 Scan
 ----
@@ -668,5 +675,5 @@ Estimates and limits
   and obstructions only, and the memory's own layout must be merged at the chip.
 * ASAP7 has no LVS deck, so sign-off extracted no device, and the top's LVS traces the partitions only to
   their pins.
-* The timing models cover mode ``func``. Shift is timed only on the netlists.
+* The timing models of mode ``shift`` time neither ``scan_en`` nor capture, as given under Timing models.
 * The constraints need the sign-off installation's SDC helper, as given under Delivered views.
