@@ -128,7 +128,7 @@ steps:
 clean:
 	rm -rf build/synth build/rtl build/equiv build/signoff/*.early build/signoff/*.bench
 
-# committed pictures of the routed levels, drawn from their final DEF
+# committed pictures of the routed levels and of the partition's clock nets, drawn from their final DEF
 .PHONY: pictures
 pictures: build/layout/shiyan_ipp/final.def build/layout/ipp_port/final.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=build/layout/shiyan_ipp/final.def \
@@ -136,4 +136,7 @@ pictures: build/layout/shiyan_ipp/final.def build/layout/ipp_port/final.def
 		openroad -no_splash -exit scripts/layout_picture.tcl > build/layout/pictures.log 2>&1
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=build/layout/ipp_port/final.def \
 		PNG_FILE=doc/ipp_port.png PNG_WIDTH=400 \
+		openroad -no_splash -exit scripts/layout_picture.tcl >> build/layout/pictures.log 2>&1
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=build/layout/ipp_port/final.def \
+		PNG_FILE=doc/ipp_port_clock.png PNG_WIDTH=400 CLOCK_NETS_ONLY=1 \
 		openroad -no_splash -exit scripts/layout_picture.tcl >> build/layout/pictures.log 2>&1

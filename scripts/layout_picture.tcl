@@ -24,5 +24,13 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
+# a picture of the clock tree keeps only the clock nets' wires and the macros
+if {[info exists ::env(CLOCK_NETS_ONLY)]} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 set width_px [expr {[info exists ::env(PNG_WIDTH)] ? $::env(PNG_WIDTH) : 800}]
 save_image -width $width_px $::env(PNG_FILE)
