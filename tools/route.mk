@@ -11,7 +11,7 @@ TOP_VIEWS := $(HANDOFF)/shiyan_ipp
 route_common := flow/common/setup.tcl flow/common/report.tcl flow/common/route_setup.tcl flow/common/scan.tcl \
 	build/platform/asap7.done
 
-.PHONY: route route-port route-top cts-port cts-top routed-port routed-top gds-port gds-top handoff handoff-port \
+.PHONY: hold-classes route route-port route-top cts-port cts-top routed-port routed-top gds-port gds-top handoff handoff-port \
 	handoff-top route-checks route-checks-fail flat-timing clock-slew slvt-share m7-tracks flat-timing-fails \
 	clock-slew-fails slvt-share-fails m7-tracks-fails check-abstract check-abstract-fails model-check
 route: route-port route-top
@@ -290,3 +290,12 @@ model-check: $(PORT_VIEWS)/ipp_port_slow.lib $(PORT_VIEWS)/ipp_port_shift_slow.l
 		--spef $(TOP_LAYOUT)/final.spef --extra-liberty $(PORT_VIEWS)/ipp_port_CORNER.lib
 	$(model_check) --level shiyan_ipp --mode shift --views $(TOP_VIEWS) --netlist $(TOP_LAYOUT)/final.v \
 		--spef $(TOP_LAYOUT)/final.spef --extra-liberty $(PORT_VIEWS)/ipp_port_shift_CORNER.lib
+
+# hold cells of each routed level by the class of path that they delay, read by laypnr from the final database
+hold-classes: $(PORT_LAYOUT)/final.odb $(TOP_LAYOUT)/final.odb
+	@mkdir -p $(CHECKS)
+	for level in ipp_port shiyan_ipp; do \
+		ODB_FILE=$(call level_layout,$$level)/final.odb $(ROUTE_TOOL) -no_splash -exit scripts/hold_classes.tcl \
+			> $(CHECKS)/hold_classes_$$level.log 2>&1 || { tail -20 $(CHECKS)/hold_classes_$$level.log; exit 1; }; \
+		grep '^hold cells:' $(CHECKS)/hold_classes_$$level.log | sed "s/^/$$level /"; \
+	done
