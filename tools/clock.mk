@@ -1,6 +1,7 @@
 # the clock slew stops of the clock tree and route stages, each run by laypnr once on the partition's saved
 # database against a copy of the constraints whose clock-path limit is lowered to 50 ps, where it must stop
 
+PORT_LAYOUT ?= build/layout/ipp_port
 CLOCK_STOP := build/route/clock_stop
 .PHONY: clock-stop-fails
 
