@@ -295,7 +295,8 @@ model-check: $(PORT_VIEWS)/ipp_port_slow.lib $(PORT_VIEWS)/ipp_port_shift_slow.l
 hold-classes: $(PORT_LAYOUT)/final.odb $(TOP_LAYOUT)/final.odb
 	@mkdir -p $(CHECKS)
 	for level in ipp_port shiyan_ipp; do \
-		ODB_FILE=$(call level_layout,$$level)/final.odb $(ROUTE_TOOL) -no_splash -exit scripts/hold_classes.tcl \
+		layout=$(TOP_LAYOUT); if [ $$level = ipp_port ]; then layout=$(PORT_LAYOUT); fi; \
+		ODB_FILE=$$layout/final.odb $(ROUTE_TOOL) -no_splash -exit scripts/hold_classes.tcl \
 			> $(CHECKS)/hold_classes_$$level.log 2>&1 || { tail -20 $(CHECKS)/hold_classes_$$level.log; exit 1; }; \
 		grep '^hold cells:' $(CHECKS)/hold_classes_$$level.log | sed "s/^/$$level /"; \
 	done
