@@ -53,6 +53,7 @@ build/rtl/shiyan_ipp.files: design.json
 include $(wildcard tools/*.mk)
 -include model/model.mk
 -include tests/cases/model_cases/cases.mk
+-include tests/cases/bench_cases/cases.mk
 
 # sign-off
 lock:
