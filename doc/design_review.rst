@@ -244,14 +244,16 @@ simulator on the RTL and on a copy with the fault, and the copy failed.
        little. The models did not say what they leave out.
      - medium
      - The protocol models check every rotation kind, both spills and two-rotation chains cycle by cycle, and
-       state what they leave out (9c2cfc2). The bench cases listed in the next column are to be added. The
+       state what they leave out (9c2cfc2). The testbench now puts every step kind under full-rate lookups of
+       the keys that it moves, and meets a rotation and a spill with a core reset in each of their cycles. The
        engine reuses a giver's entry no sooner than 21 cycles after the giver's write, so a reuse exactly six
        cycles after a commit occurs only in splits, which model case 3 covers.
-     - model_cases run, cases 11 and 12 (the block recipes of the protocol models, 5aa42f5); to be added:
-       inserts run, cases: each step kind (rotation to either side through a level-1 key and through the root, insert by
-       rotation, spill to either side) under full-rate lookups of the moving keys in three phases, and the
-       ascending load of 10 to 5,030 followed by 4,475; core_reset run, case: a core reset in each cycle of a
-       rotation and of a spill, each followed by a first insert and lookups
+     - model_cases run, cases 11 (rotation to the right through the root) and 12 (5aa42f5); inserts run, under
+       full-rate lookups of the moving keys in three phases: case 23 (rotations to either side through a
+       level-1 key), 24 (rotation to the left through the root), 25 (insert by rotation), 26 (spills to either
+       side), and case 27 (ascending load of 10 to 5,030, then 4,475); core_reset run, case 28 (a core reset in
+       each cycle of a rotation and of a spill, each followed by a first insert under lookups). Each case fails
+       alone on its RTL fault (``make bench-cases-fail``).
    * - DR-24
      - The busy bound of 4,000 cycles rested on a derivation that searched from the root before each
        rotation. It counted neither the reads that find the rotating leaves off that path (3,693 cycles with
@@ -263,9 +265,10 @@ simulator on the RTL and on a copy with the fault, and the copy failed.
        rotations of the walk. The longest insert takes at most 2,770 engine cycles at K = 7. Counter reads are
        budgeted at four cycles per message (1,020), rather than held back, and the crossing at three, 3,793 in
        all. In simulation a 255-message insert took 2,718 cycles, and 2,944 with counter reads back to back.
-     - every run, by the testbench's check of busy on STATUS reads (007dbee); to be added: counters run, case:
-       descending load of 510 endpoints, then a key just below every key of the last leaf, with counter reads
-       back to back and full-rate lookups of every endpoint, busy within 4,000 cycles
+     - every run, by the testbench's check of busy on STATUS reads (007dbee); counters run, case 29:
+       descending load of 510 endpoints, then a key just below every key of the last leaf (255 messages), with
+       four counter reads to every STATUS read and every endpoint looked up twice on each port at the full
+       rate, busy within 4,000 cycles (2,928 cycles beside 172 counter reads)
    * - DR-25
      - The six-cycle argument said that a root write can be held one cycle by a bank read. It can wait two
        cycles, like any write, when bank reads of two lookups three cycles apart fall in consecutive cycles.
