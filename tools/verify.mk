@@ -148,3 +148,47 @@ four-state-fails: $(VERIFY_DIR)/cells.f $(PORT_SYNTH_NETLIST) $(TOP_SYNTH_NETLIS
 	! $(call four_state_passed,$(held)/shiyan_ipp.log)
 	grep -q 'after reset: axi_bvalid is unknown' $(held)/shiyan_ipp.log
 	@echo "PASS: the four-state simulation refused a lost reset behind crd_valid and behind axi_bvalid"
+
+# counter wrap: a wrapper loads every counter just below bit 29, 30, 31 or the wrap through the design's
+# hierarchy, which the sign-off testbench may not do, and the counter_wrap run then counts real drops across
+counter_wrap_dir ?= $(VERIFY_DIR)/counter_wrap
+counter_wrap_cases := tests/cases/counter_wrap
+counter_wrap_bench := tb/ipp_ref_pkg.sv tb/shiyan_ipp_tb.sv
+core_period = $$($(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+# $(call counter_wrap,log,rtl file list,top and its files)
+define counter_wrap
+	poppy sim -nospecify --timescale 1ns/1ps --threads 4 --build-threads 4 --cache $(counter_wrap_dir)/cache \
+		-DFUNCTIONAL -DUNIT_DELAY= -f $(VERIFY_DIR)/cells.f -f $(2) $(counter_wrap_bench) $(3) \
+		-f $(counter_wrap_cases)/starts.f +test=counter_wrap +period_ns=$(core_period) > $(1) 2>&1 || true
+	grep -v -e '^counter wrap: port' -e 'warning' $(1) | tail -12
+endef
+counter_wrap_passed = { test "$$(grep -v '^poppy:' $(1) | tail -1)" = "BENCH PASS" && ! grep -q '^ERROR' $(1); }
+
+.PHONY: counter-wrap counter-wrap-fails
+counter-wrap: $(VERIFY_DIR)/cells.f build/rtl/shiyan_ipp.files
+	mkdir -p $(counter_wrap_dir)
+	$(call counter_wrap,$(counter_wrap_dir)/sim.log,build/rtl/shiyan_ipp.files,tb/counter_wrap_tb.sv --top counter_wrap_tb)
+	$(call counter_wrap_passed,$(counter_wrap_dir)/sim.log)
+	test $$(grep -c '^counter wrap: port [0-3] counter [0-7] from .*, carry into bit \(29\|3[0-2]\)$$' \
+		$(counter_wrap_dir)/sim.log) -eq 32
+
+# The same run on a copy of the RTL whose counter 3 has bit 29 stuck at 0 at the register's output, which must
+# fail on the read of port 1 after its carry into bit 29, and the run without the load, which must fail on the
+# first read.
+counter_wrap_mutant := $(counter_wrap_dir)/bit29_stuck
+counter-wrap-fails: $(VERIFY_DIR)/cells.f build/rtl/shiyan_ipp.files
+	rm -rf $(counter_wrap_mutant) && mkdir -p $(counter_wrap_mutant)
+	cp -r rtl $(counter_wrap_mutant)/rtl
+	patch -d $(counter_wrap_mutant) -p1 --forward --no-backup-if-mismatch -s < $(counter_wrap_cases)/bit29_stuck.patch
+	sed 's#^rtl/#$(counter_wrap_mutant)/rtl/#' build/rtl/shiyan_ipp.files > $(counter_wrap_mutant)/files.f
+	$(call counter_wrap,$(counter_wrap_mutant)/sim.log,$(counter_wrap_mutant)/files.f, \
+		tb/counter_wrap_tb.sv --top counter_wrap_tb)
+	! $(call counter_wrap_passed,$(counter_wrap_mutant)/sim.log)
+	grep -q '^ERROR cycle [0-9]*: port 1 counter 3 reads [0-9]*, expected 5368709[1-9][0-9] to' \
+		$(counter_wrap_mutant)/sim.log
+	$(call counter_wrap,$(counter_wrap_dir)/unloaded.log,build/rtl/shiyan_ipp.files,--top shiyan_ipp_tb)
+	! $(call counter_wrap_passed,$(counter_wrap_dir)/unloaded.log)
+	grep -q '^ERROR cycle [0-9]*: port 0 counter 0 reads 0, expected 536870896 to 536870896$$' \
+		$(counter_wrap_dir)/unloaded.log
+	@echo "PASS: the counter-wrap run refused bit 29 of counter 3 stuck at 0, and counters left without the load"
