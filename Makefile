@@ -75,7 +75,7 @@ SIGNOFF_BUILD := platform synth place-port route-port handoff-port place-top rou
 SIGNOFF_LEVELS := ipp_port shiyan_ipp
 SIGNOFF_CHECKS := clock-stop-fails flat-timing flat-timing-fails clock-slew clock-slew-fails slvt-share slvt-share-fails m7-tracks \
 	m7-tracks-fails scan-shift scan-shift-fails four-state four-state-fails check-floorplan check-floorplan-fails \
-	check-abstract check-abstract-fails
+	check-abstract check-abstract-fails counter-wrap counter-wrap-fails
 signoff_failed := build/signoff/failed
 signoff_verdicts := build/signoff/own_checks.txt
 # --record renews runs/signoff.csv after a change that moves the main figures, --release applies the release bars
