@@ -39,3 +39,7 @@ release-1.0,515efb4,shiyan_ipp,signoff,60.0,0,14.3,0,0,2108.5,,SIGNOFF PASS with
 release-1.0,515efb4,both,final,35.2,,12.4,,,,,make signoff fails on route-checks: clock slew at the partition at SS (87.1 ps against 75 ps on 18 pins); flat timing SLVT M7 scan four-state floorplan and abstract checks pass
 rehearsal-port,711d592,ipp_port,signoff,60.6,0,12.1,0,0,4027,,whole partition sign-off in the working checkout: every check passes but record (bench_inserts power_mw cell_area exceptions moved); 27 min
 clean-first,920fb3c,ipp_port,signoff,,,,,,,,first clean make signoff stopped after the partition's equivalence failed on xbr_data[206]: the leaf re-stitch had moved a chain's tail path that shares an inverter with logic; fixed in 7b619cd
+clock-taps-trial,515efb4,ipp_port,cts,,,,,,,,partition tree on the release placement: memories as sinks 221.9-248.2 ps and 270 buffers; taps at the memory pins as sinks 265.7-281.2 ps and 411 buffers; not routed
+clock-tree,5e96760,ipp_port,signoff,42.1,0,11.9,0,0,4122.0,28190,SIGNOFF PASS; memories as tree sinks; worst clock slew 64.0 ps at SS (87.1 before); skew 25.6 ps; 3630 hold cells; IR 0.42%; 115.47 mW
+clock-tree,5e96760,shiyan_ipp,signoff,49.6,0,13.8,0,0,,18616,SIGNOFF PASS; worst clock slew 62.9 ps at SS; skew 77.9 ps; 1556 hold cells (2026 before); own chains by leaf; IR 1.79% at 476.64 mW
+clock-tree,5e96760,both,final,41.4,,12.2,,,,,own checks all pass: clock stops and their failing case, flat timing, clock slew (12 runs a level), SLVT, M7, scan list and shift, four-state, floorplan, abstracts
