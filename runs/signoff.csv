@@ -7,18 +7,18 @@ ipp_port,bench_lookup_mlps,354.17
 ipp_port,bench_one_vl_gbps,272
 ipp_port,bench_window_end_ns,13648
 ipp_port,bench_window_start_ns,122
-ipp_port,cell_area_um2,3973.3
+ipp_port,cell_area_um2,4014.79
 ipp_port,core_area_um2,18428.2
 ipp_port,die_area_um2,19050.6
 ipp_port,excepted_endpoints,0
 ipp_port,exceptions,2
-ipp_port,hold_slack_ns,0.012133
+ipp_port,hold_slack_ns,0.011929
 ipp_port,period_ns,0.941176
-ipp_port,power_mw,115.442
-ipp_port,setup_slack_ns,0.060633
+ipp_port,power_mw,115.474
+ipp_port,setup_slack_ns,0.042073
 ipp_port,synth_cells,17120
 ipp_port,timed_endpoints,28818
-ipp_port,wire_length_um,284885
+ipp_port,wire_length_um,283401
 shiyan_ipp,bench_capacity_pct,100
 shiyan_ipp,bench_data_gbps,272
 shiyan_ipp,bench_inserts,150
@@ -27,15 +27,15 @@ shiyan_ipp,bench_lookup_mlps,354.17
 shiyan_ipp,bench_one_vl_gbps,272
 shiyan_ipp,bench_window_end_ns,13648
 shiyan_ipp,bench_window_start_ns,122
-shiyan_ipp,cell_area_um2,2108.52
+shiyan_ipp,cell_area_um2,2068.22
 shiyan_ipp,core_area_um2,101677
 shiyan_ipp,die_area_um2,103196
 shiyan_ipp,excepted_endpoints,0
 shiyan_ipp,exceptions,4
-shiyan_ipp,hold_slack_ns,0.014347
+shiyan_ipp,hold_slack_ns,0.013809
 shiyan_ipp,period_ns,0.941176
-shiyan_ipp,power_mw,476.605
-shiyan_ipp,setup_slack_ns,0.060025
+shiyan_ipp,power_mw,476.644
+shiyan_ipp,setup_slack_ns,0.049589
 shiyan_ipp,synth_cells,11270
 shiyan_ipp,timed_endpoints,17524
-shiyan_ipp,wire_length_um,184784
+shiyan_ipp,wire_length_um,186081
