@@ -81,8 +81,9 @@ Outline and pins
 ``u_port0`` is the west partition. The block's ``core_clk`` pin is on the east edge at y = 205.260 um, and its
 ``cfg_clk`` pin at y = 204.876 um.
 
-The layouts of commit 711d592 (partition) and fcb8025 (top) hold the cells below (run route-closure).
-Utilization is the area of the cells and macros against the core, so the top's figure counts its four
+The layouts of run release-1.1 (commit 233786e) hold the cells below. The count takes every standard cell of
+the level's final layout except the fillers, so it includes the tap cells (3,678 in the partition and 2,524 in
+the top). Utilization is the area of the cells and macros against the core, so the top's figure counts its four
 partitions and two SRAMs as macros.
 
 .. list-table::
@@ -94,13 +95,13 @@ partitions and two SRAMs as macros.
      - SRAMs
      - utilization
    * - ``ipp_port``
-     - 28,311
-     - 4,134.3 um2
+     - 28,190
+     - 4,122.0 um2
      - 18
      - 54.1%
    * - ``shiyan_ipp``
-     - 19,261
-     - 2,192.8 um2
+     - 18,616
+     - 2,141.8 um2
      - 2
      - 80.5%
 
@@ -148,12 +149,12 @@ two clocks, so the chip's clock controller must keep the skew between the two pi
 corners. In ``shift`` both pins carry the scan clock at up to 100 MHz.
 
 The constraints of both levels limit the transition on every clock path to 75 ps, in both modes and at every
-corner. The worst clock pin of the layouts of 711d592 and fcb8025 reaches 56.7 ps in the partition and 56.4 ps
-in the top, at SS (run own-checks-closure).
+corner. The worst clock pin of the layouts of run release-1.1 (commit 233786e) reaches 64.0 ps in the partition
+and 62.9 ps in the top, at SS, as the route stage of each level reports it.
 
 The insertion delays below are those of the timing models, from the pin to the earliest and the latest
 register or SRAM clock pin, for a rising edge with no slew at the pin and without derates. The models are those
-of the layouts of commit 711d592 (partition) and fcb8025 (top).
+of run release-1.1 (commit 233786e).
 
 .. list-table::
    :header-rows: 1
@@ -163,24 +164,26 @@ of the layouts of commit 711d592 (partition) and fcb8025 (top).
      - TT
      - FF
    * - ``shiyan_ipp`` ``core_clk``
-     - 411.0 to 500.2 ps
-     - 317.8 to 381.9 ps
-     - 262.8 to 315.3 ps
+     - 418.9 to 477.8 ps
+     - 317.9 to 363.9 ps
+     - 258.6 to 298.8 ps
    * - ``shiyan_ipp`` ``cfg_clk``
-     - 401.5 to 431.7 ps
-     - 285.5 to 304.8 ps
-     - 218.4 to 232.5 ps
+     - 387.8 to 414.3 ps
+     - 272.9 to 290.7 ps
+     - 206.7 to 220.1 ps
    * - ``ipp_port`` ``core_clk``
-     - 183.5 to 263.2 ps
-     - 141.3 to 197.8 ps
-     - 117.2 to 162.2 ps
+     - 185.2 to 230.8 ps
+     - 138.8 to 174.9 ps
+     - 112.3 to 144.2 ps
 
-Each partition's clock pin is fed through a short chain of delay buffers, which the top's tree trims cell by
-cell until the partition's registers' mean arrival is within 5 ps of the mean at the top's own registers. In
-the top of fcb8025 the four partitions sit -0.7 to +0.7 ps from the top's mean of 474.9 ps at SS, so the
-block's ``core_clk`` insertion includes that of the partitions. ``cfg_clk`` is delayed at its root so that its
-registers are clocked about when the ``core_clk`` registers are, once its source latency is added (479.9 ps
-against 474.9 ps at SS, with the middle of the window).
+Each partition's clock pin is fed through a short chain of delay buffers, which the top's clock tree stage
+trims cell by cell until the partition's registers' mean arrival is within 5 ps of the mean at the top's own
+registers. After routing the chain is only resized, because its wires are kept, and the cell steps are then
+too coarse to hold that window everywhere. In the top of run release-1.1 the partitions sit +8.2 ps
+(``u_port0`` and ``u_port1``), +1.2 ps (``u_port2``) and +1.3 ps (``u_port3``) from the top's mean of 463.7 ps
+at SS, so the block's ``core_clk`` insertion includes that of the partitions. ``cfg_clk`` is delayed at its root
+so that its registers are clocked about when the ``core_clk`` registers are, once its source latency is added
+(469.1 ps against 463.7 ps at SS, with the middle of the window).
 
 Timing models
 -------------
@@ -213,7 +216,7 @@ every other register to ``core_clk``. The shift models carry:
   combinational arcs to ``axi_awready``, ``axi_wready`` and ``axi_arready``.
 
 The partition's shift models agree with its functional models within 0.5 ps on every arc. The figures below are
-read from the shift models of the release layouts for no slew at the pins and 5 fF at the outputs.
+read from the shift models of run release-1.1 (commit 233786e) for no slew at the pins and 5 fF at the outputs.
 
 .. list-table::
    :header-rows: 1
@@ -225,29 +228,29 @@ read from the shift models of the release layouts for no slew at the pins and 5 
      - insertion, ``core_clk``
      - insertion, ``cfg_clk``
    * - ``ipp_port`` SS
-     - 2.8 to 56.9 ps
-     - 41.5 to 72.3 ps
-     - 360.3 to 424.5 ps
-     - 154.2 to 265.7 ps
+     - 1.8 to 70.5 ps
+     - 28.2 to 77.3 ps
+     - 350.3 to 423.6 ps
+     - 185.2 to 230.8 ps
      -
    * - ``ipp_port`` FF
-     - -21.5 to -3.0 ps
-     - 53.2 to 65.1 ps
-     - 203.1 to 233.9 ps
-     - 100.4 to 158.0 ps
+     - -18.5 to 4.2 ps
+     - 45.6 to 61.6 ps
+     - 193.3 to 227.0 ps
+     - 112.3 to 144.2 ps
      -
    * - ``shiyan_ipp`` SS
-     - -266.8 to 28.8 ps
-     - 117.8 to 376.4 ps
-     - 616.6 to 903.2 ps
-     - 415.8 to 536.6 ps
-     - 409.9 to 436.8 ps
+     - -231.9 to 42.0 ps
+     - 109.7 to 338.3 ps
+     - 579.6 to 884.7 ps
+     - 418.9 to 477.8 ps
+     - 387.8 to 414.3 ps
    * - ``shiyan_ipp`` FF
-     - -180.4 to -13.7 ps
-     - 100.8 to 245.7 ps
-     - 359.4 to 532.6 ps
-     - 261.1 to 326.4 ps
-     - 217.7 to 231.5 ps
+     - -161.0 to 3.1 ps
+     - 86.9 to 224.8 ps
+     - 337.6 to 520.2 ps
+     - 258.6 to 298.8 ps
+     - 206.7 to 220.1 ps
 
 The shift models do not carry these:
 
@@ -273,8 +276,8 @@ are left out, so the 12 combinational arcs of the top's shift models are not com
 session leaves ``scan_en`` free, because the open timer passes no clock edge through a clock gate whose test
 enable is held at 1. ``scan_en`` then shows 4 arcs a corner that the models lack.
 
-The results below come from the release layouts (commit 515efb4), whose functional views run release-1.0
-delivered. The shift views were written from the same layouts with the same script. The target writes the
+The results below come from the functional and shift views that run release-1.1 (commit 233786e) delivered,
+checked against its final netlists and parasitics. The target writes the
 full tables for any later layout into ``build/route/checks/model_check/LEVEL.rst`` and
 ``LEVEL_shift.rst``, with every arc in a ``.csv`` file beside them.
 
@@ -289,13 +292,13 @@ full tables for any later layout into ``build/route/checks/model_check/LEVEL.rst
      - largest difference
    * - ``ipp_port`` ``func``
      - 6,620
-     - 12
-     - 13
+     - 14
+     - 14
      - 8
-     - +12.78 ps, ``sts_in_data[2]`` fall hold at SS (138.02 against 125.24 ps)
+     - +12.56 ps, ``sts_in_data[8]`` fall hold at SS (130.43 against 117.87 ps)
    * - ``ipp_port`` ``shift``
      - 6,620, and 4 of ``scan_en`` in the layout only
-     - 12
+     - 14
      -
      - 8
      - the same as in ``func``
@@ -304,21 +307,21 @@ full tables for any later layout into ``build/route/checks/model_check/LEVEL.rst
      - 0
      - 0
      - 0
-     - +1.35 ps, ``xbr3_data[18]`` fall clock to output at SS
+     - +1.29 ps, ``scan_out[13]`` fall clock to output at SS
    * - ``shiyan_ipp`` ``shift``
      - 9,072, and 4 of ``scan_en`` in the layout only
      - 1
      -
      - 1
-     - +12.16 ps, ``core_rst_n`` fall setup at SS (312.17 against 300.01 ps)
+     - +13.03 ps, ``core_rst_n`` fall setup at SS (294.63 against 281.60 ps)
 
 Every flagged arc is a setup or hold arc of an input in which the model asks more of the chip than the open
 timer finds. In the partition they are the hold of ``sts_in_data`` bits 2, 4, 5, 7 and 8 at every corner and
-their setup at SS and TT, and the hold of ``rst_n``, ``upd_in_valid`` and ``xbr_ready``. Timed on the same
-netlist and parasitics, the router's own timer, which writes the models, gives the model's figures (138.02 ps
-for the hold of ``sts_in_data[2]`` and 312.17 ps for the setup of the top's ``core_rst_n``), so the difference
-lies between the two timers and not in the models. As on earlier layouts, the paths run through AND-OR cells
-(``AO32x1`` and ``AO332x1``), on which the timers differ.
+their setup at SS and TT, and the hold of ``upd_in_valid`` and ``xbr_ready``. In the top it is the setup of
+``core_rst_n`` in ``shift``. Timed on the same layout and parasitics, the router's own timer, which writes the
+models, gives the model's figures (130.43 ps for the hold of ``sts_in_data[8]`` and 294.63 ps for the setup of
+the top's ``core_rst_n``), so the difference lies between the two timers and not in the models. As on earlier
+layouts, the paths run through AND-OR cells (``AO32x1`` and ``AO33x2``), on which the timers differ.
 
 The check was run once on a wrong input: the top's shift models written with the scan clock as one clock on
 both clock pins. Those models related the ``cfg_clk`` registers to ``core_clk`` and had no ``cfg_clk``
@@ -587,7 +590,7 @@ synchronizers.
      - 202
      - ``cfg_clk``
 
-The lengths are those of the lists of the layouts of 711d592 (partition) and fcb8025 (top). The longest chain
+The lengths are those of the lists of run release-1.1 (commit 233786e). The longest chain
 shifts in 7.54 us at 100 MHz. In ``shift`` the scan inputs and outputs are timed with 3.0 ns of input and
 output delay against the scan clock.
 
