@@ -514,7 +514,7 @@ hold for these sites and no fewer.
      - 17.34 + 36 k um, k = 0 to 13
      - 36, 84, 132 and 180 um
 
-The figures below come from run release-1.0 (commit 515efb4). Power is that of the sustained workload at TT over
+The figures below come from run release-1.1 (commit 233786e). Power is that of the sustained workload at TT over
 its steady window, as sign-off of each level measured it, and the top counts each partition at the partition's
 own figure. Each current is the power divided by 0.7 V. The SRAM share is taken from the run's power report.
 
@@ -528,21 +528,21 @@ own figure. Each current is the power divided by 0.7 V. The SRAM share is taken 
      - static drop, ``VSS``
      - drop limit
    * - each ``ipp_port``
-     - 115.4 mW, 104.1 mW of it in its 18 SRAMs
+     - 115.5 mW, 104.1 mW of it in its 18 SRAMs
      - 0.165 A
-     - 0.448% (3.14 mV)
-     - 0.424% (2.97 mV)
+     - 0.400% (2.80 mV)
+     - 0.417% (2.92 mV)
      - 0.5%
    * - ``shiyan_ipp``
      - 476.6 mW
      - 0.681 A, about 9.7 mA a ``VDD`` site and 12.2 mA a ``VSS`` site
-     - 1.67% (11.7 mV)
-     - 1.79% (12.6 mV)
+     - 1.675% (11.7 mV)
+     - 1.794% (12.6 mV)
      - 2.5%
    * - block and partition together
      -
      -
-     - 2.12%
+     - 2.08%
      - 2.21%
      - 3%
 
