@@ -149,8 +149,8 @@ two clocks, so the chip's clock controller must keep the skew between the two pi
 corners. In ``shift`` both pins carry the scan clock at up to 100 MHz.
 
 The constraints of both levels limit the transition on every clock path to 75 ps, in both modes and at every
-corner. The worst clock pin of the layouts of run release-1.1 (commit 233786e) reaches 64.0 ps in the partition
-and 62.9 ps in the top, at SS, as the route stage of each level reports it.
+corner. In the clock slew check of run release-1.1 (commit 233786e) the worst clock pin reaches 64.0 ps in the
+partition and 62.9 ps in the top, at SS in both modes.
 
 The insertion delays below are those of the timing models, from the pin to the earliest and the latest
 register or SRAM clock pin, for a rising edge with no slew at the pin and without derates. The models are those
