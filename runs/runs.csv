@@ -43,3 +43,7 @@ clock-taps-trial,515efb4,ipp_port,cts,,,,,,,,partition tree on the release place
 clock-tree,5e96760,ipp_port,signoff,42.1,0,11.9,0,0,4122.0,28190,SIGNOFF PASS; memories as tree sinks; worst clock slew 64.0 ps at SS (87.1 before); skew 25.6 ps; 3630 hold cells; IR 0.42%; 115.47 mW
 clock-tree,5e96760,shiyan_ipp,signoff,49.6,0,13.8,0,0,,18616,SIGNOFF PASS; worst clock slew 62.9 ps at SS; skew 77.9 ps; 1556 hold cells (2026 before); own chains by leaf; IR 1.79% at 476.64 mW
 clock-tree,5e96760,both,final,41.4,,12.2,,,,,own checks all pass: clock stops and their failing case, flat timing, clock slew (12 runs a level), SLVT, M7, scan list and shift, four-state, floorplan, abstracts
+record-1.1,dde04db,both,signoff,,,,,,,,--record runs of both levels (bench size placement routing slack exceptions power constrained) on the clock-tree layouts; runs/signoff.csv renewed in bb62ce5
+release-1.1,233786e,ipp_port,signoff,42.1,0,11.9,0,0,4014.8,24512,SIGNOFF PASS with the release bars from a clean clone; IR 0.417%; power 115.5 mW; coverage 100/100; mutants 27/30 and 17/20
+release-1.1,233786e,shiyan_ipp,signoff,49.6,0,13.8,0,0,2068.2,16092,SIGNOFF PASS with the release bars; IR 1.79% at 476.6 mW; coverage 99.3/98.5; mutants 27/30 and 19/20; goals and levels pass
+release-1.1,233786e,both,final,41.4,,12.2,,,,,make signoff passes: every sign-off run and every own check with its failing case (clock stops flat timing clock slew SLVT M7 scan four-state floorplan abstracts counter wrap); 104 min
