@@ -5,19 +5,10 @@ BENCH_CASES := 23 24 25 26 27 28 29
 bench_cases_dir ?= build/bench_cases
 bench_cases_tests := tests/cases/bench_cases
 bench_cases_sources := $(wildcard rtl/*.sv) tb/shiyan_ipp_tb.sv tb/ipp_ref_pkg.sv design.json signoff/shiyan_ipp.toml \
-	$(bench_cases_tests)/cases.mk
+	$(bench_cases_tests)/cases.mk tests/cases/model_cases/cases.mk
 
 # the run that holds each case
 bench_case_test = $(if $(filter 28,$(1)),core_reset,$(if $(filter 29,$(1)),counters,inserts))
-
-# $(call bench_case_config,folder,plusargs): a design description and sign-off configuration of the copy
-define bench_case_config
-	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); \
-		d["files"] = [sys.argv[1] + "/" + f if f.startswith("rtl/") else f for f in d["files"]]; \
-		d["bench"]["plusargs"] = sys.argv[2:]; json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=2)' \
-		$(1) $(2)
-	sed 's#^design = .*#design = "$(1)/design.json"#' signoff/shiyan_ipp.toml > $(1)/shiyan_ipp.toml
-endef
 
 .PHONY: bench-cases bench-cases-fail
 bench-cases: $(bench_cases_dir)/clean.passed
@@ -28,7 +19,7 @@ bench-cases-fail: $(foreach case,$(BENCH_CASES),$(bench_cases_dir)/case$(case).f
 $(bench_cases_dir)/clean.passed: $(bench_cases_sources)
 	rm -rf $(bench_cases_dir)/clean && mkdir -p $(bench_cases_dir)/clean
 	cp -r rtl $(bench_cases_dir)/clean/rtl
-	$(call bench_case_config,$(bench_cases_dir)/clean,$(foreach case,$(BENCH_CASES),"+test=$(call bench_case_test,$(case)) +case=$(case)"))
+	$(call case_copy_config,$(bench_cases_dir)/clean,$(foreach case,$(BENCH_CASES),"+test=$(call bench_case_test,$(case)) +case=$(case)"))
 	signoff run $(bench_cases_dir)/clean/shiyan_ipp.toml --only bench --out $(bench_cases_dir)/clean/signoff -j 4 \
 		> $(bench_cases_dir)/clean/signoff.log 2>&1 || { cat $(bench_cases_dir)/clean/signoff.log; exit 1; }
 	touch $@
@@ -37,7 +28,7 @@ $(bench_cases_dir)/case%.failed: $(bench_cases_tests)/case%.patch $(bench_cases_
 	rm -rf $(bench_cases_dir)/case$* && mkdir -p $(bench_cases_dir)/case$*
 	cp -r rtl $(bench_cases_dir)/case$*/rtl
 	patch -d $(bench_cases_dir)/case$* -p1 --forward --no-backup-if-mismatch -s < $<
-	$(call bench_case_config,$(bench_cases_dir)/case$*,"+test=$(call bench_case_test,$*) +case=$*")
+	$(call case_copy_config,$(bench_cases_dir)/case$*,"+test=$(call bench_case_test,$*) +case=$*")
 	if signoff run $(bench_cases_dir)/case$*/shiyan_ipp.toml --only bench --out $(bench_cases_dir)/case$*/signoff -j 4 \
 		> $(bench_cases_dir)/case$*/signoff.log 2>&1; then \
 		echo "bench case $* passed on its fault: $$(head -1 $<)"; exit 1; fi

@@ -6,8 +6,9 @@ model_cases_tests := tests/cases/model_cases
 model_cases_sources := $(wildcard rtl/*.sv) tb/shiyan_ipp_tb.sv tb/ipp_ref_pkg.sv design.json signoff/shiyan_ipp.toml \
 	$(model_cases_tests)/cases.mk
 
-# $(call model_case_config,folder,plusargs): a design description and sign-off configuration of the copy
-define model_case_config
+# $(call case_copy_config,folder,plusargs): a design description and sign-off configuration of the copy,
+# also used by the bench cases
+define case_copy_config
 	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); \
 		d["files"] = [sys.argv[1] + "/" + f if f.startswith("rtl/") else f for f in d["files"]]; \
 		d["bench"]["plusargs"] = sys.argv[2:]; json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=2)' \
@@ -24,7 +25,7 @@ model-cases-fail: $(foreach case,$(MODEL_CASES),$(model_cases_dir)/case$(case).f
 $(model_cases_dir)/clean.passed: $(model_cases_sources)
 	rm -rf $(model_cases_dir)/clean && mkdir -p $(model_cases_dir)/clean
 	cp -r rtl $(model_cases_dir)/clean/rtl
-	$(call model_case_config,$(model_cases_dir)/clean,$(foreach case,$(MODEL_CASES),"+test=model_cases +case=$(case)"))
+	$(call case_copy_config,$(model_cases_dir)/clean,$(foreach case,$(MODEL_CASES),"+test=model_cases +case=$(case)"))
 	signoff run $(model_cases_dir)/clean/shiyan_ipp.toml --only bench --out $(model_cases_dir)/clean/signoff -j 4 \
 		> $(model_cases_dir)/clean/signoff.log 2>&1 || { cat $(model_cases_dir)/clean/signoff.log; exit 1; }
 	touch $@
@@ -33,7 +34,7 @@ $(model_cases_dir)/case%.failed: $(model_cases_tests)/case%.patch $(model_cases_
 	rm -rf $(model_cases_dir)/case$* && mkdir -p $(model_cases_dir)/case$*
 	cp -r rtl $(model_cases_dir)/case$*/rtl
 	patch -d $(model_cases_dir)/case$* -p1 --forward --no-backup-if-mismatch -s < $<
-	$(call model_case_config,$(model_cases_dir)/case$*,"+test=model_cases +case=$*")
+	$(call case_copy_config,$(model_cases_dir)/case$*,"+test=model_cases +case=$*")
 	if signoff run $(model_cases_dir)/case$*/shiyan_ipp.toml --only bench --out $(model_cases_dir)/case$*/signoff -j 4 \
 		> $(model_cases_dir)/case$*/signoff.log 2>&1; then \
 		echo "model case $* passed on its fault: $$(head -1 $<)"; exit 1; fi
