@@ -48,6 +48,6 @@ release-1.1,233786e,ipp_port,signoff,42.1,0,11.9,0,0,4014.8,24512,SIGNOFF PASS w
 release-1.1,233786e,shiyan_ipp,signoff,49.6,0,13.8,0,0,2068.2,16092,SIGNOFF PASS with the release bars; IR 1.79% at 476.6 mW; coverage 99.3/98.5; mutants 27/30 and 19/20; goals and levels pass
 release-1.1,233786e,both,final,41.4,,12.2,,,,,make signoff passes: every sign-off run and every own check with its failing case (clock stops flat timing clock slew SLVT M7 scan four-state floorplan abstracts counter wrap); 104 min
 clock-tree-top-first,2cf3858,shiyan_ipp,cts,,,,,,,,top clock tree stage stopped: the chain list found no partition behind scan_out[0] through its port buffer; fixed in ad11c20
-clock-tree-top-second,ad11c20,shiyan_ipp,route,-34.2,-1470.9,9.9,0,0,2276.6,20409,routed top missed setup: without the taps' balancing the built-tree flag was unset and the partition trim read every partition 495 ps late; fixed in a09049e
+clock-tree-top-second,d70b267,shiyan_ipp,route,-34.2,-1470.9,9.9,0,0,2276.6,20409,routed top missed setup: without the taps' balancing the built-tree flag was unset and the partition trim read every partition 495 ps late; fixed in a09049e
 backdoor-trial,dbcae06,shiyan_ipp,bench,,,,,,,,a bench that loads a counter by hierarchy fails the sign-off's design check (bench/inside); the counter wrap became an own check (29b4005)
 ci-1.1,d3d2691,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME passed in 1008 s (also at 411585e in 1008 s)
