@@ -21,3 +21,26 @@ $(TOP_NETLIST): tools/synth.tcl constraints/shiyan_ipp.func.sdc build/rtl/shiyan
 	gatesyn tools/synth.tcl top=shiyan_ipp files=build/rtl/shiyan_ipp.files sdc=constraints/shiyan_ipp.func.sdc \
 		platform=$(PLATFORM_DIR) out=$(@D) resets=core_rst_n,cfg_rst_n blackbox=ipp_port > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
 	grep -E "FLOW-040|PROOF-001" $(@D).log
+
+# the ECO's copy, synthesized the same way, is the reference netlist of the ECO's equivalence check
+ECO_DIR ?= build/eco
+ECO_PORT_NETLIST := $(ECO_DIR)/synth/ipp_port/ipp_port.v
+ECO_TOP_NETLIST := $(ECO_DIR)/synth/shiyan_ipp/shiyan_ipp.v
+.PHONY: eco-synth eco-synth-port eco-synth-top
+eco-synth: eco-synth-port eco-synth-top
+eco-synth-port: $(ECO_PORT_NETLIST)
+eco-synth-top: $(ECO_TOP_NETLIST)
+
+$(ECO_PORT_NETLIST): tools/synth.tcl constraints/ipp_port.func.sdc $(ECO_DIR)/copy.done | build/platform/asap7.done
+	mkdir -p $(@D)
+	$(rtl_list) $(ECO_DIR)/src/designs/ipp_port.json > $(@D)/ipp_port.files
+	gatesyn tools/synth.tcl top=ipp_port files=$(@D)/ipp_port.files sdc=constraints/ipp_port.func.sdc \
+		platform=$(PLATFORM_DIR) out=$(@D) resets=rst_n > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
+	grep -E "FLOW-040|PROOF-001" $(@D).log
+
+$(ECO_TOP_NETLIST): tools/synth.tcl constraints/shiyan_ipp.func.sdc $(ECO_DIR)/copy.done | build/platform/asap7.done
+	mkdir -p $(@D)
+	$(rtl_list) $(ECO_DIR)/src/design.json > $(@D)/shiyan_ipp.files
+	gatesyn tools/synth.tcl top=shiyan_ipp files=$(@D)/shiyan_ipp.files sdc=constraints/shiyan_ipp.func.sdc \
+		platform=$(PLATFORM_DIR) out=$(@D) resets=core_rst_n,cfg_rst_n blackbox=ipp_port > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
+	grep -E "FLOW-040|PROOF-001" $(@D).log
