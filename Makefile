@@ -50,6 +50,7 @@ build/rtl/shiyan_ipp.files: design.json
 	$(rtl_list) $< > $@
 
 # tool steps
+-include eco/eco.mk
 include $(wildcard tools/*.mk)
 -include model/model.mk
 -include tests/cases/model_cases/cases.mk
@@ -60,7 +61,7 @@ lock:
 	signoff lock
 
 validate:
-	for config in signoff/*.toml; do signoff validate $$config; done
+	for config in $(filter-out %.common.toml,$(wildcard signoff/*.toml)); do signoff validate $$config; done
 
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench: bench-port bench-top
