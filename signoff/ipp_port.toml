@@ -1,115 +1,7 @@
-include = "signoff/ipp_port.limits.toml"
+include = ["signoff/ipp_port.limits.toml", "signoff/ipp_port.common.toml"]
 design = "designs/ipp_port.json"
 
 [files]
 synth = "build/synth/ipp_port/ipp_port.v"
 def = "build/layout/ipp_port/final.def"
 gds = "build/layout/ipp_port/final.gds"
-
-# The partition's own port budgets, derived from the block's in its constraints: the block's pins reach the
-# partition through a port buffer and a short wire (25 ps), the top's trunk adds 30 ps of derate that the flat
-# timing does not credit back, and the partition's registers sit within 5 ps of the top's; the chains hop
-# register to register across a channel of at most 12 um.
-[[timing.port]]
-name = "lnk*"
-modes = ["func"]
-input_ns = [-0.025, 0.436]
-
-[[timing.port]]
-name = "crd*"
-modes = ["func"]
-output_ns = [-0.025, 0.483]
-
-[[timing.port]]
-name = "xbr_ready"
-modes = ["func"]
-input_ns = [-0.025, 0.530]
-
-[[timing.port]]
-name = "xbr*"
-modes = ["func"]
-output_ns = [-0.025, 0.577]
-
-[[timing.port]]
-name = "rst_n"
-modes = ["func"]
-input_ns = [0.0, 0.300]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.300]
-
-[[timing.port]]
-name = "upd_in*"
-input_ns = [0.0, 0.477]
-
-[[timing.port]]
-name = "sts_in*"
-input_ns = [0.0, 0.477]
-
-[[timing.port]]
-name = "upd_out*"
-output_ns = [-0.030, 0.477]
-
-[[timing.port]]
-name = "sts_out*"
-output_ns = [-0.030, 0.477]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [-0.025, 3.055]
-output_ns = [-0.025, 3.055]
-
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
-
-[[mode]]
-name = "func"
-sdc = ["constraints/ipp_port.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ipp_port.shift.sdc"]
-
-# power over the workload's steady window, with the ports at full rate and inserts running
-[power]
-from_ns = "window_start_ns"
-to_ns = "window_end_ns"
-
-[[macro]]
-name = "fakeram7_128x64"
-lef = "build/platform/asap7/lef/fakeram7_128x64.lef"
-lib = "build/platform/asap7/lib/NLDM/fakeram7_128x64.lib"
-model = ["models/fakeram7_128x64.sv"]
-
-[[macro]]
-name = "fakeram7_256x32"
-lef = "build/platform/asap7/lef/fakeram7_256x32.lef"
-lib = "build/platform/asap7/lib/NLDM/fakeram7_256x32.lib"
-model = ["models/fakeram7_256x32.sv"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-lef = "build/platform/asap7/lef/fakeregfile_128x64.lef"
-lib = "build/platform/asap7/lib/NLDM/fakeregfile_128x64.lib"
-model = ["models/fakeregfile_128x64.sv"]
-
-# the top's memories, which the partition's bench needs around it
-[[macro]]
-name = "fakeram7_256x256"
-model = ["models/fakeram7_256x256.sv"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["models/fakeram_256x64.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the chains are stitched after global placement; in the RTL each scan_out bit only copies its scan_in bit"
