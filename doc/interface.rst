@@ -58,7 +58,7 @@ A reset of the core domain alone:
 * makes the AXI4-Lite slave hold ``axi_awready``, ``axi_wready`` and ``axi_arready`` at 0, from at most one
   ``cfg_clk`` cycle after the core's internal reset starts until it has ended. A read that is
   waiting for a counter ends with SLVERR. A write already accepted completes its response, with SLVERR if it
-  was a command.
+  was a command, or a counter clear whose response had not yet been given.
 
 A reset of the cfg domain alone:
 
@@ -272,7 +272,8 @@ partition down.
      - in, out
      - 9
      - Node slot (bits 6 to 0), result entry (bits 8 to 0), or for a counter read the distance in
-       partitions (bits 4 to 3) and the counter number (bits 2 to 0).
+       partitions (bits 4 to 3), the counter number (bits 2 to 0) and, from release 1.2, the counter clear
+       bits (bits 8 to 5).
    * - ``upd_in_data``, ``upd_out_data``
      - in, out
      - 512
@@ -281,6 +282,12 @@ partition down.
 Every message is forwarded on ``upd_out`` one cycle after it arrives on ``upd_in``, except a counter read
 whose distance is 0, which is answered on the status chain and not forwarded. Other counter reads are
 forwarded with the distance reduced by one. The top sends at most one message every four cycles.
+
+From release 1.2 a counter read also carries clear bits in address bits 8 to 5. A partition that receives a
+counter read with distance d and bit 5 + d at 1 clears its eight counters in the next cycle; the message is
+forwarded or answered as before, and the answer carries the counter's value from before the clear. The top
+sends a clear as a read of counter 0 at distance 3 with bit 5 + p set for each port p to clear, so the message
+passes every partition and the last one answers it; a plain counter read has these bits at 0.
 
 A partition applies the writes in the order they arrive, each in the first cycle in which its memory is free
 of lookup reads: a node write in a cycle with no node-bank read, a root write in a cycle with no node-bank
@@ -537,6 +544,11 @@ SLVERR (2). Bits 1 and 0 of an address are ignored.
      - ``CAPACITY``
      - R
      - Bits 15 to 0 the capacity ``(K + 1)^3 - 1``, bits 19 to 16 K.
+   * - 0x018
+     - ``COUNTER_CLEAR``
+     - W
+     - Writing 1 to bit p (0 to 3) clears the eight counters of port p; a bit at 0 leaves its port alone. Bits
+       31 to 4 are reserved and written as 0. Reads as 0. Added in release 1.2.
    * - 0x100 + 0x20 p + 4 c
      - ``COUNTER`` p, c
      - R
@@ -563,6 +575,40 @@ port. A counter read issued during an insert is served between the insert's chai
 chain for four cycles, ahead of an engine message that is ready in the same cycle, so it delays at most one
 message by at most four cycles, and the bound on busy above includes such delays.
 
+Counter clears
+~~~~~~~~~~~~~~
+
+``COUNTER_CLEAR`` was added in release 1.2; release 1.1 has no register at 0x018, and a write there is
+answered SLVERR. Its strobes and reads follow the rules of ``COMMAND``: bits 3 to 0 are taken only when byte 0
+is in ``axi_wstrb``, and a read returns 0 with OKAY. Unlike a command, a clear is accepted while ``STATUS``
+shows busy, and it changes neither busy nor the outcome bits.
+
+* A write with bits 3 to 0 all at 0, or without byte 0 in its strobes, does nothing and is answered OKAY in the
+  cycle after its address and data have both been accepted, as a write to ``KEY_LO`` is.
+* Otherwise the clear travels down the update chain as one message and the write is answered OKAY only once
+  every port named in it has applied the clear, so no port applies it after the response. The response comes
+  fewer than 64 ``core_clk`` cycles after the address and data have both been accepted, plus the time of a
+  counter read already in flight. While the clear is waiting for its response the slave takes no other write
+  (``axi_awready`` and ``axi_wready`` stay 0); reads of other registers go on.
+* A port applies a clear in one ``core_clk`` cycle. An event of one of its counters in that same cycle is not
+  counted; events in every later cycle are. A counter of a port that was not named keeps counting.
+* A counter read issued after the write response sees the counter counted from 0 since the clear: the events
+  of that port in the cycles after the clear up to the cycle in which the read reaches the port.
+* Counter reads and clears share one request path and are served one at a time, so a clear and a counter read
+  are never in flight together. The slave starts a counter read in the ``cfg_clk`` cycle after its address is
+  accepted (or after the previous read's response is taken, if that is later), and a clear in the cycle after
+  its address and data have both been accepted. When both would start in the same cycle, or a counter read is
+  already in flight, the read goes first and returns the value before the clear; a counter read that would
+  start while the clear is waiting is held until the clear's response has been given, and then returns the
+  value after the clear.
+* A core reset clears every counter. A clear whose response has not been given when the core's internal reset
+  starts is answered SLVERR; the counters are 0 after the reset whatever became of it.
+* A cfg reset ends the write without a response. The clear is then applied to every port named in it if its
+  message had left the top, and to none of them otherwise; a counter read after the reset shows which.
+* Like a counter read, a clear issued during an insert is served between the insert's chain messages. It
+  takes the chain for four cycles, ahead of an engine message that is ready in the same cycle, and delays at
+  most one message by at most four cycles; the bound on busy above includes clears and counter reads together.
+
 .. list-table::
    :header-rows: 1
 
@@ -585,7 +631,8 @@ message by at most four cycles, and the bound on busy above includes such delays
    * - 7
      - beats discarded while ``crdN_init`` is 1 or while out of step after a reset
 
-Counters are 32 bits wide and wrap. They are cleared by a core reset only. Counter 0 counts at a packet's
+Counters are 32 bits wide and wrap. They are cleared by a core reset and, from release 1.2, by
+``COUNTER_CLEAR``. Counter 0 counts at a packet's
 first beat and counter 2 when its lookup starts. Counters 3 to 5 count when the dropped packet's read-through
 starts at the egress, and counters 1 and 6 when its last beat transfers, so a read can see a packet in
 counter 0 before it appears in any of these.
