@@ -51,3 +51,4 @@ clock-tree-top-first,2cf3858,shiyan_ipp,cts,,,,,,,,top clock tree stage stopped:
 clock-tree-top-second,d70b267,shiyan_ipp,route,-34.2,-1470.9,9.9,0,0,2276.6,20409,routed top missed setup: without the taps' balancing the built-tree flag was unset and the partition trim read every partition 495 ps late; fixed in a09049e
 backdoor-trial,dbcae06,shiyan_ipp,bench,,,,,,,,a bench that loads a counter by hierarchy fails the sign-off's design check (bench/inside); the counter wrap became an own check (29b4005)
 ci-1.1,d3d2691,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME passed in 1008 s (also at 411585e in 1008 s)
+backdoor-retry,6e1e7a0,shiyan_ipp,bench,,,,,,,,the counter_wrap wrapper as the sign-off bench with signoff 1.6d: design fails bench/inside (4 places in the wrapper) while the bench itself passes; the 'counter-wrap tool:' row stays
