@@ -570,7 +570,7 @@ after that. An insert that rotates keys can keep busy at 1 for up to 4,000 ``cor
 K = 7), and no insert keeps it longer.
 
 A counter read sends a request down the update chain and waits for the answer on the status chain, which takes
-fewer than 32 ``core_clk`` cycles. The value is the counter's value in the cycle the request reaches the
+fewer than 32 ``core_clk`` cycles when no counter clear is ahead of it (section Counter clears). The value is the counter's value in the cycle the request reaches the
 port. A counter read issued during an insert is served between the insert's chain messages. It takes the
 chain for four cycles, ahead of an engine message that is ready in the same cycle, so it delays at most one
 message by at most four cycles, and the bound on busy above includes such delays.
@@ -580,16 +580,20 @@ Counter clears
 
 ``COUNTER_CLEAR`` was added in release 1.2; release 1.1 has no register at 0x018, and a write there is
 answered SLVERR. Its strobes and reads follow the rules of ``COMMAND``: bits 3 to 0 are taken only when byte 0
-is in ``axi_wstrb``, and a read returns 0 with OKAY. Unlike a command, a clear is accepted while ``STATUS``
+is in ``axi_wstrb``, bits 31 to 4 are ignored whatever their value, and a read returns 0 with OKAY. Unlike a
+command, a clear is accepted while ``STATUS``
 shows busy, and it changes neither busy nor the outcome bits.
 
-* A write with bits 3 to 0 all at 0, or without byte 0 in its strobes, does nothing and is answered OKAY in the
-  cycle after its address and data have both been accepted, as a write to ``KEY_LO`` is.
+* A write with bits 3 to 0 all at 0, or without byte 0 in its strobes, does nothing and is answered in the
+  cycle after its address and data have both been accepted, as such a write to ``COMMAND`` is: OKAY, or SLVERR
+  while the core is in reset.
 * Otherwise the clear travels down the update chain as one message and the write is answered OKAY only once
   every port named in it has applied the clear, so no port applies it after the response. The response comes
   fewer than 64 ``core_clk`` cycles after the address and data have both been accepted, plus the time of a
   counter read already in flight. While the clear is waiting for its response the slave takes no other write
-  (``axi_awready`` and ``axi_wready`` stay 0); reads of other registers go on.
+  (``axi_awready`` and ``axi_wready`` stay 0). While the clear's request is out on the chain the slave starts
+  no read, as during a counter read; a read of another register accepted then is answered after the clear's
+  request ends, and a counter read held behind a clear takes the clear's time on top of its own.
 * A port applies a clear in one ``core_clk`` cycle. An event of one of its counters in that same cycle is not
   counted; events in every later cycle are. A counter of a port that was not named keeps counting.
 * A counter read issued after the write response sees the counter counted from 0 since the clear: the events
@@ -602,7 +606,9 @@ shows busy, and it changes neither busy nor the outcome bits.
   start while the clear is waiting is held until the clear's response has been given, and then returns the
   value after the clear.
 * A core reset clears every counter. A clear whose response has not been given when the core's internal reset
-  starts is answered SLVERR; the counters are 0 after the reset whatever became of it.
+  starts is answered SLVERR, unless the chain's answer to it had already reached the slave, in which case every
+  named port applied it and the write is answered OKAY. The counters are 0 after the reset whatever became of
+  the clear.
 * A cfg reset ends the write without a response. The clear is then applied to every port named in it if its
   message had left the top, and to none of them otherwise; a counter read after the reset shows which.
 * Like a counter read, a clear issued during an insert is served between the insert's chain messages. It

@@ -16,7 +16,7 @@ reason = "release 1.2 adds the counter clear as an ECO on the routed partition o
 # the ECO's own targets, derived from the patch in the specification's Release 1.2 ECO
 [[goal]]
 figure = "cells_added"
-max = 50
+max = 60
 
 [[goal]]
 figure = "cells_removed"

@@ -26,7 +26,7 @@ report = "build/signoff/ipp_port_eco/report.json"
 # the ECO's own targets, derived from the patch in the specification's Release 1.2 ECO
 [[goal]]
 figure = "cells_added"
-max = 250
+max = 220
 
 [[goal]]
 figure = "cells_removed"
