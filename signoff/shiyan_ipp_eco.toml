@@ -15,6 +15,20 @@ gds = "build/eco/layout/shiyan_ipp/final.gds"
 start = "build/layout/shiyan_ipp/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "release 1.2 adds the counter clear as an ECO on the routed top of release 1.1, whose pins, outline and placement the chip's floorplan uses"
+# the gates of the changed registers' old fan-in cones and the hold buffers that served only them, which the
+# ECO's patch stage removes once they drive nothing (its log lists each as "eco: removed")
+except = [
+  "_13840_", "_13841_", "_14394_", "_14396_", "_14411_", "_14417_", "_14418_", "_14420_", "_14531_", "_17951_",
+  "_17952_", "_17953_", "_17954_", "_17955_", "_17956_", "_17959_", "_17962_", "_17963_", "_17964_", "_17965_",
+  "_17966_", "_17967_", "_17968_", "_17969_", "_17970_", "_17971_", "_22249_", "_22250_", "_22251_", "_22252_",
+  "_22253_", "_22254_", "_22255_", "_22257_", "_22258_", "_22259_", "_22260_", "_22261_", "_23028_", "_23029_",
+  "_23030_", "_23031_", "_23033_", "_23034_", "_23035_", "_23036_", "hold3369", "hold3370", "hold3625",
+  "hold3626", "hold3627", "hold3628", "hold3737", "hold3738", "hold3739", "hold3740", "hold3743", "hold3744",
+  "hold3745", "hold3746", "hold3795", "hold3796", "hold3797", "hold3798", "hold3799", "hold3800", "hold4020",
+  "hold4021", "hold4022", "hold4026", "hold4027", "hold4028", "hold4156", "hold4172", "hold4188", "hold4197",
+  "hold4199", "hold4251", "hold4284", "hold4308", "hold4316", "hold4392", "hold4400", "hold4420", "hold4620",
+  "hold5156"
+]
 
 [[macro]]
 name = "ipp_port"
