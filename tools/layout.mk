@@ -22,7 +22,7 @@ CI_LAYOUT ?= place-port
 CI_LAYOUT_CHECKS ?= check-floorplan-port check-floorplan-fails
 
 .PHONY: layout place-port place-top floorplan-port floorplan-top abstract-port check-floorplan check-floorplan-port \
-	check-floorplan-top check-floorplan-fails layout-pictures FORCE
+	check-floorplan-top check-floorplan-fails check-floorplan-final-fails layout-pictures FORCE
 layout: place-port place-top
 floorplan-port: $(PORT_LAYOUT)/1_floorplan.odb
 place-port: $(PORT_LAYOUT)/4_place.odb
@@ -103,12 +103,19 @@ $(TOP_LAYOUT)/4_place.odb $(TOP_LAYOUT)/4_place.def $(TOP_LAYOUT)/4_place.v \
 
 # floorplan and scan targets on the placed design and the flow's settings; the routed wiring is judged by the
 # sign-off routing check and the M7 track check
-check_floorplan = PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -exit scripts/check_floorplan.tcl
+# A level without a placed design of its own, such as the ECO's, is judged on its final DEF, with the clock tree
+# and hold cells named in UTILIZATION_SKIP left out of the placed utilization.
+FLOORPLAN_PORT_DEF ?= $(PORT_PLACED_DEF)
+FLOORPLAN_TOP_DEF ?= $(TOP_PLACED_DEF)
+FLOORPLAN_PORT_LEF ?= $(PORT_LEF)
+UTILIZATION_SKIP ?=
+check_floorplan = PLATFORM_DIR=$(PLATFORM_DIR) UTILIZATION_SKIP="$(UTILIZATION_SKIP)" \
+	openroad -no_splash -exit scripts/check_floorplan.tcl
 check-floorplan: check-floorplan-port check-floorplan-top
-check-floorplan-port: $(PORT_PLACED_DEF)
-	LEVEL=ipp_port DEF_FILE=$(PORT_PLACED_DEF) $(check_floorplan)
-check-floorplan-top: $(TOP_PLACED_DEF) $(PORT_LEF)
-	LEVEL=shiyan_ipp DEF_FILE=$(TOP_PLACED_DEF) EXTRA_LEF=$(PORT_LEF) $(check_floorplan)
+check-floorplan-port: $(FLOORPLAN_PORT_DEF)
+	LEVEL=ipp_port DEF_FILE=$(FLOORPLAN_PORT_DEF) $(check_floorplan)
+check-floorplan-top: $(FLOORPLAN_TOP_DEF) $(FLOORPLAN_PORT_LEF)
+	LEVEL=shiyan_ipp DEF_FILE=$(FLOORPLAN_TOP_DEF) EXTRA_LEF=$(FLOORPLAN_PORT_LEF) $(check_floorplan)
 
 # The check runs once on each wrong setting, stage script or placement and must fail on that item. The settings
 # items need no placed design, so the top's are run without one: the run then fails as a whole, and only the item
@@ -146,6 +153,13 @@ check-floorplan-fails: $(PORT_PLACED_DEF)
 		$(PORT_PLACED_DEF) > $(floorplan_cases)/unplaced.def
 	$(call expect_failure,keep-outs,LEVEL=ipp_port DEF_FILE=$(floorplan_cases)/unplaced.def)
 	@echo "PASS: the floorplan check refused wrong routing layers and reserved tracks in the settings and the stages, a wrong chain count, a flipped macro, a pin of no side and an unplaced cell"
+
+# A routed partition stands in for a placed one only with its clock tree and hold cells left out. Counted with
+# them, its utilization must fail.
+check-floorplan-final-fails: $(PORT_LAYOUT)/final.def
+	@mkdir -p $(floorplan_cases)
+	$(call expect_failure,utilization,LEVEL=ipp_port DEF_FILE=$(PORT_LAYOUT)/final.def)
+	@echo "PASS: the floorplan check refused the routed partition counted with its clock tree and hold cells"
 
 # pictures of the placed levels
 layout_picture = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -exit scripts/layout_picture.tcl

@@ -148,22 +148,29 @@ handoff-top: $(TOP_VIEWS)/shiyan_ipp.lef $(TOP_VIEWS)/shiyan_ipp_slow.lib $(TOP_
 	$(call handoff_level,shiyan_ipp,$(TOP_LAYOUT),$(TOP_VIEWS))
 
 # The project's own checks of the final layouts, every corner and mode in a session of its own; each check is
-# also run once on a deliberately wrong input and must fail there.
+# also run once on a deliberately wrong input and must fail there. The checks read the frozen levels unless the
+# CHECK_ variables point them at others, as the ECO's targets do.
 CHECKS := build/route/checks
+CHECK_PORT_LAYOUT ?= $(PORT_LAYOUT)
+CHECK_TOP_LAYOUT ?= $(TOP_LAYOUT)
+CHECK_PORT_VIEWS ?= $(PORT_VIEWS)
+CHECK_TOP_VIEWS ?= $(TOP_VIEWS)
+CHECK_PORT_LEF ?= $(PORT_LEF)
 CHECK_CORNERS := slow typical fast
 CHECK_MODES := func shift
 check_env = PLATFORM_DIR=$(PLATFORM_DIR)
 route-checks: flat-timing clock-slew slvt-share m7-tracks
 route-checks-fail: flat-timing-fails clock-slew-fails slvt-share-fails m7-tracks-fails
-final_views = $(PORT_LAYOUT)/final.v $(PORT_LAYOUT)/final.spef $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/final.spef
+final_views = $(CHECK_PORT_LAYOUT)/final.v $(CHECK_PORT_LAYOUT)/final.spef $(CHECK_TOP_LAYOUT)/final.v \
+	$(CHECK_TOP_LAYOUT)/final.spef
 
 # parasitics of the first 200 nets alone
 cut_spef = awk '/^\*D_NET/ { nets++ } nets > 200 { exit } { print }'
 
 # $(call flat_timing,mode,corner,sdc,log[,partition parasitics])
-flat_timing = CORNER=$(2) MODE=$(1) SDC_FILE=$(3) PORT_NETLIST=$(PORT_LAYOUT)/final.v \
-	PORT_SPEF=$(or $(5),$(PORT_LAYOUT)/final.spef) \
-	TOP_NETLIST=$(TOP_LAYOUT)/final.v TOP_SPEF=$(TOP_LAYOUT)/final.spef $(check_env) \
+flat_timing = CORNER=$(2) MODE=$(1) SDC_FILE=$(3) PORT_NETLIST=$(CHECK_PORT_LAYOUT)/final.v \
+	PORT_SPEF=$(or $(5),$(CHECK_PORT_LAYOUT)/final.spef) \
+	TOP_NETLIST=$(CHECK_TOP_LAYOUT)/final.v TOP_SPEF=$(CHECK_TOP_LAYOUT)/final.spef $(check_env) \
 	sta -no_splash -exit scripts/flat_timing.tcl > $(4) 2>&1
 flat-timing: $(final_views)
 	@mkdir -p $(CHECKS)
@@ -179,24 +186,24 @@ flat-timing-fails: $(final_views)
 	if $(call flat_timing,func,slow,$(CHECKS)/short_period.sdc,$(CHECKS)/flat_fails.log); then \
 		echo "flat timing passed a 400 ps core_clk"; exit 1; fi
 	grep '^FAIL flat-timing' $(CHECKS)/flat_fails.log
-	$(cut_spef) $(PORT_LAYOUT)/final.spef > $(CHECKS)/port_cut.spef
+	$(cut_spef) $(CHECK_PORT_LAYOUT)/final.spef > $(CHECKS)/port_cut.spef
 	if $(call flat_timing,func,slow,constraints/shiyan_ipp.func.sdc,$(CHECKS)/flat_cut.log,$(CHECKS)/port_cut.spef); then \
 		echo "flat timing passed partitions without parasitics"; exit 1; fi
 	grep '^FAIL flat-timing .* without parasitics' $(CHECKS)/flat_cut.log | cut -c1-200
 
 # $(call clock_slew,level,mode,corner,sdc,log,partition views[,parasitics])
-level_layout = $(if $(filter ipp_port,$(1)),$(PORT_LAYOUT),$(TOP_LAYOUT))
+level_layout = $(if $(filter ipp_port,$(1)),$(CHECK_PORT_LAYOUT),$(CHECK_TOP_LAYOUT))
 clock_slew = CORNER=$(3) MODE=$(2) DESIGN=$(1) SDC_FILE=$(4) NETLIST=$(call level_layout,$(1))/final.v \
 	SPEF_FILE=$(or $(7),$(call level_layout,$(1))/final.spef) $(if $(6),EXTRA_LIBERTY=$(6)) $(check_env) \
 	sta -no_splash -exit scripts/clock_slew.tcl > $(5) 2>&1
-clock-slew: $(final_views) $(PORT_VIEWS)/ipp_port_slow.lib
+clock-slew: $(final_views) $(CHECK_PORT_VIEWS)/ipp_port_slow.lib
 	@mkdir -p $(CHECKS)
 	@failed=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
 		log=$(CHECKS)/slew_ipp_port_$${mode}_$$corner.log; \
 		$(call clock_slew,ipp_port,$$mode,$$corner,constraints/ipp_port.$$mode.sdc,$$log) || failed=1; \
 		grep -E '^(PASS|FAIL)' $$log || { echo "FAIL clock-slew ipp_port $$mode $$corner: no verdict"; failed=1; }; \
 		log=$(CHECKS)/slew_shiyan_ipp_$${mode}_$$corner.log; \
-		$(call clock_slew,shiyan_ipp,$$mode,$$corner,constraints/shiyan_ipp.$$mode.sdc,$$log,$(PORT_VIEWS)/ipp_port_$$corner.lib) \
+		$(call clock_slew,shiyan_ipp,$$mode,$$corner,constraints/shiyan_ipp.$$mode.sdc,$$log,$(CHECK_PORT_VIEWS)/ipp_port_$$corner.lib) \
 			|| failed=1; \
 		grep -E '^(PASS|FAIL)' $$log || { echo "FAIL clock-slew shiyan_ipp $$mode $$corner: no verdict"; failed=1; }; \
 	done; done; exit $$failed
@@ -212,7 +219,7 @@ clock-slew-fails: $(final_views)
 	if $(call clock_slew,ipp_port,func,slow,$(CHECKS)/spare_clock.sdc,$(CHECKS)/slew_spare.log); then \
 		echo "the clock slew check passed a limited clock that reaches no pin"; exit 1; fi
 	grep '^FAIL clock-slew .* spare_clk' $(CHECKS)/slew_spare.log
-	$(cut_spef) $(PORT_LAYOUT)/final.spef > $(CHECKS)/port_cut.spef
+	$(cut_spef) $(CHECK_PORT_LAYOUT)/final.spef > $(CHECKS)/port_cut.spef
 	if $(call clock_slew,ipp_port,func,slow,constraints/ipp_port.func.sdc,$(CHECKS)/slew_cut.log,,$(CHECKS)/port_cut.spef); then \
 		echo "the clock slew check passed without parasitics"; exit 1; fi
 	grep '^FAIL clock-slew .* without parasitics' $(CHECKS)/slew_cut.log | cut -c1-200
@@ -222,28 +229,29 @@ slvt_share = CORNER=slow MODE=func DESIGN=$(1) NETLISTS="$(2)" $(check_env) sta 
 slvt-share: $(final_views)
 	@mkdir -p $(CHECKS)
 	@failed=0; \
-	$(call slvt_share,ipp_port,$(PORT_LAYOUT)/final.v,$(CHECKS)/slvt_ipp_port.log) || failed=1; \
+	$(call slvt_share,ipp_port,$(CHECK_PORT_LAYOUT)/final.v,$(CHECKS)/slvt_ipp_port.log) || failed=1; \
 	grep -E '^(PASS|FAIL)' $(CHECKS)/slvt_ipp_port.log || failed=1; \
-	$(call slvt_share,shiyan_ipp,$(PORT_LAYOUT)/final.v $(TOP_LAYOUT)/final.v,$(CHECKS)/slvt_shiyan_ipp.log) || failed=1; \
+	$(call slvt_share,shiyan_ipp,$(CHECK_PORT_LAYOUT)/final.v $(CHECK_TOP_LAYOUT)/final.v,$(CHECKS)/slvt_shiyan_ipp.log) || failed=1; \
 	grep -E '^(PASS|FAIL)' $(CHECKS)/slvt_shiyan_ipp.log || failed=1; \
 	exit $$failed
-slvt-share-fails: $(PORT_LAYOUT)/final.v $(TOP_LAYOUT)/final.v
+slvt-share-fails: $(CHECK_PORT_LAYOUT)/final.v $(CHECK_TOP_LAYOUT)/final.v
 	@mkdir -p $(CHECKS)
 	sed -E 's/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $< > $(CHECKS)/all_slvt.v
 	if $(call slvt_share,ipp_port,$(CHECKS)/all_slvt.v,$(CHECKS)/slvt_fails.log); then \
 		echo "the SLVT check passed a netlist of SLVT cells alone"; exit 1; fi
 	grep '^FAIL slvt-share' $(CHECKS)/slvt_fails.log
-	if $(call slvt_share,shiyan_ipp,$(TOP_LAYOUT)/final.v,$(CHECKS)/slvt_no_partition.log); then \
+	if $(call slvt_share,shiyan_ipp,$(CHECK_TOP_LAYOUT)/final.v,$(CHECKS)/slvt_no_partition.log); then \
 		echo "the SLVT check passed the top without its partitions"; exit 1; fi
 	grep '^FAIL slvt-share' $(CHECKS)/slvt_no_partition.log | cut -c1-200
 
 # reserved M7 tracks on the routed top, and once with the reserved tracks moved onto used ones
-m7_tracks = $(check_env) EXTRA_LEF=$(PORT_LEF) DEF_FILE=$(TOP_LAYOUT)/final.def openroad -no_splash -exit scripts/m7_tracks.tcl
-m7-tracks: $(TOP_LAYOUT)/final.def
+m7_tracks = $(check_env) EXTRA_LEF=$(CHECK_PORT_LEF) DEF_FILE=$(CHECK_TOP_LAYOUT)/final.def \
+	openroad -no_splash -exit scripts/m7_tracks.tcl
+m7-tracks: $(CHECK_TOP_LAYOUT)/final.def
 	@mkdir -p $(CHECKS)
 	$(m7_tracks) > $(CHECKS)/m7_tracks.log 2>&1 || { grep -E '^FAIL|Error' $(CHECKS)/m7_tracks.log | cut -c1-400; exit 1; }
 	grep '^PASS m7-tracks' $(CHECKS)/m7_tracks.log
-m7-tracks-fails: $(TOP_LAYOUT)/final.def
+m7-tracks-fails: $(CHECK_TOP_LAYOUT)/final.def
 	@mkdir -p $(CHECKS)
 	if RESERVED_SHIFT=0.064 $(m7_tracks) > $(CHECKS)/m7_fails.log 2>&1; then \
 		echo "the M7 check passed wires on the reserved tracks"; exit 1; fi
@@ -253,17 +261,18 @@ m7-tracks-fails: $(TOP_LAYOUT)/final.def
 # abstract, a pin moved to the opposite edge, a pin on another layer, a missing supply pin and a polygon
 check_abstract = $(PYTHON) scripts/check_abstract.py --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	--reserved flow/shiyan_ipp/settings.tcl
-check-abstract: $(PORT_VIEWS)/ipp_port.lef $(TOP_VIEWS)/shiyan_ipp.lef $(PORT_LAYOUT)/final.def $(TOP_LAYOUT)/final.def
-	$(check_abstract) --level ipp_port --lef $(PORT_VIEWS)/ipp_port.lef --def $(PORT_LAYOUT)/final.def
-	$(check_abstract) --level shiyan_ipp --lef $(TOP_VIEWS)/shiyan_ipp.lef --def $(TOP_LAYOUT)/final.def
+check-abstract: $(CHECK_PORT_VIEWS)/ipp_port.lef $(CHECK_TOP_VIEWS)/shiyan_ipp.lef $(CHECK_PORT_LAYOUT)/final.def \
+		$(CHECK_TOP_LAYOUT)/final.def
+	$(check_abstract) --level ipp_port --lef $(CHECK_PORT_VIEWS)/ipp_port.lef --def $(CHECK_PORT_LAYOUT)/final.def
+	$(check_abstract) --level shiyan_ipp --lef $(CHECK_TOP_VIEWS)/shiyan_ipp.lef --def $(CHECK_TOP_LAYOUT)/final.def
 # $(call abstract_fails,lef,item): the check must fail on that item
-abstract_fails = if $(check_abstract) --level shiyan_ipp --lef $(1) --def $(TOP_LAYOUT)/final.def > $(1).log; then \
+abstract_fails = if $(check_abstract) --level shiyan_ipp --lef $(1) --def $(CHECK_TOP_LAYOUT)/final.def > $(1).log; then \
 		echo "the abstract check passed $(1)"; exit 1; fi; \
 	grep '^FAIL check-abstract shiyan_ipp $(2):' $(1).log | cut -c1-200
 abstract_cases := tests/cases/abstract
-check-abstract-fails: $(TOP_VIEWS)/shiyan_ipp.lef $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def
+check-abstract-fails: $(CHECK_TOP_VIEWS)/shiyan_ipp.lef $(CHECK_TOP_LAYOUT)/final.odb $(CHECK_TOP_LAYOUT)/final.def
 	@mkdir -p $(CHECKS)
-	SOURCE_DB=$(TOP_LAYOUT)/final.odb LEF_FILE=$(CHECKS)/bloated.lef $(ROUTE_TOOL) -threads $(ROUTE_THREADS) -no_splash \
+	SOURCE_DB=$(CHECK_TOP_LAYOUT)/final.odb LEF_FILE=$(CHECKS)/bloated.lef $(ROUTE_TOOL) -threads $(ROUTE_THREADS) -no_splash \
 		-exit $(abstract_cases)/bloated.tcl > $(CHECKS)/bloated.log 2>&1
 	$(call abstract_fails,$(CHECKS)/bloated.lef,reserved-tracks)
 	$(PYTHON) $(abstract_cases)/edit_pin.py $< $(CHECKS)/moved_pin.lef move xbr0_ready
@@ -280,22 +289,22 @@ check-abstract-fails: $(TOP_VIEWS)/shiyan_ipp.lef $(TOP_LAYOUT)/final.odb $(TOP_
 # session, the partition first; MODEL_SOURCE names the layout where the hand-off manifest does not
 model_check = $(check_env) $(PYTHON) scripts/model_check.py --out $(CHECKS)/model_check \
 	$(if $(MODEL_SOURCE),--source "$(MODEL_SOURCE)")
-model-check: $(PORT_VIEWS)/ipp_port_slow.lib $(PORT_VIEWS)/ipp_port_shift_slow.lib $(TOP_VIEWS)/shiyan_ipp_slow.lib \
-		$(TOP_VIEWS)/shiyan_ipp_shift_slow.lib $(final_views)
-	$(model_check) --level ipp_port --mode func --views $(PORT_VIEWS) --netlist $(PORT_LAYOUT)/final.v \
-		--spef $(PORT_LAYOUT)/final.spef
-	$(model_check) --level ipp_port --mode shift --views $(PORT_VIEWS) --netlist $(PORT_LAYOUT)/final.v \
-		--spef $(PORT_LAYOUT)/final.spef
-	$(model_check) --level shiyan_ipp --mode func --views $(TOP_VIEWS) --netlist $(TOP_LAYOUT)/final.v \
-		--spef $(TOP_LAYOUT)/final.spef --extra-liberty $(PORT_VIEWS)/ipp_port_CORNER.lib
-	$(model_check) --level shiyan_ipp --mode shift --views $(TOP_VIEWS) --netlist $(TOP_LAYOUT)/final.v \
-		--spef $(TOP_LAYOUT)/final.spef --extra-liberty $(PORT_VIEWS)/ipp_port_shift_CORNER.lib
+model-check: $(CHECK_PORT_VIEWS)/ipp_port_slow.lib $(CHECK_PORT_VIEWS)/ipp_port_shift_slow.lib \
+		$(CHECK_TOP_VIEWS)/shiyan_ipp_slow.lib $(CHECK_TOP_VIEWS)/shiyan_ipp_shift_slow.lib $(final_views)
+	$(model_check) --level ipp_port --mode func --views $(CHECK_PORT_VIEWS) --netlist $(CHECK_PORT_LAYOUT)/final.v \
+		--spef $(CHECK_PORT_LAYOUT)/final.spef
+	$(model_check) --level ipp_port --mode shift --views $(CHECK_PORT_VIEWS) --netlist $(CHECK_PORT_LAYOUT)/final.v \
+		--spef $(CHECK_PORT_LAYOUT)/final.spef
+	$(model_check) --level shiyan_ipp --mode func --views $(CHECK_TOP_VIEWS) --netlist $(CHECK_TOP_LAYOUT)/final.v \
+		--spef $(CHECK_TOP_LAYOUT)/final.spef --extra-liberty $(CHECK_PORT_VIEWS)/ipp_port_CORNER.lib
+	$(model_check) --level shiyan_ipp --mode shift --views $(CHECK_TOP_VIEWS) --netlist $(CHECK_TOP_LAYOUT)/final.v \
+		--spef $(CHECK_TOP_LAYOUT)/final.spef --extra-liberty $(CHECK_PORT_VIEWS)/ipp_port_shift_CORNER.lib
 
 # hold cells of each routed level by the class of path that they delay, read by laypnr from the final database
-hold-classes: $(PORT_LAYOUT)/final.odb $(TOP_LAYOUT)/final.odb
+hold-classes: $(CHECK_PORT_LAYOUT)/final.odb $(CHECK_TOP_LAYOUT)/final.odb
 	@mkdir -p $(CHECKS)
 	for level in ipp_port shiyan_ipp; do \
-		layout=$(TOP_LAYOUT); if [ $$level = ipp_port ]; then layout=$(PORT_LAYOUT); fi; \
+		layout=$(CHECK_TOP_LAYOUT); if [ $$level = ipp_port ]; then layout=$(CHECK_PORT_LAYOUT); fi; \
 		ODB_FILE=$$layout/final.odb $(ROUTE_TOOL) -no_splash -exit scripts/hold_classes.tcl \
 			> $(CHECKS)/hold_classes_$$level.log 2>&1 || { tail -20 $(CHECKS)/hold_classes_$$level.log; exit 1; }; \
 		grep '^hold cells:' $(CHECKS)/hold_classes_$$level.log | sed "s/^/$$level /"; \

@@ -2,8 +2,8 @@
 
 VERIFY_DIR := build/verify
 VERIFY_SIM = poppy sim -nospecify --timescale 1ns/1ps --threads 4 --build-threads 4 --cache $(VERIFY_DIR)/cache
-PORT_LAYOUT ?= build/layout/ipp_port
-TOP_LAYOUT ?= build/layout/shiyan_ipp
+CHECK_PORT_LAYOUT ?= build/layout/ipp_port
+CHECK_TOP_LAYOUT ?= build/layout/shiyan_ipp
 PORT_SYNTH_NETLIST ?= build/synth/ipp_port/ipp_port.v
 TOP_SYNTH_NETLIST ?= build/synth/shiyan_ipp/shiyan_ipp.v
 kit_cells := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -56,37 +56,39 @@ endef
 scan-shift: scan-shift-port scan-shift-top
 
 scan-shift-port: $(VERIFY_DIR)/cells.f
-	$(call need,$(PORT_LAYOUT)/$(VERIFY_STAGE).v $(PORT_LAYOUT)/scan_chains.txt)
-	$(call scan_shift,$(scan_dir)/ipp_port,$(PORT_LAYOUT)/$(VERIFY_STAGE).v,--netlist $(PORT_LAYOUT)/$(VERIFY_STAGE).v \
-		--list $(PORT_LAYOUT)/scan_chains.txt --clock core_clk --tie "rst_n=1'b1")
+	$(call need,$(CHECK_PORT_LAYOUT)/$(VERIFY_STAGE).v $(CHECK_PORT_LAYOUT)/scan_chains.txt)
+	$(call scan_shift,$(scan_dir)/ipp_port,$(CHECK_PORT_LAYOUT)/$(VERIFY_STAGE).v, \
+		--netlist $(CHECK_PORT_LAYOUT)/$(VERIFY_STAGE).v --list $(CHECK_PORT_LAYOUT)/scan_chains.txt \
+		--clock core_clk --tie "rst_n=1'b1")
 	grep -q '^SCAN SHIFT PASS' $(scan_dir)/ipp_port/sim.log
 
 scan-shift-top: $(VERIFY_DIR)/cells.f
-	$(call need,$(TOP_LAYOUT)/$(VERIFY_STAGE).v $(TOP_LAYOUT)/scan_chains.txt $(PORT_LAYOUT)/$(VERIFY_STAGE).v \
-		$(PORT_LAYOUT)/scan_chains.txt)
-	$(call scan_shift,$(scan_dir)/shiyan_ipp,$(TOP_LAYOUT)/$(VERIFY_STAGE).v $(PORT_LAYOUT)/$(VERIFY_STAGE).v, \
-		--netlist $(TOP_LAYOUT)/$(VERIFY_STAGE).v --list $(TOP_LAYOUT)/scan_chains.txt \
-		--partition-netlist $(PORT_LAYOUT)/$(VERIFY_STAGE).v --partition-list $(PORT_LAYOUT)/scan_chains.txt \
+	$(call need,$(CHECK_TOP_LAYOUT)/$(VERIFY_STAGE).v $(CHECK_TOP_LAYOUT)/scan_chains.txt \
+		$(CHECK_PORT_LAYOUT)/$(VERIFY_STAGE).v $(CHECK_PORT_LAYOUT)/scan_chains.txt)
+	$(call scan_shift,$(scan_dir)/shiyan_ipp,$(CHECK_TOP_LAYOUT)/$(VERIFY_STAGE).v $(CHECK_PORT_LAYOUT)/$(VERIFY_STAGE).v, \
+		--netlist $(CHECK_TOP_LAYOUT)/$(VERIFY_STAGE).v --list $(CHECK_TOP_LAYOUT)/scan_chains.txt \
+		--partition-netlist $(CHECK_PORT_LAYOUT)/$(VERIFY_STAGE).v \
+		--partition-list $(CHECK_PORT_LAYOUT)/scan_chains.txt \
 		--clock core_clk --clock cfg_clk --tie "core_rst_n=1'b1" --tie "cfg_rst_n=1'b1")
 	grep -q '^SCAN SHIFT PASS' $(scan_dir)/shiyan_ipp/sim.log
 
 # Copies of the partition that the list must refuse, each on one chain: flops 200 and 400 of chain 5 trading
 # places, which keeps the shift correct, and flop 99 of chain 3 cut out, which the shift must also fail on.
 broken := $(scan_dir)/broken
-port_list_options = --list $(PORT_LAYOUT)/scan_chains.txt --clock core_clk --tie "rst_n=1'b1"
+port_list_options = --list $(CHECK_PORT_LAYOUT)/scan_chains.txt --clock core_clk --tie "rst_n=1'b1"
 scan-shift-fails: $(VERIFY_DIR)/cells.f
-	$(call need,$(PORT_LAYOUT)/$(VERIFY_STAGE).v $(PORT_LAYOUT)/scan_chains.txt)
+	$(call need,$(CHECK_PORT_LAYOUT)/$(VERIFY_STAGE).v $(CHECK_PORT_LAYOUT)/scan_chains.txt)
 	rm -rf $(broken) && mkdir -p $(broken)/order $(broken)/swapped $(broken)/cut
-	$(call scan_list,$(broken)/order,--netlist $(PORT_LAYOUT)/$(VERIFY_STAGE).v $(port_list_options)) > /dev/null
+	$(call scan_list,$(broken)/order,--netlist $(CHECK_PORT_LAYOUT)/$(VERIFY_STAGE).v $(port_list_options)) > /dev/null
 
-	$(PYTHON) $(scan_cases)/swap_flops.py --netlist $(PORT_LAYOUT)/$(VERIFY_STAGE).v \
+	$(PYTHON) $(scan_cases)/swap_flops.py --netlist $(CHECK_PORT_LAYOUT)/$(VERIFY_STAGE).v \
 		--chains $(broken)/order/chains.txt --chain 5 --first 200 --second 400 --out $(broken)/swapped/ipp_port.v
 	! $(call scan_list,$(broken)/swapped,--netlist $(broken)/swapped/ipp_port.v $(port_list_options))
 	grep -q '^chain 5 position 200: ' $(broken)/swapped/chains.log
 	grep -q '^chain 5 position 400: ' $(broken)/swapped/chains.log
 	grep -q '^SCAN LIST FAIL: 1 of 8 chains' $(broken)/swapped/chains.log
 
-	$(PYTHON) $(scan_cases)/break_link.py --netlist $(PORT_LAYOUT)/$(VERIFY_STAGE).v \
+	$(PYTHON) $(scan_cases)/break_link.py --netlist $(CHECK_PORT_LAYOUT)/$(VERIFY_STAGE).v \
 		--chains $(broken)/order/chains.txt --chain 3 --position 100 --out $(broken)/cut/ipp_port.v
 	! $(call scan_list,$(broken)/cut,--netlist $(broken)/cut/ipp_port.v $(port_list_options))
 	grep -q '^chain 3 position 99: ' $(broken)/cut/chains.log
@@ -119,8 +121,8 @@ four-state-synth: $(VERIFY_DIR)/cells.f $(PORT_SYNTH_NETLIST) $(TOP_SYNTH_NETLIS
 	$(call four_state_passed,$(four_state_dir)/shiyan_ipp.synth.0.log)
 	$(call four_state_passed,$(four_state_dir)/shiyan_ipp.synth.1.log)
 
-four_state_port_final := $(PORT_LAYOUT)/$(VERIFY_STAGE).v
-four_state_top_final := $(TOP_LAYOUT)/$(VERIFY_STAGE).v $(four_state_port_final)
+four_state_port_final := $(CHECK_PORT_LAYOUT)/$(VERIFY_STAGE).v
+four_state_top_final := $(CHECK_TOP_LAYOUT)/$(VERIFY_STAGE).v $(four_state_port_final)
 four-state-final: $(VERIFY_DIR)/cells.f
 	$(call need,$(four_state_top_final))
 	$(call four_state,$(four_state_dir)/ipp_port.$(VERIFY_STAGE).log,$(four_state_port_final),ipp_port_tb.sv,four_state_port_tb)
@@ -153,8 +155,16 @@ four-state-fails: $(VERIFY_DIR)/cells.f $(PORT_SYNTH_NETLIST) $(TOP_SYNTH_NETLIS
 # hierarchy, which the sign-off testbench may not do, and the counter_wrap run then counts real drops across
 counter_wrap_dir ?= $(VERIFY_DIR)/counter_wrap
 counter_wrap_cases := tests/cases/counter_wrap
-counter_wrap_bench := tb/ipp_ref_pkg.sv tb/shiyan_ipp_tb.sv
-core_period = $$($(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+COUNTER_WRAP_DESIGN ?= design.json
+COUNTER_WRAP_FILES ?= build/rtl/shiyan_ipp.files
+COUNTER_WRAP_BENCH ?= tb
+counter_wrap_bench = $(COUNTER_WRAP_BENCH)/ipp_ref_pkg.sv $(COUNTER_WRAP_BENCH)/shiyan_ipp_tb.sv
+core_period = $$($(PYTHON) -c 'import json; print(json.load(open("$(COUNTER_WRAP_DESIGN)"))["clocks"][0]["period_ns"])')
+
+# the ECO copy's source list, for the same run on its RTL and testbench
+$(ECO_DIR)/rtl/shiyan_ipp.files: $(ECO_DIR)/copy.done
+	mkdir -p $(@D)
+	$(rtl_list) $(ECO_DIR)/src/design.json > $@
 
 # $(call counter_wrap,log,rtl file list,top and its files)
 define counter_wrap
@@ -166,9 +176,10 @@ endef
 counter_wrap_passed = { test "$$(grep -v '^poppy:' $(1) | tail -1)" = "BENCH PASS" && ! grep -q '^ERROR' $(1); }
 
 .PHONY: counter-wrap counter-wrap-fails
-counter-wrap: $(VERIFY_DIR)/cells.f build/rtl/shiyan_ipp.files
+counter-wrap: $(VERIFY_DIR)/cells.f $(COUNTER_WRAP_FILES)
 	mkdir -p $(counter_wrap_dir)
-	$(call counter_wrap,$(counter_wrap_dir)/sim.log,build/rtl/shiyan_ipp.files,tb/counter_wrap_tb.sv --top counter_wrap_tb)
+	$(call counter_wrap,$(counter_wrap_dir)/sim.log,$(COUNTER_WRAP_FILES), \
+		$(COUNTER_WRAP_BENCH)/counter_wrap_tb.sv --top counter_wrap_tb)
 	$(call counter_wrap_passed,$(counter_wrap_dir)/sim.log)
 	test $$(grep -c '^counter wrap: port [0-3] counter [0-7] from .*, carry into bit \(29\|3[0-2]\)$$' \
 		$(counter_wrap_dir)/sim.log) -eq 32
