@@ -70,36 +70,112 @@ bench-port:
 bench-top:
 	signoff run signoff/shiyan_ipp.toml --only $(BENCH_CHECKS) --out build/signoff/shiyan_ipp.bench -j 4
 
+# the ECO's configurations on the patched copy
+ECO_BENCH_CHECKS ?= lock,design,bench
+.PHONY: bench-eco bench-port-eco bench-top-eco
+bench-eco: bench-port-eco bench-top-eco
+bench-port-eco: $(ECO_DIR)/copy.done
+	signoff run signoff/ipp_port_eco.toml --only $(ECO_BENCH_CHECKS) --out build/signoff/ipp_port_eco.bench -j 4
+bench-top-eco: $(ECO_DIR)/copy.done
+	signoff run signoff/shiyan_ipp_eco.toml --only $(ECO_BENCH_CHECKS) --out build/signoff/shiyan_ipp_eco.bench -j 4
+
+# the own checks on the ECO's levels: the same rules, pointed at the ECO's layouts, views, netlists and copy
+ECO_CHECKS := flat-timing clock-slew slvt-share m7-tracks scan-shift four-state check-floorplan check-abstract \
+	counter-wrap model-check
+eco_check_layout ?= $(ECO_DIR)/layout
+eco_check_views ?= $(ECO_DIR)/handoff
+eco_check_dir ?= $(ECO_DIR)/checks
+eco_check_variables = CHECK_PORT_LAYOUT=$(eco_check_layout)/ipp_port CHECK_TOP_LAYOUT=$(eco_check_layout)/shiyan_ipp \
+	CHECK_PORT_VIEWS=$(eco_check_views)/ipp_port CHECK_TOP_VIEWS=$(eco_check_views)/shiyan_ipp \
+	CHECK_PORT_LEF=$(eco_check_layout)/ipp_port/ipp_port.lef \
+	FLOORPLAN_PORT_DEF=$(eco_check_layout)/ipp_port/final.def FLOORPLAN_TOP_DEF=$(eco_check_layout)/shiyan_ipp/final.def \
+	FLOORPLAN_PORT_LEF=$(eco_check_layout)/ipp_port/ipp_port.lef UTILIZATION_SKIP='clkbuf_* clkload* hold*' \
+	PORT_SYNTH_NETLIST=$(ECO_DIR)/synth/ipp_port/ipp_port.v TOP_SYNTH_NETLIST=$(ECO_DIR)/synth/shiyan_ipp/shiyan_ipp.v \
+	COUNTER_WRAP_DESIGN=$(ECO_DIR)/src/design.json COUNTER_WRAP_FILES=$(ECO_DIR)/rtl/shiyan_ipp.files \
+	COUNTER_WRAP_BENCH=$(ECO_DIR)/src/tb CHECKS=$(eco_check_dir)/route VERIFY_DIR=$(eco_check_dir)/verify
+.PHONY: $(addsuffix -eco,$(ECO_CHECKS))
+$(addsuffix -eco,$(ECO_CHECKS)): %-eco:
+	$(MAKE) --no-print-directory $* $(eco_check_variables)
+
 # Every level is built to GDS, then signed off whole, the partition first because the top's levels check reads
-# its run. The own checks of the final layouts all run even after a failure, so that one run lists every miss.
+# its run. The frozen levels and the ECO's then go on side by side, each chain at -j 4: the ECO is built on the
+# frozen databases, and each chain signs off its two levels and runs its own checks. Every check runs even
+# after a failure, so that one run lists every miss, and the output of each is kept in build/signoff/.
 SIGNOFF_BUILD := platform synth place-port route-port handoff-port place-top route-top handoff-top
+SIGNOFF_ECO_BUILD := eco-synth eco-port eco-handoff-port eco-top eco-handoff-top
 SIGNOFF_LEVELS := ipp_port shiyan_ipp
+SIGNOFF_ECO_LEVELS := ipp_port_eco shiyan_ipp_eco
 SIGNOFF_CHECKS := clock-stop-fails flat-timing flat-timing-fails clock-slew clock-slew-fails slvt-share slvt-share-fails m7-tracks \
 	m7-tracks-fails scan-shift scan-shift-fails four-state four-state-fails check-floorplan check-floorplan-fails \
-	check-abstract check-abstract-fails counter-wrap counter-wrap-fails
-signoff_failed := build/signoff/failed
-signoff_verdicts := build/signoff/own_checks.txt
+	check-floorplan-final-fails check-abstract check-abstract-fails counter-wrap counter-wrap-fails
+# The failing cases test the checks rather than a layout, so they run once, on the frozen levels.
+SIGNOFF_ECO_CHECKS := $(addsuffix -eco,$(ECO_CHECKS))
+signoff_dir := build/signoff
+signoff_failed := $(signoff_dir)/failed
+signoff_verdicts := $(signoff_dir)/own_checks.txt
+signoff_eco_verdicts := $(signoff_dir)/own_checks_eco.txt
+eco_build_failed := $(signoff_dir)/eco_build.failed
 # --record renews runs/signoff.csv after a change that moves the main figures, --release applies the release bars
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
+# every recording run rewrites runs/signoff.csv, so with --record the two chains run one after the other
+signoff_chains = $(if $(filter --record,$(SIGNOFF_FLAGS)),1,2)
+
+# $(call signoff_runs,configurations)
+signoff_runs = for level in $(1); do \
+		echo "== signoff $$level"; \
+		signoff run signoff/$$level.toml -j 4 $(SIGNOFF_FLAGS) > $(signoff_dir)/$$level.log 2>&1 \
+			|| echo $$level >> $(signoff_failed); \
+		echo "$$level: $$(tail -1 $(signoff_dir)/$$level.log)"; \
+	done
+
+# The make runs of the two chains, the ECO build and the own checks, take turns under one lock, because each of
+# them renews the sums files of the frozen stages (*.sums) and two at once would collide on them.
+make_turn = flock $(signoff_dir)/make.lock
+
+# $(call own_checks,checks,verdicts)
+own_checks = mkdir -p $(signoff_dir)/checks; \
+	for check in $(1); do \
+		echo "== $$check"; log=$(signoff_dir)/checks/$$check.log; \
+		if $(make_turn) $(MAKE) --no-print-directory -j 1 $$check VERIFY_STAGE=final > $$log 2>&1; then verdict=PASS; \
+		else verdict=FAIL; echo $$check >> $(signoff_failed); tail -15 $$log; fi; \
+		echo "$$verdict $$check" | tee -a $(2); \
+	done
+
+.PHONY: signoff signoff-frozen signoff-eco
 signoff:
 	$(MAKE) --no-print-directory steps STEPS="$(SIGNOFF_BUILD)"
-	@mkdir -p build/signoff && rm -f $(signoff_failed)
-	@for level in $(SIGNOFF_LEVELS); do \
-		echo "== signoff $$level"; \
-		signoff run signoff/$$level.toml -j 4 $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/$$level.log || echo $$level >> $(signoff_failed); \
+	@mkdir -p $(signoff_dir)
+	@rm -f $(signoff_failed) $(signoff_verdicts) $(signoff_eco_verdicts) $(eco_build_failed)
+	@$(MAKE) --no-print-directory -j $(signoff_chains) signoff-frozen signoff-eco || echo "signoff chains" >> $(signoff_failed)
+	@for level in $(SIGNOFF_LEVELS) $(SIGNOFF_ECO_LEVELS); do \
+		echo "$$level: $$(tail -1 $(signoff_dir)/$$level.log 2>/dev/null || echo 'no sign-off log')"; \
 	done
-	@rm -f $(signoff_verdicts)
-	@for check in $(SIGNOFF_CHECKS); do \
-		echo "== $$check"; \
-		if $(MAKE) --no-print-directory $$check VERIFY_STAGE=final; then verdict=PASS; \
-		else verdict=FAIL; echo $$check >> $(signoff_failed); fi; \
-		echo "$$verdict $$check" >> $(signoff_verdicts); \
-	done
-	@for level in $(SIGNOFF_LEVELS); do echo "$$level: $$(tail -1 build/signoff/$$level.log)"; done
-	@cat $(signoff_verdicts)
+	@cat $(signoff_verdicts) $(signoff_eco_verdicts) 2>/dev/null || true
 	@if [ -s $(signoff_failed) ]; then echo "FAIL make signoff:" $$(cat $(signoff_failed)); exit 1; fi
 	@echo "make signoff: no sign-off run failed and every own check passed"
+
+signoff-frozen:
+	@$(call signoff_runs,$(SIGNOFF_LEVELS))
+	@$(call own_checks,$(SIGNOFF_CHECKS),$(signoff_verdicts))
+
+# Without the ECO's layouts its runs and checks are listed as failed rather than started, since their
+# prerequisites would start the failed build again.
+signoff-eco:
+	@echo "== ECO build"
+	@$(make_turn) $(MAKE) --no-print-directory -j 1 steps STEPS="$(SIGNOFF_ECO_BUILD)" > $(signoff_dir)/eco_build.log 2>&1 \
+		|| { tail -30 $(signoff_dir)/eco_build.log; touch $(eco_build_failed); echo eco-build >> $(signoff_failed); }
+	@grep '^== .* took' $(signoff_dir)/eco_build.log || true
+	@if [ -e $(eco_build_failed) ]; then \
+		for level in $(SIGNOFF_ECO_LEVELS); do \
+			echo "not run: the ECO build failed" > $(signoff_dir)/$$level.log; echo $$level >> $(signoff_failed); \
+		done; \
+		for check in $(SIGNOFF_ECO_CHECKS); do \
+			echo "FAIL $$check (not run: the ECO build failed)" | tee -a $(signoff_eco_verdicts); \
+			echo $$check >> $(signoff_failed); \
+		done; \
+	fi
+	@if [ ! -e $(eco_build_failed) ]; then $(call signoff_runs,$(SIGNOFF_ECO_LEVELS)); fi
+	@if [ ! -e $(eco_build_failed) ]; then $(call own_checks,$(SIGNOFF_ECO_CHECKS),$(signoff_eco_verdicts)); fi
 
 # the partition is judged on its placed DEF where the layout rules give one, else on its netlist
 PORT_EARLY ?= $(or $(PORT_PLACED_DEF),$(PORT_NETLIST))
@@ -111,13 +187,14 @@ early-top: $(TOP_EARLY)
 	signoff run signoff/shiyan_ipp.toml --early $(TOP_EARLY) --out build/signoff/shiyan_ipp.early -j 4
 
 # continuous integration
-# The benches of both levels run beside the flow, each run on at most 4 threads.
+# The benches of both levels and of the ECO's run beside the flow, each run on at most 4 threads.
 CI_CHECKS ?= lock validate check-platform check-platform-fails
 CI_FLOW ?= synth equiv-fails $(CI_LAYOUT) equiv-placed early $(CI_LAYOUT_CHECKS)
+CI_BENCHES ?= bench-port bench-top bench-port-eco bench-top-eco
 CI_JOBS ?= 3
 ci:
 	$(MAKE) --no-print-directory steps STEPS="$(CI_CHECKS)"
-	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target bench-port bench-top ci-flow
+	$(MAKE) --no-print-directory -j $(CI_JOBS) -k --output-sync=target ci-flow $(CI_BENCHES)
 ci-flow:
 	$(MAKE) --no-print-directory -j 1 steps STEPS="$(CI_FLOW)"
 steps:

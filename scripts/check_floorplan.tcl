@@ -222,7 +222,12 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # utilization: cells, taps and macros over the core
+# Where a routed DEF stands in for the placed one, UTILIZATION_SKIP names the cells that the clock tree and
+# hold repair added, which the placed target does not count. They are still held to the keep-outs.
+set skip_patterns [expr {[info exists ::env(UTILIZATION_SKIP)] ? $::env(UTILIZATION_SKIP) : {}}]
 set cell_area 0.0
+set skipped_area 0.0
+set skipped 0
 set macro_area 0.0
 set macros {}
 set cells {}
@@ -233,12 +238,28 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
   } elseif {![$master isFiller]} {
-    set cell_area [expr {$cell_area + $area}]
     lappend cells $inst
+    set counted 1
+    foreach pattern $skip_patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set counted 0
+        break
+      }
+    }
+    if {$counted} {
+      set cell_area [expr {$cell_area + $area}]
+    } else {
+      set skipped_area [expr {$skipped_area + $area}]
+      incr skipped
+    }
   }
 }
 set core_area [expr {double([$core dx]) * [$core dy] / $unit / $unit}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+if {[llength $skip_patterns]} {
+  puts [format "note utilization: %d cells of %.0f um2 left out (%s), %.1f%% with them" $skipped $skipped_area \
+    [join $skip_patterns {, }] [expr {$utilization + 100.0 * $skipped_area / $core_area}]]
+}
 if {[info exists utilization_target]} {
   verdict [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] utilization \
     [format "%.1f%% of %.0f um2, target %.1f%% within %.1f" $utilization $core_area $utilization_target $utilization_tolerance]
