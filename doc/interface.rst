@@ -584,9 +584,9 @@ is in ``axi_wstrb``, bits 31 to 4 are ignored whatever their value, and a read r
 command, a clear is accepted while ``STATUS``
 shows busy, and it changes neither busy nor the outcome bits.
 
-* A write with bits 3 to 0 all at 0, or without byte 0 in its strobes, does nothing and is answered in the
-  cycle after its address and data have both been accepted, as such a write to ``COMMAND`` is: OKAY, or SLVERR
-  while the core is in reset.
+* A write with bits 3 to 0 all at 0, or without byte 0 in its strobes, does nothing and is answered as such a
+  write to ``COMMAND`` is: OKAY, or SLVERR while the core is in reset, with ``axi_bvalid`` rising two
+  ``cfg_clk`` cycles after the cycle in which the later of its address and data was accepted.
 * Otherwise the clear travels down the update chain as one message and the write is answered OKAY only once
   every port named in it has applied the clear, so no port applies it after the response. The response comes
   fewer than 64 ``core_clk`` cycles after the address and data have both been accepted, plus the time of a
