@@ -601,8 +601,10 @@ shows busy, and it changes neither busy nor the outcome bits.
 * Counter reads and clears share one request path and are served one at a time, so a clear and a counter read
   are never in flight together. The slave starts a counter read in the ``cfg_clk`` cycle after its address is
   accepted (or after the previous read's response is taken, if that is later), and a clear in the cycle after
-  its address and data have both been accepted. When both would start in the same cycle, or a counter read is
-  already in flight, the read goes first and returns the value before the clear; a counter read that would
+  its address and data have both been accepted. A read's request goes to the chain at the end of the cycle in
+  which it starts, and a clear's one ``cfg_clk`` cycle later, so a clear taken by an idle slave reaches a port
+  two ``core_clk`` cycles later than a read of that port taken in the same cycle would. When both would start in the same
+  cycle, or a counter read is already in flight, the read goes first and returns the value before the clear; a counter read that would
   start while the clear is waiting is held until the clear's response has been given, and then returns the
   value after the clear.
 * A core reset clears every counter. A clear whose response has not been given when the core's internal reset
