@@ -51,6 +51,7 @@ build/rtl/shiyan_ipp.files: design.json
 
 # tool steps
 -include eco/eco.mk
+-include eco/cases.mk
 include $(wildcard tools/*.mk)
 -include model/model.mk
 -include tests/cases/model_cases/cases.mk
