@@ -300,3 +300,111 @@ simulator on the RTL and on a copy with the fault, and the copy failed.
        cycles), the rest of the load runs with the ports idle, and the specification names no run limit. The
        testbench's limit covers a whole run, 400,000 cycles for the workload run, which ends in cycle 109,987.
      - workload run
+
+Counter clear
+-------------
+
+The counter clear of release 1.2 was read against the requirements, the plan and the specification before its
+ECO, from the specification's sections Counter clear, Cost of an insert and Release 1.2 ECO, the Shiyan-IPP
+interface's sections Clocks and resets, Update chain, AXI4-Lite slave and Counter clears, the RTL patch, and
+the ECO's sign-off configurations and make rules. The cases were run in the simulator on the patched RTL with
+``cfg_clk`` in phase with ``core_clk`` and 80 ps late. Clears of one to four ports under traffic, a clear and
+an event in one cycle, counter reads on either side of a clear, a read response held across a clear, a cfg
+reset in 17 phases and a core reset in 90 positions of a clear, clears and reads back to back against the bound
+on busy (at least 16 cycles between requests, so at most 924 of the 1,020 cycles that the bound allows), a
+``COMMAND`` write held behind a clear and reads of 0x018 showed no fault. The cases below did.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-29
+     - The ECO's testbench patch was still empty, so the ECO's bench ran the release 1.1 testbench on the
+       patched RTL. Its counters run wrote 0x018, expected SLVERR and got OKAY. No run issued a clear with a
+       bit set, so no rule of the Shiyan-IPP interface, section Counter clears, was checked.
+     - high
+     - The ECO's testbench patch expects ``COUNTER_CLEAR`` at 0x018, its reference model clears a named port's
+       counters within the window between the write's acceptance and its response, and cases 30 to 40 cover the
+       interface's rules one by one. They are part of the counters run, because the sign-off takes at most 12
+       runs a bench and the frozen bench has 12.
+     - counters run of the ECO's bench at both levels, cases 30 to 40, each failing alone on its RTL fault
+       (``make eco-bench-cases-fail``)
+   * - DR-30
+     - Both ECO configurations kept ``placement`` frozen, which fails on a start cell that is removed, and
+       the top's patch removes the old cones' gates and the hold buffers that served only them.
+     - medium
+     - The top's configuration names the 86 removed cells as exceptions with their reason. The partition's
+       patch removes none.
+     - frozen check of both ECO sign-offs
+   * - DR-31
+     - A ``STATUS`` read accepted two ``cfg_clk`` cycles after a clear of all ports was answered 18 cycles
+       after acceptance, against 4 alone, because the slave starts no read while the clear holds the request
+       path. The interface said that reads of other registers go on.
+     - medium
+     - The interface states the rule that holds. Letting such reads pass would add logic and no function, so
+       the RTL is unchanged.
+     - counters run, case 39 (a register read while a clear waits)
+   * - DR-32
+     - The clear's answer reached the slave one to four cycles before the core's internal reset started, and
+       the write was answered OKAY after the reset had started. The interface answered such a clear SLVERR.
+     - low
+     - The interface says that a clear whose answer reached the slave before the reset is answered OKAY, and
+       that the counters are 0 after the reset either way.
+     - counters run, case 36 (a core reset in each cycle of a clear)
+   * - DR-33
+     - A write of 0 to ``COUNTER_CLEAR`` accepted as a core reset started was answered SLVERR, while the
+       interface compared it with a write to ``KEY_LO``, which is answered OKAY.
+     - low
+     - The interface answers a clear without bits as a ``COMMAND`` write with bit 0 at 0 is: OKAY, or SLVERR
+       while the core is in reset. The RTL is unchanged.
+     - counters run, case 38 (clears without bits or without byte 0, outside a reset); the answer during a
+       core reset is not exercised by a case
+   * - DR-34
+     - A counter read held behind a clear was answered 36 cycles after acceptance, while the interface gave
+       every counter read fewer than 32 cycles.
+     - low
+     - The interface gives the 32 cycles to a read with no clear ahead of it, and adds the clear's time to a
+       read held behind one.
+     - counters run, cases 35 (a read taken while a clear waits) and 39 (the bound with a read in flight)
+   * - DR-35
+     - A clear written as 0xFFFF_FFF2 cleared port 1 alone, and the interface did not say what bits 31 to 4
+       at 1 do.
+     - low
+     - The interface says that they are ignored.
+     - not exercised by a bench case: no case writes bits 31 to 4 at 1, and only the review ran it
+   * - DR-36
+     - The ECO's method legalized resized cells, which could move a start cell against the cells-moved target
+       of 0 and the frozen placement.
+     - low
+     - Repair resizes a cell only in place. Both ECOs resized none: start cells are held during repair, and
+       only new cells are buffered or sized.
+     - frozen check of both ECO sign-offs (cells resized 0, cells moved 0)
+   * - DR-37
+     - The method copied the cones of the changed registers and of the ready outputs, but the enables of
+       ``u_aw_gate``, ``u_w_gate`` and ``u_rdata_gate`` change too. Left as they were, the end of a clear would
+       load ``axi_rdata`` under a waiting response.
+     - low
+     - The specification names the three enables. The top's changed end points are found by simulating both
+       synthesized netlists, which lists them, and the equivalence check proves the patched top.
+     - equivalence check of the top's ECO, and counters run, case 35 (a read in flight when a clear is
+       taken)
+   * - DR-38
+     - The two new registers of the top run on ``cfg_clk``, whose only chain is 35, and a choice by location
+       could have put them on a ``core_clk`` chain or leaf.
+     - low
+     - New registers join a chain and a leaf net of their own clock: the top's two go on chain 35 and a
+       ``cfg_clk`` leaf, the partition's on its chain 5. The chain table in the integration notes gives the
+       new lengths.
+     - scan chain list and shift check of both ECO'd levels
+   * - DR-39
+     - The partition's cells-added target of 50 was the exact sum of its derivation, and a sentence of the
+       specification's Counter clear did not read.
+     - low
+     - Both added-cell targets carry a fifth as margin (60 and 220), set before any ECO result was read, and
+       the sentence is reworded.
+     - goals of both ECO sign-offs
