@@ -53,6 +53,29 @@ The constraints refer each port budget to the mean clock arrival at the level's 
 ``at_mean_arrival``, which they take from the SDC helper of the sign-off installation (``sdc.tcl``). A chip flow
 that times the block flat must source that file, or replace each port delay by the model's arcs.
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 adds the counter clear (Shiyan-IPP interface, section Counter clears) by an ECO on the routed
+layouts of release 1.1. ``make eco-handoff-port eco-handoff-top`` (and ``make signoff``) write its views into
+``build/eco/handoff/LEVEL/``, with the same files and manifest as above. For the chip team:
+
+* The pins, pin order, outline and abstract of both levels are those of release 1.1. The ECO's frozen check
+  finds no change of ports, pins, pin order, outline or the placement of any cell kept, and the abstract check
+  passes on the ECO'd views, so a floorplan built on the 1.1 abstract takes the 1.2 views unchanged.
+* The register map gains ``COUNTER_CLEAR`` at 0x018. Software that never writes it sees release 1.1, except
+  that a write to 0x018 is answered OKAY instead of SLVERR.
+* The timing views, netlist, SPEF and GDS are new, and the chip must be timed again with the 1.2 views. At SS,
+  the arcs that moved by more than 2 ps in some table entry are those of pins whose paths reach the changed
+  logic. In the partition these are the hold checks of ``upd_in_addr`` (up to 145 ps, through the new
+  decode), ``rst_n`` (38 ps), ``upd_in_valid``, ``upd_in_op``, ``sts_in_data`` and ``xbr_ready``, and the
+  clock-to-output of ``upd_out_data`` (23 ps). At the top they are the AXI4-Lite pins, most of all the
+  clock-to-output of ``axi_awready`` and ``axi_wready`` (up to 101 ps) and the hold of ``axi_wvalid`` (74 ps),
+  with the resets, ``scan_in``, ``scan_out`` and the ``xbrN_ready`` holds by less. The model check compares the
+  1.2 views with the routed netlists as it does for 1.1.
+* The partition's chain 5 gains one register (754 flops), and the top's ``cfg_clk`` chain 35 gains two (204
+  flops). The chain lists in the hand-off give the new order.
+
 Outline and pins
 ----------------
 
