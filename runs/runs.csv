@@ -52,3 +52,7 @@ clock-tree-top-second,d70b267,shiyan_ipp,route,-34.2,-1470.9,9.9,0,0,2276.6,2040
 backdoor-trial,dbcae06,shiyan_ipp,bench,,,,,,,,a bench that loads a counter by hierarchy fails the sign-off's design check (bench/inside); the counter wrap became an own check (29b4005)
 ci-1.1,d3d2691,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME passed in 1008 s (also at 411585e in 1008 s)
 backdoor-retry,6e1e7a0,shiyan_ipp,bench,,,,,,,,the counter_wrap wrapper as the sign-off bench with signoff 1.6d: design fails bench/inside (4 places in the wrapper) while the bench itself passes; the 'counter-wrap tool:' row stays
+eco-layout-port,5e5e2ca,ipp_port_eco,eco,36.2,0,11.9,0,0,4017.2,,ECO on the routed 1.1 partition; sign-off without the bench (ipp_port_eco.layout): 20 checks pass; 21 cells added, 0 removed, 50 nets rerouted
+eco-layout-top,5e5e2ca,shiyan_ipp_eco,eco,39.4,0,10.6,0,0,2078.3,,ECO on the routed 1.1 top with the ECO'd partition; sign-off without the bench (shiyan_ipp_eco.layout): 19 checks pass; 213 cells added, 86 removed, 409 nets rerouted
+tb-first,e52867c,both,bench,,,,,,,,the first ECO testbench allowed a gap of 3 or 5 cycles in case 33; the interface then fixed 5 (0ea73e7) and the case was made exact (1631609)
+record-1.2,e52867c,both,signoff,,,,,,,,--record runs of the ECO configurations: ipp_port_eco whole (SIGNOFF PASS, 29 checks), shiyan_ipp_eco bench size placement routing slack exceptions constrained and then power after the partition's pass (476.66 mW)

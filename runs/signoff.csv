@@ -19,6 +19,26 @@ ipp_port,setup_slack_ns,0.042073
 ipp_port,synth_cells,17120
 ipp_port,timed_endpoints,28818
 ipp_port,wire_length_um,283401
+ipp_port_eco,bench_capacity_pct,100
+ipp_port_eco,bench_data_gbps,272
+ipp_port_eco,bench_inserts,150
+ipp_port_eco,bench_latency_max_cycles,9
+ipp_port_eco,bench_lookup_mlps,354.17
+ipp_port_eco,bench_one_vl_gbps,272
+ipp_port_eco,bench_window_end_ns,13648
+ipp_port_eco,bench_window_start_ns,122
+ipp_port_eco,cell_area_um2,4017.17
+ipp_port_eco,core_area_um2,18428.2
+ipp_port_eco,die_area_um2,19050.6
+ipp_port_eco,excepted_endpoints,0
+ipp_port_eco,exceptions,2
+ipp_port_eco,hold_slack_ns,0.011929
+ipp_port_eco,period_ns,0.941176
+ipp_port_eco,power_mw,115.477
+ipp_port_eco,setup_slack_ns,0.036244
+ipp_port_eco,synth_cells,17093
+ipp_port_eco,timed_endpoints,28822
+ipp_port_eco,wire_length_um,283890
 shiyan_ipp,bench_capacity_pct,100
 shiyan_ipp,bench_data_gbps,272
 shiyan_ipp,bench_inserts,150
@@ -39,3 +59,23 @@ shiyan_ipp,setup_slack_ns,0.049589
 shiyan_ipp,synth_cells,11270
 shiyan_ipp,timed_endpoints,17524
 shiyan_ipp,wire_length_um,186081
+shiyan_ipp_eco,bench_capacity_pct,100
+shiyan_ipp_eco,bench_data_gbps,272
+shiyan_ipp_eco,bench_inserts,150
+shiyan_ipp_eco,bench_latency_max_cycles,9
+shiyan_ipp_eco,bench_lookup_mlps,354.17
+shiyan_ipp_eco,bench_one_vl_gbps,272
+shiyan_ipp_eco,bench_window_end_ns,13648
+shiyan_ipp_eco,bench_window_start_ns,122
+shiyan_ipp_eco,cell_area_um2,2078.35
+shiyan_ipp_eco,core_area_um2,101677
+shiyan_ipp_eco,die_area_um2,103196
+shiyan_ipp_eco,excepted_endpoints,0
+shiyan_ipp_eco,exceptions,4
+shiyan_ipp_eco,hold_slack_ns,0.010614
+shiyan_ipp_eco,period_ns,0.941176
+shiyan_ipp_eco,power_mw,476.661
+shiyan_ipp_eco,setup_slack_ns,0.039432
+shiyan_ipp_eco,synth_cells,11200
+shiyan_ipp_eco,timed_endpoints,17532
+shiyan_ipp_eco,wire_length_um,187026
