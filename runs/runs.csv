@@ -56,3 +56,4 @@ eco-layout-port,5e5e2ca,ipp_port_eco,eco,36.2,0,11.9,0,0,4017.2,,ECO on the rout
 eco-layout-top,5e5e2ca,shiyan_ipp_eco,eco,39.4,0,10.6,0,0,2078.3,,ECO on the routed 1.1 top with the ECO'd partition; sign-off without the bench (shiyan_ipp_eco.layout): 19 checks pass; 213 cells added, 86 removed, 409 nets rerouted
 tb-first,e52867c,both,bench,,,,,,,,the first ECO testbench allowed a gap of 3 or 5 cycles in case 33; the interface then fixed 5 (0ea73e7) and the case was made exact (1631609)
 record-1.2,e52867c,both,signoff,,,,,,,,--record runs of the ECO configurations: ipp_port_eco whole (SIGNOFF PASS, 29 checks), shiyan_ipp_eco bench size placement routing slack exceptions constrained and then power after the partition's pass (476.66 mW)
+release-1.2-first,fedee72,shiyan_ipp,pdn,,,,,,,,release run stopped at the top's power grid stage: its check of the bump sites reads signoff/shiyan_ipp.toml and the sites had moved to the shared part of the configuration; moved back in 37d4697
