@@ -57,3 +57,5 @@ eco-layout-top,5e5e2ca,shiyan_ipp_eco,eco,39.4,0,10.6,0,0,2078.3,,ECO on the rou
 tb-first,e52867c,both,bench,,,,,,,,the first ECO testbench allowed a gap of 3 or 5 cycles in case 33; the interface then fixed 5 (0ea73e7) and the case was made exact (1631609)
 record-1.2,e52867c,both,signoff,,,,,,,,--record runs of the ECO configurations: ipp_port_eco whole (SIGNOFF PASS, 29 checks), shiyan_ipp_eco bench size placement routing slack exceptions constrained and then power after the partition's pass (476.66 mW)
 release-1.2-first,fedee72,shiyan_ipp,pdn,,,,,,,,release run stopped at the top's power grid stage: its check of the bump sites reads signoff/shiyan_ipp.toml and the sites had moved to the shared part of the configuration; moved back in 37d4697
+eco-cases-fail,e52867c,shiyan_ipp_eco,bench,,,,,,,,make eco-bench-cases-fail on the ECO copy: cases 28 and 30 to 40 pass on the clean copy and each fails alone on its RTL fault (51 min; case 37 through the RTL's assertion)
+ci-1.2,97fdad0,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME passed in 1091 s (niced beside the release run), with lock design and bench of both ECO configurations
