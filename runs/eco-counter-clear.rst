@@ -129,6 +129,44 @@ Picture
 ``make eco-picture`` draws the partition's region around its 21 new cells from the ECO's final DEF, with only
 the wires of the 42 nets they touch and without straps, fill and routing obstructions.
 
+Release run
+-----------
+
+Run release-1.2 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit 97fdad0 in a project
+folder, with an empty ``build/`` and an empty ``HOME``. It took 126 minutes and ended ``make signoff: no
+sign-off run failed and every own check passed``. Its ECO netlists equal those of the runs above. The record
+that it compares with was written first by ``--record`` runs of the ECO configurations (run record-1.2: the
+partition whole, then the top by groups, its power after the partition's pass). A first release run at
+fedee72 stopped at the top's power grid stage, whose check of the bump sites reads ``signoff/shiyan_ipp.toml``
+after they had moved to the shared part of the configuration; they moved back in 37d4697.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration or check
+     - verdict
+     - figures
+   * - ``ipp_port``, ``shiyan_ipp``
+     - SIGNOFF PASS (release), 29 and 30 checks
+     - as release 1.1
+   * - ``ipp_port_eco``
+     - SIGNOFF PASS (release), 30 checks
+     - setup +36.2 ps, hold +11.9 ps, IR 0.42% (2.9 mV), 115.5 mW, coverage 100% and 100%, mutants 28 of
+       30 and 17 of 20, record 20 of 20
+   * - ``shiyan_ipp_eco``
+     - SIGNOFF PASS (release), 31 checks
+     - setup +39.4 ps, hold +10.6 ps, IR 1.79% (12.6 mV) at 476.7 mW, coverage 99.1% and 98.5%, mutants 27
+       of 30 and 19 of 20, levels, 13 goals, record 22 of 22
+   * - own checks of release 1.1, with failing cases
+     - PASS, 21 targets
+     - as release 1.1
+   * - own checks of the ECO
+     - PASS, 10 targets
+     - flat setup +21.3 ps at SS and hold +11.6 ps at FF; 7,026 and 2,444 clock pins within 75 ps; SLVT
+       2.87% and 3.13%; chains as listed (36 at the top, 26,124 flops); abstracts with nothing above M6 and
+       the 2,592 reserved M7 tracks open; 32 counters across bit 29 and above; model check 37 and 12
+       functional arcs flagged at the partition and the top
+
 Not done or not checked
 -----------------------
 
@@ -136,5 +174,6 @@ Not done or not checked
   input, and the router's pin-access trap (DRT-1231) never fired, so its handling is untested.
 * The place and repair stages time on estimated wires; only the route stage's extracted figures and the
   sign-off count.
+* The model check's 12 flagged functional arcs at the top (none in 1.1) have not been read.
 * The top's copied reset logic reads ``cfg_rst_n`` and ``test_mode`` at their ports, as the new netlist
   does, so ``test_mode`` gains loads beside its input buffer. The crossings and electrical checks pass on it.

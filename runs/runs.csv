@@ -59,3 +59,4 @@ record-1.2,e52867c,both,signoff,,,,,,,,--record runs of the ECO configurations: 
 release-1.2-first,fedee72,shiyan_ipp,pdn,,,,,,,,release run stopped at the top's power grid stage: its check of the bump sites reads signoff/shiyan_ipp.toml and the sites had moved to the shared part of the configuration; moved back in 37d4697
 eco-cases-fail,e52867c,shiyan_ipp_eco,bench,,,,,,,,make eco-bench-cases-fail on the ECO copy: cases 28 and 30 to 40 pass on the clean copy and each fails alone on its RTL fault (51 min; case 37 through the RTL's assertion)
 ci-1.2,97fdad0,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME passed in 1091 s (niced beside the release run), with lock design and bench of both ECO configurations
+release-1.2,97fdad0,both,signoff,36.2,0,10.6,0,0,,,make signoff SIGNOFF_FLAGS=--release on a clean clone with empty build and HOME: ipp_port ipp_port_eco shiyan_ipp shiyan_ipp_eco SIGNOFF PASS (release); every own check of both releases passes; 126 min (setup and hold figures are the ECO levels' worst)
