@@ -158,7 +158,7 @@ after they had moved to the shared part of the configuration; they moved back in
      - setup +39.4 ps, hold +10.6 ps, IR 1.79% (12.6 mV) at 476.7 mW, coverage 99.1% and 98.5%, mutants 27
        of 30 and 19 of 20, levels, 13 goals, record 22 of 22
    * - own checks of release 1.1, with failing cases
-     - PASS, 21 targets
+     - PASS, 20 targets
      - as release 1.1
    * - own checks of the ECO
      - PASS, 10 targets
