@@ -11,15 +11,8 @@ eco_cases_sources := $(ECO_DIR)/copy.done signoff/shiyan_ipp_eco.toml eco/cases.
 eco_case_test = $(if $(filter 28,$(1)),core_reset,counters)
 eco_case_patch = $(if $(filter 28,$(1)),tests/cases/bench_cases/case28.patch,eco/cases/case$(1).patch)
 
-# $(call eco_case_config,folder,plusargs): the design description and sign-off configuration of a copy whose RTL
-# is folder/rtl, with the ECO's bench
-define eco_case_config
-	$(PYTHON) -c 'import json, os, sys; d = json.load(open("$(ECO_DIR)/src/design.json")); \
-		d["files"] = [os.path.join(sys.argv[1], "rtl", os.path.basename(f)) if "/rtl/" in f else f for f in d["files"]]; \
-		d["bench"]["plusargs"] = sys.argv[2:]; json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=2)' \
-		$(1) $(2)
-	sed 's#^design = .*#design = "$(1)/design.json"#' signoff/shiyan_ipp_eco.toml > $(1)/shiyan_ipp.toml
-endef
+# the design description and sign-off configuration of a copy, with the ECO's bench
+eco_case_config = $(call case_copy_config,$(1),$(2),$(ECO_DIR)/src/design.json,signoff/shiyan_ipp_eco.toml)
 
 .PHONY: eco-bench-cases eco-bench-cases-fail
 eco-bench-cases: $(eco_cases_dir)/clean.passed

@@ -6,14 +6,16 @@ model_cases_tests := tests/cases/model_cases
 model_cases_sources := $(wildcard rtl/*.sv) tb/shiyan_ipp_tb.sv tb/ipp_ref_pkg.sv design.json signoff/shiyan_ipp.toml \
 	$(model_cases_tests)/cases.mk
 
-# $(call case_copy_config,folder,plusargs): a design description and sign-off configuration of the copy,
-# also used by the bench cases
+# $(call case_copy_config,folder,plusargs[,design description,configuration]): a design description and
+# sign-off configuration of the copy whose RTL is folder/rtl, made from design.json and signoff/shiyan_ipp.toml
+# unless others are named; also used by the bench cases and the ECO's cases
 define case_copy_config
-	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); \
-		d["files"] = [sys.argv[1] + "/" + f if f.startswith("rtl/") else f for f in d["files"]]; \
+	$(PYTHON) -c 'import json, os, sys; d = json.load(open("$(or $(3),design.json)")); \
+		d["files"] = [os.path.join(sys.argv[1], "rtl", os.path.basename(f)) if f.startswith("rtl/") or "/rtl/" in f \
+			else f for f in d["files"]]; \
 		d["bench"]["plusargs"] = sys.argv[2:]; json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=2)' \
 		$(1) $(2)
-	sed 's#^design = .*#design = "$(1)/design.json"#' signoff/shiyan_ipp.toml > $(1)/shiyan_ipp.toml
+	sed 's#^design = .*#design = "$(1)/design.json"#' $(or $(4),signoff/shiyan_ipp.toml) > $(1)/shiyan_ipp.toml
 endef
 
 .PHONY: model-cases model-cases-fail
