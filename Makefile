@@ -51,10 +51,11 @@ build/rtl/shiyan_ipp.files: design.json
 
 # tool steps
 -include eco/eco.mk
--include eco/cases.mk
 include $(wildcard tools/*.mk)
 -include model/model.mk
 -include tests/cases/model_cases/cases.mk
+# the ECO's case rules call the model cases' copy function as they are read
+-include eco/cases.mk
 -include tests/cases/bench_cases/cases.mk
 
 # sign-off
