@@ -1,4 +1,4 @@
-include = ["signoff/ipp_port.limits.toml", "signoff/ipp_port.common.toml"]
+include = ["signoff/ipp_port.limits.toml", "signoff/ipp_port.common.toml", "signoff/ipp_port.budgets.toml"]
 design = "designs/ipp_port.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/ipp_port.limits.toml", "signoff/ipp_port.common.toml"]
+include = ["signoff/ipp_port.limits.toml", "signoff/ipp_port.common.toml", "signoff/ipp_port.budgets.toml"]
 design = "build/eco/src/designs/ipp_port.json"
 
 # the counter clear of release 1.2, made by the partition's ECO script on the routed database of release 1.1;

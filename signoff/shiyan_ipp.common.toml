@@ -1,4 +1,5 @@
-# shared by the top's configurations: release 1.1 (shiyan_ipp) and the counter-clear ECO (shiyan_ipp_eco)
+# shared by the top's configurations: release 1.1 (shiyan_ipp), the counter-clear ECO (shiyan_ipp_eco) and
+# release 1.3 (shiyan_ipp_r13)
 
 # budgets of the ports that the specification leaves open
 [[timing.port]]
@@ -27,14 +28,6 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/shiyan_ipp.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shiyan_ipp.shift.sdc"]
 
 [[macro]]
 name = "fakeram7_256x256"
