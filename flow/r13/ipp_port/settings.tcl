@@ -1,0 +1,32 @@
+# Release 1.3 of the partition: release 1.2's settings, with those of its own stages below
+# (the specification, Release 1.3).
+source [file join [file dirname [file normalize [info script]]] .. .. ipp_port settings.tcl]
+
+# The tree buffers stop at BUFx12f below the root: the widest leaves of release 1.2 drove their registers at
+# 20 ps of slew, far under the 60 ps that the tree aims at.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+
+# memories clocked up to this far ahead of the registers' mean at the slow corner, with every clock slew that
+# a memory's tap touches under this figure, 15 ps under the constraints' limit, against which the routed
+# partition is held again
+set memory_clock_advance 60
+set memory_clock_slew 60
+set memory_clock_taps {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+
+# Setup and hold margins of each repair; an empty hold margin leaves hold alone in that stage. Hold is repaired
+# once, on the extracted wires of the routed partition, where the delays are those that sign-off reads: each
+# earlier repair, on wires that were estimated, left delay that the routed wires then did not need. Setup
+# keeps the 10 ps guard through every stage.
+set cts_setup_margin 15
+set cts_hold_margin {}
+set groute_setup_margin 12
+set groute_hold_margin {}
+set route_setup_margin 10
+set route_hold_margin 8
+# the delay cells of the hold repair by need, with their delay at the fast corner in ps
+set hold_need_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_need_delays {14 22 31 40}
+
+# Leakage recovery on the routed database keeps the slow corner's worst setup slack at or above this floor.
+set recovery_setup_floor 20

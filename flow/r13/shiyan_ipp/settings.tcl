@@ -1,0 +1,19 @@
+# Release 1.3 of the top: release 1.2's settings, with those of its own stages below
+# (the specification, Release 1.3).
+source [file join [file dirname [file normalize [info script]]] .. .. shiyan_ipp settings.tcl]
+
+# Setup and hold margins of each repair; an empty hold margin leaves hold alone in that stage. As in the
+# partition, hold is repaired once, on the extracted wires of the routed top, with one delay cell an endpoint
+# wherever one covers the shortfall.
+set cts_setup_margin 10
+set cts_hold_margin {}
+set groute_setup_margin 5
+set groute_hold_margin {}
+set route_setup_margin 0
+set route_hold_margin 8
+# the delay cells of the hold repair by need, with their delay at the fast corner in ps
+set hold_need_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_need_delays {14 22 31 40}
+
+# Leakage recovery on the routed database keeps the slow corner's worst setup slack at or above this floor.
+set recovery_setup_floor 20
