@@ -134,7 +134,19 @@ $recorder eval {
 set bad {}
 set commands 0
 set routed 0
-set scripts [lsort [concat [glob $flow_dir/$level/*.tcl] [glob $flow_dir/common/*.tcl]]]
+# the level's stage scripts and the shared ones, or the scripts that STAGE_SCRIPTS names, for a release whose
+# stages come from more than one folder
+if {[info exists ::env(STAGE_SCRIPTS)] && $::env(STAGE_SCRIPTS) ne ""} {
+  set scripts [lsort [regexp -all -inline {\S+} $::env(STAGE_SCRIPTS)]]
+  foreach script $scripts {
+    if {![file exists $script]} {
+      lappend bad "$script: no such stage script"
+    }
+  }
+  set scripts [lsearch -all -inline -not -exact [lmap script $scripts {expr {[file exists $script] ? $script : ""}}] ""]
+} else {
+  set scripts [lsort [concat [glob $flow_dir/$level/*.tcl] [glob $flow_dir/common/*.tcl]]]
+}
 foreach script $scripts {
   set channel [open $script]
   set text [string map {"\\\n" " "} [read $channel]]

@@ -1,16 +1,22 @@
 source [file join [file dirname [info script]] timing_setup.tcl]
 set label "$::env(DESIGN) $mode $corner"
 
-# limits that the constraints set on clock paths
-set channel [open $::env(SDC_FILE)]
-set text [string map {"\\\n" " "} [read $channel]]
-close $channel
-set lines {}
-foreach line [split $text "\n"] {
-  if {[regexp {^\s*set_max_transition\s} $line] && [string match *-clock_path* $line]} {
-    lappend lines $line
+# limits that the constraints set on clock paths, in the file and in the project's constraints that it sources
+proc clock_limit_lines {file} {
+  set channel [open $file]
+  set text [string map {"\\\n" " "} [read $channel]]
+  close $channel
+  set lines {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*source\s+(constraints/\S+)\s*$} $line -> inner]} {
+      lappend lines {*}[clock_limit_lines $inner]
+    } elseif {[regexp {^\s*set_max_transition\s} $line] && [string match *-clock_path* $line]} {
+      lappend lines $line
+    }
   }
+  return $lines
 }
+set lines [clock_limit_lines $::env(SDC_FILE)]
 if {![llength $lines]} {
   puts "FAIL clock-slew $label: the constraints set no slew limit on clock paths"
   exit 1

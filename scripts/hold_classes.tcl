@@ -84,10 +84,17 @@ proc loads_of {inst} {
   return [dict keys $kinds]
 }
 
+# A hold cell is an instance that a hold repair added: named holdN by the router's repair, hold_needN by release
+# 1.3's repair by need or eco_holdN by release 1.2's ECO, or any other instance of the kit's delay cells.
+proc hold_cell {inst} {
+  return [expr {[regexp {^(eco_)?hold(_need)?[0-9]*$} [$inst getName]] ||
+    [string match HB* [[$inst getMaster] getName]]}]
+}
+
 set classes {}
 set total 0
 foreach inst [$block getInsts] {
-  if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {![hold_cell $inst]} {
     continue
   }
   incr total
@@ -114,3 +121,11 @@ dict for {class count} $classes {
   puts [format "hold cells: %-30s %5d" $class $count]
 }
 puts "hold cells: total $total"
+
+# With HOLD_CELLS_MAX set, more hold cells than that is a failure.
+if {[info exists ::env(HOLD_CELLS_MAX)] && $::env(HOLD_CELLS_MAX) ne ""} {
+  if {$total > $::env(HOLD_CELLS_MAX)} {
+    error "hold cells: $total, over the target of $::env(HOLD_CELLS_MAX)"
+  }
+  puts "hold cells: $total, within the target of $::env(HOLD_CELLS_MAX)"
+}
