@@ -7,14 +7,15 @@ equiv_libs = $(sort $(wildcard $(abspath $(PLATFORM_DIR))/lib/NLDM/asap7sc7p5t_*
 equiv_real_libs = $(foreach lib,$(equiv_libs),$(shell readlink -f $(lib)))
 scan_outputs := scan_out
 
-# $(call equiv_job,folder,netlist): the reference and a copy of the netlist without the scan outputs,
-# which only the stitched chains drive, and the job that compares one with the other
+# $(call equiv_job,folder,netlist[,source list,synthesis stages]): the reference and a copy of the netlist
+# without the scan outputs, which only the stitched chains drive, and the job that compares one with the
+# other; the frozen RTL and its synthesis unless another source list and stages folder are given
 define equiv_job
 	rm -rf $(1) && mkdir -p $(1)/in
 	gatesyn ref --top ipp_port $(addprefix --lib ,$(equiv_real_libs)) $(addprefix --remove-port ,$(scan_outputs)) \
-		--findings $(1)/in/ref.findings --threads 4 -o $(1)/in/ref.v -f build/rtl/ipp_port.files > $(1)/ref.log 2>&1
+		--findings $(1)/in/ref.findings --threads 4 -o $(1)/in/ref.v -f $(or $(3),build/rtl/ipp_port.files) > $(1)/ref.log 2>&1
 	$(PYTHON) tools/drop_outputs.py $(2) $(1)/in/net.v ipp_port $(scan_outputs)
-	cp -r build/synth/ipp_port/stages $(1)/in/stages
+	cp -r $(or $(4),build/synth/ipp_port/stages) $(1)/in/stages
 	printf '%s\n' \
 		"input_paths:" \
 		"  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -60,3 +61,10 @@ equiv-fails: $$(PORT_NETLIST) build/rtl/ipp_port.files
 	! cmp -s $(equiv_root)/ipp_port.damaged/net.v.before $(equiv_root)/ipp_port.damaged/in/net.v
 	cd $(equiv_root)/ipp_port.damaged && { eqcheck --config job.yaml > run.log 2>&1 && status=0 || status=$$?; } \
 		&& grep Verdict run.log && test $$status -eq 1
+
+# release 1.3's placed partition against release 1.2's RTL, the ECO's copy
+.PHONY: r13-equiv-placed
+r13-equiv-placed: $$(R13_PORT_LAYOUT)/4_place.v $$(R13_PORT_NETLIST)
+	$(call equiv_job,$(equiv_root)/ipp_port_r13.placed,$(R13_PORT_LAYOUT)/4_place.v,$(ECO_DIR)/synth/ipp_port/ipp_port.files,$(ECO_DIR)/synth/ipp_port/stages)
+	$(call equiv_run,$(equiv_root)/ipp_port_r13.placed)
+	grep Verdict $(equiv_root)/ipp_port_r13.placed/run.log

@@ -112,10 +112,16 @@ UTILIZATION_SKIP ?=
 check_floorplan = PLATFORM_DIR=$(PLATFORM_DIR) UTILIZATION_SKIP="$(UTILIZATION_SKIP)" \
 	openroad -no_splash -exit scripts/check_floorplan.tcl
 check-floorplan: check-floorplan-port check-floorplan-top
+# a release whose stages come from more than one folder names its stage scripts and settings folder
+FLOORPLAN_PORT_STAGES ?=
+FLOORPLAN_TOP_STAGES ?=
+FLOORPLAN_FLOW_DIR ?= flow
 check-floorplan-port: $(FLOORPLAN_PORT_DEF)
-	LEVEL=ipp_port DEF_FILE=$(FLOORPLAN_PORT_DEF) $(check_floorplan)
+	LEVEL=ipp_port DEF_FILE=$(FLOORPLAN_PORT_DEF) FLOW_DIR=$(FLOORPLAN_FLOW_DIR) STAGE_SCRIPTS="$(FLOORPLAN_PORT_STAGES)" \
+		$(check_floorplan)
 check-floorplan-top: $(FLOORPLAN_TOP_DEF) $(FLOORPLAN_PORT_LEF)
-	LEVEL=shiyan_ipp DEF_FILE=$(FLOORPLAN_TOP_DEF) EXTRA_LEF=$(FLOORPLAN_PORT_LEF) $(check_floorplan)
+	LEVEL=shiyan_ipp DEF_FILE=$(FLOORPLAN_TOP_DEF) EXTRA_LEF=$(FLOORPLAN_PORT_LEF) FLOW_DIR=$(FLOORPLAN_FLOW_DIR) \
+		STAGE_SCRIPTS="$(FLOORPLAN_TOP_STAGES)" $(check_floorplan)
 
 # The check runs once on each wrong setting, stage script or placement and must fail on that item. The settings
 # items need no placed design, so the top's are run without one: the run then fails as a whole, and only the item

@@ -13,7 +13,8 @@ route_common := flow/common/setup.tcl flow/common/report.tcl flow/common/route_s
 
 .PHONY: hold-classes route route-port route-top cts-port cts-top routed-port routed-top gds-port gds-top handoff handoff-port \
 	handoff-top route-checks route-checks-fail flat-timing clock-slew slvt-share m7-tracks flat-timing-fails \
-	clock-slew-fails slvt-share-fails m7-tracks-fails check-abstract check-abstract-fails model-check
+	clock-slew-fails slvt-share-fails m7-tracks-fails check-abstract check-abstract-fails model-check \
+	model-check-fails hold-classes-fails
 route: route-port route-top
 cts-port: $(PORT_LAYOUT)/5_cts.odb
 routed-port: $(PORT_LAYOUT)/6_2_route.odb
@@ -156,6 +157,9 @@ CHECK_TOP_LAYOUT ?= $(TOP_LAYOUT)
 CHECK_PORT_VIEWS ?= $(PORT_VIEWS)
 CHECK_TOP_VIEWS ?= $(TOP_VIEWS)
 CHECK_PORT_LEF ?= $(PORT_LEF)
+# the constraints of each level, without the mode and extension
+CHECK_PORT_SDC ?= constraints/ipp_port
+CHECK_TOP_SDC ?= constraints/shiyan_ipp
 CHECK_CORNERS := slow typical fast
 CHECK_MODES := func shift
 check_env = PLATFORM_DIR=$(PLATFORM_DIR)
@@ -176,7 +180,7 @@ flat-timing: $(final_views)
 	@mkdir -p $(CHECKS)
 	@failed=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
 		log=$(CHECKS)/flat_$${mode}_$$corner.log; \
-		$(call flat_timing,$$mode,$$corner,constraints/shiyan_ipp.$$mode.sdc,$$log) || failed=1; \
+		$(call flat_timing,$$mode,$$corner,$(CHECK_TOP_SDC).$$mode.sdc,$$log) || failed=1; \
 		grep -E '^(PASS|FAIL)' $$log || { echo "FAIL flat-timing $$mode $$corner: no verdict, see $$log"; failed=1; }; \
 	done; done; exit $$failed
 flat-timing-fails: $(final_views)
@@ -200,10 +204,10 @@ clock-slew: $(final_views) $(CHECK_PORT_VIEWS)/ipp_port_slow.lib
 	@mkdir -p $(CHECKS)
 	@failed=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
 		log=$(CHECKS)/slew_ipp_port_$${mode}_$$corner.log; \
-		$(call clock_slew,ipp_port,$$mode,$$corner,constraints/ipp_port.$$mode.sdc,$$log) || failed=1; \
+		$(call clock_slew,ipp_port,$$mode,$$corner,$(CHECK_PORT_SDC).$$mode.sdc,$$log) || failed=1; \
 		grep -E '^(PASS|FAIL)' $$log || { echo "FAIL clock-slew ipp_port $$mode $$corner: no verdict"; failed=1; }; \
 		log=$(CHECKS)/slew_shiyan_ipp_$${mode}_$$corner.log; \
-		$(call clock_slew,shiyan_ipp,$$mode,$$corner,constraints/shiyan_ipp.$$mode.sdc,$$log,$(CHECK_PORT_VIEWS)/ipp_port_$$corner.lib) \
+		$(call clock_slew,shiyan_ipp,$$mode,$$corner,$(CHECK_TOP_SDC).$$mode.sdc,$$log,$(CHECK_PORT_VIEWS)/ipp_port_$$corner.lib) \
 			|| failed=1; \
 		grep -E '^(PASS|FAIL)' $$log || { echo "FAIL clock-slew shiyan_ipp $$mode $$corner: no verdict"; failed=1; }; \
 	done; done; exit $$failed
@@ -286,26 +290,86 @@ check-abstract-fails: $(CHECK_TOP_VIEWS)/shiyan_ipp.lef $(CHECK_TOP_LAYOUT)/fina
 	@echo "PASS: the abstract check refused a bloated abstract, a moved pin, a pin on another layer, a missing supply pin and an M7 polygon that it cannot read"
 
 # each level's timing views of both modes against its routed netlist and parasitics, one corner a timing
-# session, the partition first; MODEL_SOURCE names the layout where the hand-off manifest does not
+# session, the partition first; MODEL_SOURCE names the layout where the hand-off manifest does not. Every view
+# is checked even after one has failed, so that one run gives every verdict.
 model_check = $(check_env) $(PYTHON) scripts/model_check.py --out $(CHECKS)/model_check \
 	$(if $(MODEL_SOURCE),--source "$(MODEL_SOURCE)")
 model-check: $(CHECK_PORT_VIEWS)/ipp_port_slow.lib $(CHECK_PORT_VIEWS)/ipp_port_shift_slow.lib \
 		$(CHECK_TOP_VIEWS)/shiyan_ipp_slow.lib $(CHECK_TOP_VIEWS)/shiyan_ipp_shift_slow.lib $(final_views)
+	status=0; \
 	$(model_check) --level ipp_port --mode func --views $(CHECK_PORT_VIEWS) --netlist $(CHECK_PORT_LAYOUT)/final.v \
-		--spef $(CHECK_PORT_LAYOUT)/final.spef
+		--spef $(CHECK_PORT_LAYOUT)/final.spef || status=1; \
 	$(model_check) --level ipp_port --mode shift --views $(CHECK_PORT_VIEWS) --netlist $(CHECK_PORT_LAYOUT)/final.v \
-		--spef $(CHECK_PORT_LAYOUT)/final.spef
+		--spef $(CHECK_PORT_LAYOUT)/final.spef || status=1; \
 	$(model_check) --level shiyan_ipp --mode func --views $(CHECK_TOP_VIEWS) --netlist $(CHECK_TOP_LAYOUT)/final.v \
-		--spef $(CHECK_TOP_LAYOUT)/final.spef --extra-liberty $(CHECK_PORT_VIEWS)/ipp_port_CORNER.lib
+		--spef $(CHECK_TOP_LAYOUT)/final.spef --extra-liberty $(CHECK_PORT_VIEWS)/ipp_port_CORNER.lib \
+		|| status=1; \
 	$(model_check) --level shiyan_ipp --mode shift --views $(CHECK_TOP_VIEWS) --netlist $(CHECK_TOP_LAYOUT)/final.v \
-		--spef $(CHECK_TOP_LAYOUT)/final.spef --extra-liberty $(CHECK_PORT_VIEWS)/ipp_port_shift_CORNER.lib
+		--spef $(CHECK_TOP_LAYOUT)/final.spef --extra-liberty $(CHECK_PORT_VIEWS)/ipp_port_shift_CORNER.lib \
+		|| status=1; \
+	exit $$status
 
-# hold cells of each routed level by the class of path that they delay, read by laypnr from the final database
+# The model check on the partition's slow functional view with one arc changed at a time. Made optimistic by
+# 20 ps (a smaller setup, a later earliest clock-to-output, a longer insertion), left out or cut short, the arc
+# must fail the check and be named; made pessimistic by 20 ps, it must pass and be listed. One timing session
+# serves all.
+model_cases := $(CHECKS)/model_check_cases
+model_case_check = $(check_env) $(PYTHON) scripts/model_check.py --out $(model_cases)/session --level ipp_port \
+	--mode func --corner slow --netlist $(CHECK_PORT_LAYOUT)/final.v --spef $(CHECK_PORT_LAYOUT)/final.spef
+# $(call model_case,case,pin,arc,change)
+model_case = mkdir -p $(model_cases)/$(1) && cp $(CHECK_PORT_VIEWS)/views.sdc $(model_cases)/$(1)/ && \
+	$(if $(2),$(PYTHON) tests/cases/model_check/edit_arc.py $(CHECK_PORT_VIEWS)/ipp_port_slow.lib \
+		$(model_cases)/$(1)/ipp_port_slow.lib $(2) $(3) $(4),true)
+# $(call model_case_run,case,options)
+model_case_run = $(model_case_check) --views $(model_cases)/$(1) --source "case $(1)" $(2) \
+	> $(model_cases)/$(1).log 2>&1
+# $(call model_case_fails,case,options,expected line)
+model_case_fails = if $(call model_case_run,$(1),$(2)); then echo "the model check passed case $(1)"; exit 1; fi; \
+	grep '^FAIL model-check' $(model_cases)/$(1).log && grep -F -- '$(3)' $(model_cases)/$(1).log
+# $(call model_case_passes,case,expected line)
+model_case_passes = $(call model_case_run,$(1),--reuse) || { tail -5 $(model_cases)/$(1).log; exit 1; }; \
+	grep '^PASS model-check' $(model_cases)/$(1).log && grep -F -- '$(2)' $(model_cases)/$(1).log
+model-check-fails: $(CHECK_PORT_VIEWS)/ipp_port_slow.lib $(CHECK_PORT_VIEWS)/views.sdc $(CHECK_PORT_LAYOUT)/final.v \
+		$(CHECK_PORT_LAYOUT)/final.spef
+	rm -rf $(model_cases)
+	$(call model_case,smaller_setup,lnk_valid,setup,-20)
+	$(call model_case_fails,smaller_setup,,optimistic lnk_valid setup)
+	$(call model_case,later_early_output,crd_valid,clock-to-output-min,20)
+	$(call model_case_fails,later_early_output,--reuse,optimistic crd_valid clock to output min)
+	$(call model_case,longer_insertion,core_clk,insertion-max,20)
+	$(call model_case_fails,longer_insertion,--reuse,optimistic core_clk insertion max)
+	$(call model_case,no_hold,lnk_valid,hold,drop)
+	$(call model_case_fails,no_hold,--reuse,only in the netlist: lnk_valid hold)
+	$(call model_case,short_table,lnk_valid,setup,cut)
+	$(call model_case_fails,short_table,--reuse,unread in ipp_port_slow.lib: lnk_valid: setup_rising rise_constraint)
+	$(call model_case,no_view)
+	$(call model_case_fails,no_view,--reuse,no $(model_cases)/no_view/ipp_port_slow.lib)
+	$(call model_case,larger_setup,lnk_valid,setup,20)
+	$(call model_case_passes,larger_setup,pessimistic lnk_valid setup)
+	$(call model_case,earlier_early_output,crd_valid,clock-to-output-min,-20)
+	$(call model_case_passes,earlier_early_output,pessimistic crd_valid clock to output min)
+	@echo "PASS: the model check failed a smaller setup, a later earliest clock-to-output, a longer insertion," \
+		"a missing arc, a table shorter than its template and a missing view, and passed and listed a larger" \
+		"setup and an earlier earliest clock-to-output"
+
+# hold cells of each routed level by the class of path that they delay, read by laypnr from the final database;
+# with HOLD_PORT_MAX or HOLD_TOP_MAX set, a level with more hold cells fails
+HOLD_PORT_MAX ?=
+HOLD_TOP_MAX ?=
 hold-classes: $(CHECK_PORT_LAYOUT)/final.odb $(CHECK_TOP_LAYOUT)/final.odb
 	@mkdir -p $(CHECKS)
 	for level in ipp_port shiyan_ipp; do \
-		layout=$(CHECK_TOP_LAYOUT); if [ $$level = ipp_port ]; then layout=$(CHECK_PORT_LAYOUT); fi; \
-		ODB_FILE=$$layout/final.odb $(ROUTE_TOOL) -no_splash -exit scripts/hold_classes.tcl \
+		layout=$(CHECK_TOP_LAYOUT); most="$(HOLD_TOP_MAX)"; \
+		if [ $$level = ipp_port ]; then layout=$(CHECK_PORT_LAYOUT); most="$(HOLD_PORT_MAX)"; fi; \
+		ODB_FILE=$$layout/final.odb HOLD_CELLS_MAX=$$most $(ROUTE_TOOL) -no_splash -exit scripts/hold_classes.tcl \
 			> $(CHECKS)/hold_classes_$$level.log 2>&1 || { tail -20 $(CHECKS)/hold_classes_$$level.log; exit 1; }; \
 		grep '^hold cells:' $(CHECKS)/hold_classes_$$level.log | sed "s/^/$$level /"; \
 	done
+
+# the count must fail on release 1.1's routed partition against a target of half its hold cells
+hold-classes-fails: $(PORT_LAYOUT)/final.odb
+	@mkdir -p $(CHECKS)
+	if ODB_FILE=$(PORT_LAYOUT)/final.odb HOLD_CELLS_MAX=1815 $(ROUTE_TOOL) -no_splash -exit scripts/hold_classes.tcl \
+		> $(CHECKS)/hold_classes_fails.log 2>&1; then echo "the hold cell count passed over its target"; exit 1; fi
+	grep -E '^Error: .*hold cells: [0-9]+, over the target of 1815' $(CHECKS)/hold_classes_fails.log
+	@echo "PASS: the hold cell count refused release 1.1's partition against a target of 1815" 
