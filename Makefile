@@ -52,6 +52,7 @@ build/rtl/shiyan_ipp.files: design.json
 # tool steps
 -include eco/eco.mk
 include $(wildcard tools/*.mk)
+include scripts/recovery.mk
 -include model/model.mk
 -include tests/cases/model_cases/cases.mk
 # the ECO's case rules call the model cases' copy function as they are read
@@ -99,8 +100,51 @@ eco_check_variables = CHECK_PORT_LAYOUT=$(eco_check_layout)/ipp_port CHECK_TOP_L
 $(addsuffix -eco,$(ECO_CHECKS)): %-eco:
 	$(MAKE) --no-print-directory $* $(eco_check_variables)
 
-# Every level is built to GDS, then signed off whole, the partition first because the top's levels check reads
-# its run. The frozen levels and the ECO's then go on side by side, each chain at -j 4: the ECO is built on the
+# Release 1.3, which `make signoff` signs off: the frozen levels, whose databases the own checks' failing cases
+# edit, and release 1.3's levels are built, then release 1.3's two configurations are signed off, the partition
+# first, and every own check runs on release 1.3's levels, with its failing case. Every check runs even after a
+# failure, so that one run lists every miss.
+R13_SIGNOFF_BUILD := platform synth place-port route-port handoff-port place-top route-top handoff-top eco-synth \
+	r13-port r13-handoff-port r13-top r13-handoff-top
+R13_SIGNOFF_LEVELS := ipp_port_r13 shiyan_ipp_r13
+R13_CHECKS := flat-timing clock-slew slvt-share m7-tracks scan-shift four-state check-floorplan check-abstract counter-wrap \
+	model-check hold-classes
+R13_FAILING_CASES := clock-stop-fails flat-timing-fails clock-slew-fails slvt-share-fails m7-tracks-fails scan-shift-fails \
+	four-state-fails check-floorplan-fails check-floorplan-final-fails check-abstract-fails counter-wrap-fails \
+	model-check-fails hold-classes-fails
+R13_SIGNOFF_CHECKS := $(addsuffix -r13,$(R13_CHECKS)) $(R13_FAILING_CASES)
+r13_check_dir ?= $(R13_DIR)/checks
+r13_check_variables = CHECK_PORT_LAYOUT=$(R13_PORT_LAYOUT) CHECK_TOP_LAYOUT=$(R13_TOP_LAYOUT) \
+	CHECK_PORT_VIEWS=$(R13_PORT_VIEWS) CHECK_TOP_VIEWS=$(R13_TOP_VIEWS) CHECK_PORT_LEF=$(R13_PORT_LAYOUT)/ipp_port.lef \
+	FLOORPLAN_PORT_DEF=$(R13_PORT_LAYOUT)/4_place.def FLOORPLAN_TOP_DEF=$(R13_TOP_LAYOUT)/4_place.def \
+	FLOORPLAN_PORT_LEF=$(R13_PORT_LAYOUT)/ipp_port.lef FLOORPLAN_FLOW_DIR=flow/r13 \
+	FLOORPLAN_PORT_STAGES="$(r13_port_stage_scripts)" FLOORPLAN_TOP_STAGES="$(r13_top_stage_scripts)" \
+	PORT_SYNTH_NETLIST=$(ECO_DIR)/synth/ipp_port/ipp_port.v TOP_SYNTH_NETLIST=$(ECO_DIR)/synth/shiyan_ipp/shiyan_ipp.v \
+	COUNTER_WRAP_DESIGN=$(ECO_DIR)/src/design.json COUNTER_WRAP_FILES=$(ECO_DIR)/rtl/shiyan_ipp.files \
+	COUNTER_WRAP_BENCH=$(ECO_DIR)/src/tb CHECKS=$(r13_check_dir)/route VERIFY_DIR=$(r13_check_dir)/verify \
+	HOLD_PORT_MAX=$(R13_PORT_HOLD_MAX) HOLD_TOP_MAX=$(R13_TOP_HOLD_MAX) CHECK_PORT_SDC=constraints/ipp_port_r13 \
+	CHECK_TOP_SDC=constraints/shiyan_ipp_r13
+.PHONY: $(addsuffix -r13,$(R13_CHECKS))
+$(addsuffix -r13,$(R13_CHECKS)): %-r13:
+	$(MAKE) --no-print-directory $* $(r13_check_variables)
+
+r13_verdicts = $(signoff_dir)/own_checks_r13.txt
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory steps STEPS="$(R13_SIGNOFF_BUILD)"
+	@mkdir -p $(signoff_dir)
+	@rm -f $(signoff_failed) $(r13_verdicts)
+	@$(call signoff_runs,$(R13_SIGNOFF_LEVELS))
+	@$(call own_checks,$(R13_SIGNOFF_CHECKS),$(r13_verdicts))
+	@for level in $(R13_SIGNOFF_LEVELS); do \
+		echo "$$level: $$(tail -1 $(signoff_dir)/$$level.log 2>/dev/null || echo 'no sign-off log')"; \
+	done
+	@cat $(r13_verdicts) 2>/dev/null || true
+	@if [ -s $(signoff_failed) ]; then echo "FAIL make signoff:" $$(cat $(signoff_failed)); exit 1; fi
+	@echo "make signoff: no sign-off run failed and every own check passed"
+
+# Releases 1.1 and 1.2: every level is built to GDS, then signed off whole, the partition first because the top's
+# levels check reads its run. The frozen levels and the ECO's then go on side by side, each chain at -j 4: the ECO is built on the
 # frozen databases, and each chain signs off its two levels and runs its own checks. Every check runs even
 # after a failure, so that one run lists every miss, and the output of each is kept in build/signoff/.
 SIGNOFF_BUILD := platform synth place-port route-port handoff-port place-top route-top handoff-top
@@ -109,7 +153,7 @@ SIGNOFF_LEVELS := ipp_port shiyan_ipp
 SIGNOFF_ECO_LEVELS := ipp_port_eco shiyan_ipp_eco
 SIGNOFF_CHECKS := clock-stop-fails flat-timing flat-timing-fails clock-slew clock-slew-fails slvt-share slvt-share-fails m7-tracks \
 	m7-tracks-fails scan-shift scan-shift-fails four-state four-state-fails check-floorplan check-floorplan-fails \
-	check-floorplan-final-fails check-abstract check-abstract-fails counter-wrap counter-wrap-fails
+	check-floorplan-final-fails check-abstract check-abstract-fails counter-wrap counter-wrap-fails model-check-fails
 # The failing cases test the checks rather than a layout, so they run once, on the frozen levels.
 SIGNOFF_ECO_CHECKS := $(addsuffix -eco,$(ECO_CHECKS))
 signoff_dir := build/signoff
@@ -143,8 +187,8 @@ own_checks = mkdir -p $(signoff_dir)/checks; \
 		echo "$$verdict $$check" | tee -a $(2); \
 	done
 
-.PHONY: signoff signoff-frozen signoff-eco
-signoff:
+.PHONY: signoff-1.2 signoff-frozen signoff-eco
+signoff-1.2:
 	$(MAKE) --no-print-directory steps STEPS="$(SIGNOFF_BUILD)"
 	@mkdir -p $(signoff_dir)
 	@rm -f $(signoff_failed) $(signoff_verdicts) $(signoff_eco_verdicts) $(eco_build_failed)
@@ -153,8 +197,8 @@ signoff:
 		echo "$$level: $$(tail -1 $(signoff_dir)/$$level.log 2>/dev/null || echo 'no sign-off log')"; \
 	done
 	@cat $(signoff_verdicts) $(signoff_eco_verdicts) 2>/dev/null || true
-	@if [ -s $(signoff_failed) ]; then echo "FAIL make signoff:" $$(cat $(signoff_failed)); exit 1; fi
-	@echo "make signoff: no sign-off run failed and every own check passed"
+	@if [ -s $(signoff_failed) ]; then echo "FAIL make signoff-1.2:" $$(cat $(signoff_failed)); exit 1; fi
+	@echo "make signoff-1.2: no sign-off run failed and every own check passed"
 
 signoff-frozen:
 	@$(call signoff_runs,$(SIGNOFF_LEVELS))
@@ -187,11 +231,17 @@ early-port: $(PORT_EARLY)
 	signoff run signoff/ipp_port.toml --early $(PORT_EARLY) --out build/signoff/ipp_port.early -j 4
 early-top: $(TOP_EARLY)
 	signoff run signoff/shiyan_ipp.toml --early $(TOP_EARLY) --out build/signoff/shiyan_ipp.early -j 4
+# release 1.3's partition on its placed DEF
+.PHONY: r13-early-port
+r13-early-port: $(R13_PORT_LAYOUT)/4_place.def
+	signoff run signoff/ipp_port_r13.toml --early $(R13_PORT_LAYOUT)/4_place.def --out build/signoff/ipp_port_r13.early -j 4
 
 # continuous integration
-# The benches of both levels and of the ECO's run beside the flow, each run on at most 4 threads.
+# The benches of both levels and of the ECO's run beside the flow, each run on at most 4 threads. The flow
+# takes release 1.3's partition through placement, its equivalence and its early sign-off too.
 CI_CHECKS ?= lock validate check-platform check-platform-fails
-CI_FLOW ?= synth equiv-fails $(CI_LAYOUT) equiv-placed early $(CI_LAYOUT_CHECKS)
+CI_FLOW ?= synth equiv-fails $(CI_LAYOUT) equiv-placed early $(CI_LAYOUT_CHECKS) eco-synth r13-place-port r13-equiv-placed \
+	r13-early-port
 CI_BENCHES ?= bench-port bench-top bench-port-eco bench-top-eco
 CI_JOBS ?= 3
 ci:
