@@ -3,11 +3,10 @@
 # loads are release 1.2's, read from its constraints.
 source constraints/ipp_port.func.sdc
 
-# Link ingress and xbr_ready come from the block's pins through the top's port buffer. In the routed block of
-# release 1.2 the earliest of them reaches the partition's registers with 35 ps of hold slack to spare at the
-# fast corner, in either mode, over release 1.2's budget of -25 ps.
-set_input_delay {*}$core -min 0 [get_ports {lnk_valid lnk_first lnk_last lnk_data*}]
-set_input_delay {*}$core -min -10 [get_ports xbr_ready]
+# Link ingress comes from the block's pins through the top's port buffer and wire, 15 ps at the fast corner,
+# against 16 ps of derate on the top's trunk and the 5 ps trim: -6 ps. xbr_ready keeps release 1.2's budget:
+# the top's path to it has too little setup slack at the slow corner for a delay cell.
+set_input_delay {*}$core -min -6 [get_ports {lnk_valid lnk_first lnk_last lnk_data*}]
 
 # Credit return and crossbar egress leave through the top's port buffer to the block's pins, where the
 # specification asks 0 ps; the routed block of release 1.2 gives them 78 ps of hold slack over release 1.2's

@@ -8,8 +8,7 @@ set_input_delay {*}$scan -min 0 [get_ports scan_in*]
 set_output_delay {*}$scan -min -10 [get_ports scan_out*]
 
 # the functional ports, as in the functional mode
-set_input_delay {*}$scan -min 0 [get_ports {lnk_valid lnk_first lnk_last lnk_data*}]
-set_input_delay {*}$scan -min -10 [get_ports xbr_ready]
+set_input_delay {*}$scan -min -6 [get_ports {lnk_valid lnk_first lnk_last lnk_data*}]
 set_output_delay {*}$scan -min 0 [get_ports {crd_init crd_valid crd_vl*}]
 set_output_delay {*}$scan -min 0 [get_ports {xbr_valid xbr_data* xbr_last xbr_abort}]
 set_input_delay {*}$scan -min 8 [get_ports {upd_in_valid upd_in_op* upd_in_addr* upd_in_data* sts_in_valid sts_in_data*}]

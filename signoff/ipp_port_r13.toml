@@ -13,7 +13,7 @@ gds = "build/r13/layout/ipp_port/final.gds"
 [[timing.port]]
 name = "lnk*"
 modes = ["func"]
-input_ns = [0.0, 0.436]
+input_ns = [-0.006, 0.436]
 
 [[timing.port]]
 name = "crd*"
@@ -23,7 +23,7 @@ output_ns = [0.0, 0.483]
 [[timing.port]]
 name = "xbr_ready"
 modes = ["func"]
-input_ns = [-0.010, 0.530]
+input_ns = [-0.025, 0.530]
 
 [[timing.port]]
 name = "xbr*"
@@ -60,12 +60,12 @@ output_ns = [-0.010, 0.477]
 [[timing.port]]
 name = "lnk*"
 modes = ["shift"]
-input_ns = [0.0, 3.055]
+input_ns = [-0.006, 3.055]
 
 [[timing.port]]
 name = "xbr_ready"
 modes = ["shift"]
-input_ns = [-0.010, 3.055]
+input_ns = [-0.025, 3.055]
 
 [[timing.port]]
 name = "crd*"

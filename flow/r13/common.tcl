@@ -179,9 +179,23 @@ proc instance_slack {inst_name} {
 # The routed database keeps its wires when a cell takes the same cell at a higher threshold voltage, since
 # the kit's three flavours share every footprint and pin. Cells of lower threshold voltage move to the
 # regular one in rounds, those with the most setup slack first, while the worst setup slack of the two modes
-# at the slow corner stays at or above the floor; a round that breaks the floor is taken back in halves.
-proc recover_threshold_voltage {floor} {
+# at the slow corner stays at or above the floor and the worst hold slack at or above its floor; a round that
+# breaks either is taken back in halves.
+proc worst_hold {} {
+  return [expr {min([worst_slack -corner fast -min], [worst_slack -corner shift_fast -min], \
+    [worst_slack -corner slow -min], [worst_slack -corner shift_slow -min])}]
+}
+
+proc recover_threshold_voltage {floor hold_floor} {
   set block [ord::get_db_block]
+  # Neither slack may fall under its floor, or under its value at the stage's start where that is lower: a path
+  # that starts under the floor keeps its cells, and the others still move. A slower cell can shorten a hold
+  # check too.
+  set start_setup [expr {min([worst_slack -corner slow -max], [worst_slack -corner shift_slow -max])}]
+  set floor [expr {min($start_setup, $floor)}]
+  set hold_floor [expr {min([worst_hold], $hold_floor)}]
+  puts [format "recovery: worst setup %.1f ps and hold %.1f ps at the start, floors %.1f and %.1f ps" $start_setup \
+    [worst_hold] $floor $hold_floor]
   set db [ord::get_db]
   set keep [clock_cells]
   set candidates {}
@@ -219,7 +233,7 @@ proc recover_threshold_voltage {floor} {
         [$block findInst [lindex $entry 0]] swapMaster [$db findMaster [lindex $entry 2]]
       }
       set worst [expr {min([worst_slack -corner slow -max], [worst_slack -corner shift_slow -max])}]
-      if {$worst >= $floor} {
+      if {$worst >= $floor && [worst_hold] >= $hold_floor} {
         break
       }
       foreach entry $batch {
@@ -369,6 +383,11 @@ proc hold_shortfalls {margin} {
 }
 
 proc repair_hold_by_need {margin cells fast_delays setup_floor} {
+  # With scan_en held at 1 the timer passes no clock edge through a clock gate, and the gated registers go
+  # untimed in shift mode; free, scan_en times both inputs of every scan flop, as the flat check and sign-off do.
+  set_mode shift
+  unset_case_analysis [get_ports scan_en]
+  set_mode func
   set block [ord::get_db_block]
   set inserted {}
   set added 0
@@ -376,15 +395,15 @@ proc repair_hold_by_need {margin cells fast_delays setup_floor} {
   set skipped {}
   for {set pass 0} {$pass < 8} {incr pass} {
     set short [hold_shortfalls $margin]
+    foreach pin [dict keys $skipped] {
+      dict unset short $pin
+    }
     if {![dict size $short]} {
       break
     }
     dict for {pin needs} $short {
-      if {[dict exists $skipped $pin]} {
-        continue
-      }
       if {[dict exists $inserted $pin]} {
-        set name [dict get $inserted $pin]
+        set name [lindex [dict get $inserted $pin] end]
         set current [lsearch $cells [[[$block findInst $name] getMaster] getName]]
         if {$current >= 0 && $current < [llength $cells] - 1} {
           replace_cell [get_cells $name] [lindex $cells [expr {$current + 1}]]
@@ -402,36 +421,109 @@ proc repair_hold_by_need {margin cells fast_delays setup_floor} {
       set slow_need [expr {$slow_need - 2 * $whole * $largest}]
       set chain [lrepeat $whole [lindex $cells end]]
       set choice [lindex $cells end]
-      set delay $largest
       foreach cell $cells fast $fast_delays {
         if {$fast >= $fast_need && 2 * $fast >= $slow_need} {
           set choice $cell
-          set delay $fast
           break
         }
       }
-      set delay [expr {$delay + $whole * $largest}]
-      # an output port takes its cell ahead of its port buffer
-      set load [get_pins -quiet $pin]
-      if {[llength $load]} {
-        set setup [get_property $load slack_max]
-      } else {
-        set port [get_ports $pin]
-        set setup [get_property $port slack_max]
-        set buffer [net_driver [[$block findBTerm $pin] getNet]]
-        set load [get_pins [$buffer getName]/[[[input_of $buffer] getMTerm] getName]]
-      }
-      if {$setup ne "" && $setup < $setup_floor + 2 * $delay} {
-        dict set skipped $pin 1
-        continue
-      }
+      set load [hold_load $pin]
       foreach cell [concat $chain [list $choice]] {
         insert_buffer -buffer_cell $cell -load_pins $load -buffer_name hold_need -net_name hold_need
+        dict lappend inserted $pin [[net_driver [[$block findITerm [get_full_name $load]] getNet]] getName]
         incr added
       }
-      dict set inserted $pin [[net_driver [[$block findITerm [get_full_name $load]] getNet]] getName]
+    }
+    # an endpoint whose setup slack at the slow corner fell under the floor gives its cells back and is left
+    set_scene slow
+    foreach pin [dict keys $inserted] {
+      set setup [get_property [hold_load $pin] slack_max]
+      if {$setup ne "" && $setup < $setup_floor} {
+        remove_hold_chain [hold_load $pin] [dict get $inserted $pin]
+        incr added -[llength [dict get $inserted $pin]]
+        dict unset inserted $pin
+        dict set skipped $pin $setup
+      }
     }
     puts [format "hold: pass %d, %d endpoints short of %.1f ps" $pass [dict size $short] $margin]
   }
-  puts "hold: $added delay cells added, [expr {$upgraded}] made larger, [dict size $skipped] endpoints left for lack of setup slack"
+  # An endpoint that keeps the margin in every scene without its cells, since later cells or other paths' cells
+  # changed its paths, gives them back.
+  set pruned 0
+  foreach pin [dict keys $inserted] {
+    set names [dict get $inserted $pin]
+    set masters [lmap name $names {[[$block findInst $name] getMaster] getName}]
+    set load [hold_load $pin]
+    remove_hold_chain $load $names
+    if {[endpoint_hold $load] >= $margin} {
+      incr pruned [llength $names]
+      incr added -[llength $names]
+      dict unset inserted $pin
+      continue
+    }
+    set again {}
+    foreach cell $masters {
+      insert_buffer -buffer_cell $cell -load_pins $load -buffer_name hold_need -net_name hold_need
+      lappend again [[net_driver [[$block findITerm [get_full_name $load]] getNet]] getName]
+    }
+    dict set inserted $pin $again
+  }
+  puts "hold: $pruned delay cells taken back from endpoints that kept the margin without them"
+  dict for {pin setup} $skipped {
+    puts [format "hold: %s left without hold cells, since they took its setup slack at the slow corner to %.1f ps" \
+      $pin $setup]
+  }
+  puts "hold: $added delay cells added, $upgraded made larger, [dict size $skipped] endpoints left for lack of setup slack"
+  read_constraints
+}
+
+# worst hold slack of a pin over both corners and modes, in ps
+proc endpoint_hold {pin} {
+  set worst 1e9
+  foreach scene {slow fast shift_slow shift_fast} {
+    set_scene $scene
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  set_scene slow
+  return $worst
+}
+
+# the pin ahead of which an endpoint's delay cells go: the endpoint's own pin, or for an output port the input
+# of its port buffer
+proc hold_load {pin} {
+  set load [get_pins -quiet $pin]
+  if {[llength $load]} {
+    return $load
+  }
+  set buffer [net_driver [[[ord::get_db_block] findBTerm $pin] getNet]]
+  return [get_pins [$buffer getName]/[[[input_of $buffer] getMTerm] getName]]
+}
+
+# The delay cells of one endpoint, first added farthest from it, come out again: the endpoint's pin returns to
+# the first cell's input net, and each cell goes with its output net.
+proc remove_hold_chain {load names} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm [get_full_name $load]]
+  set source [[input_of [$block findInst [lindex $names 0]]] getNet]
+  $iterm disconnect
+  $iterm connect $source
+  foreach name $names {
+    set inst [$block findInst $name]
+    set output [[$inst getFirstOutput] getNet]
+    odb::dbInst_destroy $inst
+    if {[$output getITermCount] == 0 && [$output getBTermCount] == 0} {
+      odb::dbNet_destroy $output
+    }
+  }
+}
+
+# The trim chooses each partition's delay cells by the larger of its offsets at the slow and the fast corner,
+# since the chain's buffers and the partition's tree scale apart between corners.
+proc partition_offset {name clock master} {
+  set slow [lindex [dict get [partition_clock_offsets $clock $master slow] $name] 0]
+  set fast [lindex [dict get [partition_clock_offsets $clock $master fast] $name] 0]
+  return [expr {abs($slow) >= abs($fast) ? $slow : $fast}]
 }

@@ -56,7 +56,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 if {$route_hold_margin ne ""} {
-  repair_hold_by_need $route_hold_margin $hold_need_cells $hold_need_delays $route_setup_margin
+  repair_hold_by_need $route_hold_margin $hold_need_cells $hold_need_delays $hold_setup_floor
   report_corners 6_2_need
 }
 repair_design_unheld

@@ -27,6 +27,12 @@ set route_hold_margin 8
 # the delay cells of the hold repair by need, with their delay at the fast corner in ps
 set hold_need_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_need_delays {14 22 31 40}
+# An endpoint whose delay cells would take its setup slack at the slow corner under this floor keeps none: the
+# recovery stage's floor, so that no delay cell makes the path that limits recovery. The top reads xbr_ready's
+# setup through the partition's arc, and a delay cell on it cost the top 6 ps (trial t11).
+set hold_setup_floor 20
 
 # Leakage recovery on the routed database keeps the slow corner's worst setup slack at or above this floor.
 set recovery_setup_floor 20
+# and the worst hold slack of both corners and modes at or above this one, or its start if that is lower
+set recovery_hold_floor 6

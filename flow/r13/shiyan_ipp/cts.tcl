@@ -75,7 +75,7 @@ for {set round 0} {$round < 40} {incr round} {
   if {[mean_clock_arrival core_clk slow] - [mean_clock_arrival cfg_clk slow] <= 10} {
     break
   }
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$cfg_port getNet] getName] -location $cfg_place \
+  insert_buffer -buffer_cell $cfg_chain_cell -net [[$cfg_port getNet] getName] -location $cfg_place \
     -buffer_name cfg_clk_delay -net_name cfg_clk_delay
   incr added
 }

@@ -17,7 +17,7 @@ report_corners 6_3_before
 
 set before [net_geometry]
 set_cell_choices
-recover_threshold_voltage $recovery_setup_floor
+recover_threshold_voltage $recovery_setup_floor $recovery_hold_floor
 set moved [changed_nets $before]
 if {[llength $moved]} {
   error "recovery: [llength $moved] nets changed their pins, such as [lrange $moved 0 4]; the stage may only swap\

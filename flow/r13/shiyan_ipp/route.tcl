@@ -91,7 +91,7 @@ for {set step 0} {$step < 20} {incr step} {
   set last_sign $sign
   set root [$cfg_port getNet]
   if {$sign > 0} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$root getName] -location [chain_place $cfg_port] \
+    insert_buffer -buffer_cell $cfg_chain_cell -net [$root getName] -location [chain_place $cfg_port] \
       -buffer_name cfg_clk_delay -net_name cfg_clk_delay
     incr changed
     continue
@@ -129,7 +129,7 @@ trim_partition_clocks core_clk ipp_port 5 $partition_delay_cells 0
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 if {$route_hold_margin ne ""} {
-  repair_hold_by_need $route_hold_margin $hold_need_cells $hold_need_delays $route_setup_margin
+  repair_hold_by_need $route_hold_margin $hold_need_cells $hold_need_delays $hold_setup_floor
   report_corners 6_2_need
 }
 # the setup repair can leave a small driver on a wide net, so slew and load are repaired last

@@ -10,10 +10,19 @@ set cts_hold_margin {}
 set groute_setup_margin 5
 set groute_hold_margin {}
 set route_setup_margin 0
-set route_hold_margin 8
+set route_hold_margin 10
 # the delay cells of the hold repair by need, with their delay at the fast corner in ps
 set hold_need_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_need_delays {14 22 31 40}
+# an endpoint whose delay cells would take its setup slack at the slow corner under this floor keeps none
+set hold_setup_floor 12
 
 # Leakage recovery on the routed database keeps the slow corner's worst setup slack at or above this floor.
-set recovery_setup_floor 20
+set recovery_setup_floor 25
+# and the worst hold slack of both corners and modes at or above this one, or its start if that is lower
+set recovery_hold_floor 6
+
+# The delay chain at the root of cfg_clk: with no source latency it holds about 340 ps at the slow corner, and
+# of the regular threshold voltage it left cfg_clk's registers 39.5 ps ahead of core_clk's at the fast corner;
+# of the tree buffers' low threshold voltage it scales between corners as the tree does.
+set cfg_chain_cell BUFx2_ASAP7_75t_L
