@@ -64,7 +64,8 @@ lock:
 	signoff lock
 
 validate:
-	for config in $(filter-out %.common.toml,$(wildcard signoff/*.toml)); do signoff validate $$config; done
+	for config in $(filter-out %.common.toml %.budgets.toml %.modes.toml %.power.toml,$(wildcard signoff/*.toml)); do \
+		signoff validate $$config; done
 
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench: bench-port bench-top
