@@ -360,16 +360,26 @@ proc report_partition_offsets {stage clock master} {
 # largest is not enough. An endpoint whose setup slack at the slow corner
 # could not carry the cell is left to the repair that follows, which also sees every hold path that this one
 # left short.
+# A level's setting hold_port_extra (scene and ps) adds to the margin of paths that start at the level's ports:
+# alone, the top counts their delays from the mean over its own registers, where the flat hierarchy's mean
+# over every register of the block can lie earlier.
 proc hold_shortfalls {margin} {
   set short {}
+  set extra [expr {[info exists ::hold_port_extra] ? $::hold_port_extra : {}}]
   foreach scene {slow fast shift_slow shift_fast} {
     set_scene $scene
     set speed [expr {[string match *slow $scene] ? "slow" : "fast"}]
+    set port_margin [expr {$margin + ([dict exists $extra $scene] ? [dict get $extra $scene] : 0)}]
     foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-        -slack_max [expr {$margin - 0.01}]] {
+        -slack_max [expr {$port_margin - 0.01}]] {
       set pin [get_full_name [$path_end pin]]
+      set start [[[$path_end path] start_path] pin]
+      set from_port [expr {[llength [get_ports -quiet [get_full_name $start]]] > 0}]
       # path slacks come in seconds
-      set need [expr {$margin - 1e12 * [$path_end slack]}]
+      set need [expr {($from_port ? $port_margin : $margin) - 1e12 * [$path_end slack]}]
+      if {$need <= 0} {
+        continue
+      }
       if {![dict exists $short $pin]} {
         dict set short $pin {fast 0.0 slow 0.0}
       }
@@ -455,7 +465,7 @@ proc repair_hold_by_need {margin cells fast_delays setup_floor} {
     set masters [lmap name $names {[[$block findInst $name] getMaster] getName}]
     set load [hold_load $pin]
     remove_hold_chain $load $names
-    if {[endpoint_hold $load] >= $margin} {
+    if {[endpoint_hold $load] >= $margin + [prune_extra]} {
       incr pruned [llength $names]
       incr added -[llength $names]
       dict unset inserted $pin
@@ -475,6 +485,17 @@ proc repair_hold_by_need {margin cells fast_delays setup_floor} {
   }
   puts "hold: $added delay cells added, $upgraded made larger, [dict size $skipped] endpoints left for lack of setup slack"
   read_constraints
+}
+
+# the largest extra margin of the level's port paths, which the taking back counts for every endpoint
+proc prune_extra {} {
+  set most 0
+  if {[info exists ::hold_port_extra]} {
+    foreach {scene extra} $::hold_port_extra {
+      set most [expr {max($most, $extra)}]
+    }
+  }
+  return $most
 }
 
 # worst hold slack of a pin over both corners and modes, in ps

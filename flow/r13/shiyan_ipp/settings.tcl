@@ -26,3 +26,11 @@ set recovery_hold_floor 6
 # of the regular threshold voltage it left cfg_clk's registers 39.5 ps ahead of core_clk's at the fast corner;
 # of the tree buffers' low threshold voltage it scales between corners as the tree does.
 set cfg_chain_cell BUFx2_ASAP7_75t_L
+
+# In shift mode the scan clock's mean over the whole block lies 16.2 ps before its mean over the top's own
+# registers at the slow corner (451.9 against 468.1 ps at the reference register, trial u7), about 9 ps at the
+# fast corner in proportion to the tree, and the hold of paths from the top's ports, such as scan_en to the scan
+# enables and the links into the partitions, counts from that mean in the flat hierarchy. With the 10 ps
+# margin, 8 ps more at SS keeps such a path over zero in the flat hierarchy, and 5 ps more at FF keeps it over
+# the 5 ps guard. 18 ps more at both took 1,394 delay cells, 1,180 of them from block inputs (trial u8).
+set ::hold_port_extra {shift_slow 8 shift_fast 5}
