@@ -107,10 +107,11 @@ name = "shift"
 sdc = ["constraints/ipp_port_r13.shift.sdc"]
 
 # Release 1.3's own targets, derived in the specification (Release 1.3, Targets) from release 1.2's routed
-# partition (power 115.48 mW, of which clock 2.25 mW and leakage 2.34 mW, cell area 4,017.2 um2)
+# partition (power 115.48 mW, of which clock 2.25 mW and leakage 2.335 mW, 2.320 mW of it the memories', cell
+# area 4,017.2 um2)
 [[goal]]
 figure = "power_mw"
-max = 115.2
+max = 115.27
 
 [[goal]]
 figure = "clock_power_mw"
@@ -118,8 +119,8 @@ max = 2.25
 
 [[goal]]
 figure = "leakage_power_mw"
-max = 2.0
+max = 2.333
 
 [[goal]]
 figure = "cell_area_um2"
-max = 3980
+max = 3950

@@ -28,7 +28,7 @@ lib = { slow = "build/r13/handoff/ipp_port/ipp_port_slow.lib", typical = "build/
 report = "build/signoff/ipp_port_r13/report.json"
 
 # Release 1.3's own targets, derived in the specification (Release 1.3, Targets) from release 1.2's routed top
-# (power 476.66 mW with the partitions, clock 0.60 mW and leakage 0.27 mW of the top's own cells, cell area
+# (power 476.66 mW with the partitions, clock 0.60 mW and leakage 0.273 mW of the top's own cells, 0.258 mW of it the memories', cell area
 # 2,078.3 um2)
 [[goal]]
 figure = "power_mw"
@@ -40,7 +40,7 @@ max = 0.60
 
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.25
+max = 0.271
 
 [[goal]]
 figure = "cell_area_um2"
