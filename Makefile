@@ -130,19 +130,24 @@ $(addsuffix -r13,$(R13_CHECKS)): %-r13:
 	$(MAKE) --no-print-directory $* $(r13_check_variables)
 
 r13_verdicts = $(signoff_dir)/own_checks_r13.txt
-.PHONY: signoff
+# The top's sign-off reads the partition's run, so the partition is signed off first; the own checks read no
+# sign-off run and go on beside them.
+.PHONY: signoff signoff-r13-levels signoff-r13-checks
 signoff:
 	$(MAKE) --no-print-directory steps STEPS="$(R13_SIGNOFF_BUILD)"
 	@mkdir -p $(signoff_dir)
 	@rm -f $(signoff_failed) $(r13_verdicts)
-	@$(call signoff_runs,$(R13_SIGNOFF_LEVELS))
-	@$(call own_checks,$(R13_SIGNOFF_CHECKS),$(r13_verdicts))
+	@$(MAKE) --no-print-directory -j 2 signoff-r13-levels signoff-r13-checks || echo "signoff chains" >> $(signoff_failed)
 	@for level in $(R13_SIGNOFF_LEVELS); do \
 		echo "$$level: $$(tail -1 $(signoff_dir)/$$level.log 2>/dev/null || echo 'no sign-off log')"; \
 	done
 	@cat $(r13_verdicts) 2>/dev/null || true
 	@if [ -s $(signoff_failed) ]; then echo "FAIL make signoff:" $$(cat $(signoff_failed)); exit 1; fi
 	@echo "make signoff: no sign-off run failed and every own check passed"
+signoff-r13-levels:
+	@$(call signoff_runs,$(R13_SIGNOFF_LEVELS))
+signoff-r13-checks:
+	@$(call own_checks,$(R13_SIGNOFF_CHECKS),$(r13_verdicts))
 
 # Releases 1.1 and 1.2: every level is built to GDS, then signed off whole, the partition first because the top's
 # levels check reads its run. The frozen levels and the ECO's then go on side by side, each chain at -j 4: the ECO is built on the
@@ -260,15 +265,19 @@ steps:
 clean:
 	rm -rf build/synth build/rtl build/equiv build/signoff/*.early build/signoff/*.bench
 
-# committed pictures of the routed levels and of the partition's clock nets, drawn from their final DEF
-.PHONY: pictures
-pictures: build/layout/shiyan_ipp/final.def build/layout/ipp_port/final.def
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=build/layout/shiyan_ipp/final.def \
-		EXTRA_LEF=build/layout/ipp_port/ipp_port.lef PNG_FILE=doc/layout.png PNG_WIDTH=640 \
-		openroad -no_splash -exit scripts/layout_picture.tcl > build/layout/pictures.log 2>&1
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=build/layout/ipp_port/final.def \
+# committed pictures of the routed levels and of the partition's clock nets, drawn from their final DEF; the
+# pictures in doc/ show the current release, 1.3 (make pictures), and those of 1.1 come from make pictures-1.1
+PICTURE_LAYOUT ?= $(R13_DIR)/layout
+.PHONY: pictures pictures-1.1
+pictures-1.1:
+	$(MAKE) --no-print-directory pictures PICTURE_LAYOUT=build/layout
+pictures: $(PICTURE_LAYOUT)/shiyan_ipp/final.def $(PICTURE_LAYOUT)/ipp_port/final.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(PICTURE_LAYOUT)/shiyan_ipp/final.def \
+		EXTRA_LEF=$(PICTURE_LAYOUT)/ipp_port/ipp_port.lef PNG_FILE=doc/layout.png PNG_WIDTH=640 \
+		openroad -no_splash -exit scripts/layout_picture.tcl > $(PICTURE_LAYOUT)/pictures.log 2>&1
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(PICTURE_LAYOUT)/ipp_port/final.def \
 		PNG_FILE=doc/ipp_port.png PNG_WIDTH=400 \
-		openroad -no_splash -exit scripts/layout_picture.tcl >> build/layout/pictures.log 2>&1
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=build/layout/ipp_port/final.def \
+		openroad -no_splash -exit scripts/layout_picture.tcl >> $(PICTURE_LAYOUT)/pictures.log 2>&1
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(PICTURE_LAYOUT)/ipp_port/final.def \
 		PNG_FILE=doc/ipp_port_clock.png PNG_WIDTH=400 CLOCK_NETS_ONLY=1 \
-		openroad -no_splash -exit scripts/layout_picture.tcl >> build/layout/pictures.log 2>&1
+		openroad -no_splash -exit scripts/layout_picture.tcl >> $(PICTURE_LAYOUT)/pictures.log 2>&1
