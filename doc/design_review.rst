@@ -408,3 +408,79 @@ on busy (at least 16 cycles between requests, so at most 924 of the 1,020 cycles
      - Both added-cell targets carry a fifth as margin (60 and 220), set before any ECO result was read, and
        the sentence is reworded.
      - goals of both ECO sign-offs
+
+Power and area recovery
+-----------------------
+
+Release 1.3's change was read against the requirements and the specification (sections Clocking, Boundary
+budgets and Release 1.3), with its constraints, stage scripts, make rules and sign-off configurations, by a
+reviewer who had no part in it. The cases were worked on copies of the routed release-1.3 levels of that time
+with the open timer: the flat hierarchy in both modes at SS, TT and FF with every partition pin group against
+the guard, the ``cfg_clk`` window on each of its four crossings, the AXI4-Lite pins and the resets, each
+partition memory's clock and both sides of it, the partitions' balance at SS and FF, the recovery stage and
+the hold repair. Every boundary group kept its budget with at least 33 ps to spare except ``lnk`` (DR-42), no
+under-constrained crossing was found, and every memory kept at least 108 ps of setup at its inputs at SS and
+48 ps at its outputs. The cases below did show a fault; each fix went into the next layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-40
+     - Release 1.3's flat hierarchy failed hold in shift mode at SS by 30.1 ps, from ``scan_en`` to the scan
+       enable of ``cfg_clk`` registers behind a clock gate, after ``cfg_clk``'s delay chain had grown to 13
+       buffers. The flow's hold repair timed shift mode with ``scan_en`` held at 1, which stops the timer's clock
+       at every clock gate, so it never saw these paths.
+     - high
+     - The hold repair frees ``scan_en`` in shift mode, as the flat check and sign-off do.
+     - flat timing check of release 1.3, shift mode at SS, FF and TT
+   * - DR-41
+     - The trim balanced each partition at SS only: at FF the flow's own report put ``u_port0`` 8.2 ps after
+       the top's mean, and flat timing put ``u_port1`` 6.9 ps before it at SS, against the 5 ps that the
+       budgets assume.
+     - medium
+     - The trim chooses each delay cell by the larger of the partition's offsets at SS and FF, and the route
+       stage reports both.
+     - the top's route stage report at SS and FF, and the flat timing check
+   * - DR-42
+     - The early budget of ``lnk`` (0 ps) rested on 13 ps of the top's own slack that the terms of its own
+       derivation do not give (15 - 16 - 5 = -6 ps at FF); the flat hold at FF on ``lnk0_data[83]`` came to
+       +5.2 ps, 0.2 ps over the guard, held up only by the partition's repair margin.
+     - medium
+     - The budget is -6 ps, from the terms at FF, and the specification's reason says so.
+     - flat timing check at FF in both modes
+   * - DR-43
+     - Hold cells of the repair by need sat at endpoints that seemed to keep the margin without them (284 of
+       1,093 by the cells' nominal delays).
+     - low
+     - After its passes the repair takes each endpoint's cells out, times the endpoint in every scene, and
+       keeps them out where it holds the margin. On the next layout it took back 1 cell: the others were
+       needed in some scene, mostly at SS or in shift mode.
+     - the route stage's report and ``make hold-classes-r13``
+   * - DR-44
+     - The recovery stage moved 253 registers of the partition and 3 of the top to RVT, cells with a clock
+       pin, and never checked hold: the partition's hold at FF fell from 8.0 to 7.6 ps across the stage.
+     - low
+     - Registers stay among the cells moved, and the specification says so; each round is also held to a
+       hold floor of 6 ps or the hold at the stage's start, and taken back where it breaks it.
+     - the recovery stage's report and the sign-off's hold at FF
+   * - DR-45
+     - The hold repair charged a delay cell twice its nominal FF delay at SS (80 ps for HB4), where a routed
+       HB4 took 104.5 to 112.9 ps.
+     - low
+     - The repair times each endpoint's setup at SS after its cells go in and takes them back under a floor
+       (20 ps at the partition, the recovery stage's floor, and 12 ps at the top).
+     - flat timing check at SS
+   * - DR-46
+     - ``cfg_clk``'s delay chain of regular threshold voltage buffers balanced its registers with
+       ``core_clk``'s at SS but left them 39.5 ps early at FF, which every ``cfg_clk`` to ``core_clk`` path paid
+       in hold delay.
+     - low
+     - The chain is built of the tree's low threshold voltage buffers, which scale between corners as the tree
+       does.
+     - the top's clock report and the hold cell count of the top

@@ -76,6 +76,58 @@ layouts of release 1.1. ``make eco-handoff-port eco-handoff-top`` (and ``make si
 * The partition's chain 5 gains one register (754 flops), and the top's ``cfg_clk`` chain 35 gains two (204
   flops). The chain lists in the hand-off give the new order.
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 is release 1.2's function laid out anew for power and area (Shiyan-IPP specification, section
+Release 1.3). ``make r13-handoff-port r13-handoff-top`` (and ``make signoff``) write its views into
+``build/r13/handoff/LEVEL/``, with the same files and manifest as above. Its constraints read release 1.2's and
+change a few lines; the hand-off gives each mode's constraints as one file, with the lines of both (written by
+``scripts/inline_sdc.py``). For the chip team:
+
+* The pins, pin order, outlines and the M7 track rule are those of releases 1.1 and 1.2. The abstract check
+  passes on release 1.3's views, and the floorplan check on its placed levels, so a floorplan built on the 1.1
+  abstract takes the 1.3 views unchanged.
+* The block's own port budgets are the specification's, with their early side at 0 ps, as before: the chip is
+  asked for no new early budget.
+* ``cfg_clk``'s window is modelled on the crossings. The block's constraints give ``cfg_clk`` no source
+  latency, a hold uncertainty of 88 ps from ``core_clk`` to ``cfg_clk`` and a setup uncertainty of 108 ps
+  from ``cfg_clk`` to ``core_clk``. The chip's clock controller must still bring ``cfg_clk`` to its pin 0 to 80
+  ps after ``core_clk`` reaches its own, as before. A chip flow that times the block from its views applies the
+  window on its own clocks; the views' ``cfg_clk`` arcs count from the pin.
+* The partition's early budgets changed (specification, Release 1.3, Early budgets): a derivative that places
+  ``ipp_port`` must give its link inputs at least -6 ps, its chain inputs +8 ps and its ``scan_in`` 0 ps, and
+  may take its outputs at 0 ps (``crd``, ``xbr``) and -10 ps (``upd_out``, ``sts_out``, ``scan_out``).
+* The timing views, netlist, SPEF and GDS are new, and the chip must be timed again with the 1.3 views. Against
+  the views of release 1.2, at the first entry of each table (``scripts/view_diff.py``):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - level and corner
+       - arcs that moved by more than 5 ps
+       - largest moves
+     * - ``ipp_port``, SS
+       - hold 1,648 of 1,652, setup 1,636, clock to output 1,535
+       - hold up to +143.1 ps (``lnk_data``, where the partition no longer pads), setup down to -167.4 ps,
+         clock to output from -37.1 to +162.3 ps (``upd_out_data``, held longer for the chain hop's
+         budget), insertion max +22.8 ps and min -26.7 ps (the memories' taps)
+     * - ``ipp_port``, FF
+       - hold 1,650, setup 1,640, clock to output 1,423
+       - hold up to +62.8 ps, clock to output -19.7 to +61.5 ps, insertion +10.5 and -12.9 ps
+     * - ``shiyan_ipp``, SS
+       - hold 2,273 of 2,278, setup 2,269, clock to output 2,053 of 2,254
+       - ``cfg_clk`` insertion +81.5 ps (the longer delay chain at its root), ``core_clk`` insertion +38.1 ps;
+         AXI4-Lite outputs' clock to output -87 to -195 ps and the inputs' setup down to -311.7 ps, since
+         the window no longer counts inside ``cfg_clk``; ``xbr`` and ``crd`` outputs up to +82.8 ps
+     * - ``shiyan_ipp``, FF
+       - hold 2,275, setup 2,266, clock to output 2,084
+       - ``cfg_clk`` insertion +59.6 ps, ``core_clk`` +21.4 ps, AXI4-Lite outputs -20 to -66 ps
+
+* The scan chains hold the same flops as before, in a new order: the partition's eight chains are stitched
+  anew at placement and along its tree's leaf nets, 753 or 754 flops each, and the top's chains keep their
+  lengths. The chain lists in the hand-off give the order.
+
 Outline and pins
 ----------------
 
@@ -293,63 +345,283 @@ its parasitics by the open timer, one corner a session, the partition first sinc
 views. The timing session gives the ports delays of zero against the ideal clock edge and removes the clock
 uncertainty and source latency. It derives the setup and hold of each input, with the derates, from its worst
 slacks, and the clock-to-output times of each output and the insertion delays of each clock pin without them.
-The comparison is for no slew at the inputs and clock pins and the constraints' 5 fF load at the outputs. A
-difference is flagged when it exceeds both 2 ps and 1% of the arc. Paths from an input straight to an output
-are left out, so the 12 combinational arcs of the top's shift models are not compared. In ``shift`` the
-session leaves ``scan_en`` free, because the open timer passes no clock edge through a clock gate whose test
-enable is held at 1. ``scan_en`` then shows 4 arcs a corner that the models lack.
+The comparison is for no slew at the inputs and clock pins and the constraints' 5 fF load at the outputs, so
+every setup, hold and insertion figure of a model is the first entry of its table. Paths from an input
+straight to an output are left out, so the 12 combinational arcs of the top's shift models are not compared.
+Ports that the mode's constraints hold by case analysis (``scan_en`` and ``test_mode``) have no arcs in the
+models and are not compared on the netlist side either. In ``shift`` the session leaves ``scan_en`` free,
+because the open timer passes no clock edge through a clock gate whose test enable is held at 1.
 
-The results below come from the functional and shift views that run release-1.1 (commit 233786e) delivered,
-checked against its final netlists and parasitics. The target writes the
-full tables for any later layout into ``build/route/checks/model_check/LEVEL.rst`` and
-``LEVEL_shift.rst``, with every arc in a ``.csv`` file beside them.
+A model fails when one of its arcs is optimistic against the netlist by more than the larger of 3 ps and 1%
+of the netlist's figure. Optimistic means:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - optimistic when the model's figure is
+   * - setup, hold
+     - smaller than the netlist's
+   * - clock to output, latest (max)
+     - smaller than the netlist's
+   * - clock to output, earliest (min)
+     - larger than the netlist's
+   * - insertion delay, max and min
+     - different either way, since the chip balances its clock against it
+
+The chip's timer reads each table between its index points. Each interior index point up to 40 ps of slew
+and 24 fF of load, dropped in turn and read across from its neighbours, is missed by at most 2.72 ps and
+0.60% of a delay on the views of release 1.1 and by 2.71 ps and 0.60% on those of 1.2. This bounds the
+reading error at slews up to the 75 ps clock-path limit and loads up to 24 fF. A difference below it cannot
+be told from the table's own reading, so the tolerance is set just above it. The check prints this
+bound for every view. Pessimistic arcs beyond the same tolerance are listed and do not fail, because the
+chip then times the block more strictly than the netlist needs.
+
+A missing view or constraints file, a table whose size does not match its template, a timing group of an
+unknown type, an arc in the netlist without one in the model or the reverse, and a timing session that stops
+are failures too. Each level, mode and corner ends with a line ``PASS`` or ``FAIL model-check LEVEL MODE
+CORNER``, followed by its optimistic arcs, its one-sided arcs and its pessimistic arcs. The target checks
+every view before it exits, and exits non-zero when one has failed. It writes the full tables into
+``build/route/checks/model_check/LEVEL.rst`` and ``LEVEL_shift.rst``, with every arc and its reading in a
+``.csv`` file beside them.
+
+``make model-check-fails`` copies the partition's slow functional view to
+``build/route/checks/model_check_cases/``, changes one arc at a time and runs the check at SS on it. One
+timing session serves every case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - change
+     - the check must
+   * - ``smaller_setup``
+     - setup of ``lnk_valid`` 20 ps smaller
+     - fail and name ``lnk_valid`` setup as optimistic
+   * - ``later_early_output``
+     - earliest clock to output of ``crd_valid`` 20 ps later
+     - fail and name it as optimistic
+   * - ``longer_insertion``
+     - ``core_clk`` insertion max 20 ps longer
+     - fail and name it as optimistic
+   * - ``no_hold``
+     - hold arc of ``lnk_valid`` removed
+     - fail and name it as only in the netlist
+   * - ``short_table``
+     - last entry of every row of the ``lnk_valid`` setup tables removed
+     - fail on the unread tables
+   * - ``no_view``
+     - no view file
+     - fail on the missing view
+   * - ``larger_setup``
+     - setup of ``lnk_valid`` 20 ps larger
+     - pass and list it as pessimistic
+   * - ``earlier_early_output``
+     - earliest clock to output of ``crd_valid`` 20 ps earlier
+     - pass and list it as pessimistic
+
+Results
+^^^^^^^
+
+Both releases pass. The views of release 1.1 are those of the frozen levels, the views of release 1.2 those
+of the ECO, each against its own final netlists and parasitics (views byte for byte those of run
+release-1.2, commit 97fdad0). No arc of either release is optimistic by more than the tolerance. The most
+optimistic arc of release 1.1 is the shift hold of ``core_rst_n`` (falling) at SS, 1.89 ps under the
+netlist's 316.40 ps, and that of 1.2 the shift setup of ``cfg_rst_n`` (rising) at SS, 1.82 ps under the
+netlist's 460.52 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - level and mode
-     - arcs compared at each corner
-     - flagged at SS
-     - flagged at TT
-     - flagged at FF
-     - largest difference
+     - arcs at each corner
+     - 1.1: pessimistic at SS, TT, FF
+     - 1.2: pessimistic at SS, TT, FF
+     - optimistic beyond the tolerance
+     - largest table reading error
    * - ``ipp_port`` ``func``
      - 6,620
-     - 14
-     - 14
-     - 8
-     - +12.56 ps, ``sts_in_data[8]`` fall hold at SS (130.43 against 117.87 ps)
+     - 14, 9, 8
+     - 15, 9, 8
+     - none
+     - 2.12 ps (SS)
    * - ``ipp_port`` ``shift``
-     - 6,620, and 4 of ``scan_en`` in the layout only
-     - 14
-     -
-     - 8
-     - the same as in ``func``
+     - 6,620
+     - 14, -, 8
+     - 15, -, 8
+     - none
+     - 2.12 ps (SS)
    * - ``shiyan_ipp`` ``func``
      - 9,072
-     - 0
-     - 0
-     - 0
-     - +1.29 ps, ``scan_out[13]`` fall clock to output at SS
+     - 0, 0, 0
+     - 4, 4, 2
+     - none
+     - 2.72 ps (SS)
    * - ``shiyan_ipp`` ``shift``
-     - 9,072, and 4 of ``scan_en`` in the layout only
-     - 1
-     -
-     - 1
-     - +13.03 ps, ``core_rst_n`` fall setup at SS (294.63 against 281.60 ps)
+     - 9,072
+     - 1, -, 1
+     - 5, -, 3
+     - none
+     - 2.72 ps (SS)
 
-Every flagged arc is a setup or hold arc of an input in which the model asks more of the chip than the open
-timer finds. In the partition they are the hold of ``sts_in_data`` bits 2, 4, 5, 7 and 8 at every corner and
-their setup at SS and TT, and the hold of ``upd_in_valid`` and ``xbr_ready``. In the top it is the setup of
-``core_rst_n`` in ``shift``. Timed on the same layout and parasitics, the router's own timer, which writes the
-models, gives the model's figures (130.43 ps for the hold of ``sts_in_data[8]`` and 294.63 ps for the setup of
-the top's ``core_rst_n``), so the difference lies between the two timers and not in the models. As on earlier
-layouts, the paths run through AND-OR cells (``AO32x1`` and ``AO33x2``), on which the timers differ.
+The partition's listed arcs are the same in both releases: the hold of ``sts_in_data`` bits 2, 4, 5, 7 and 8
+at every corner and their rising setup at SS, and the hold of ``upd_in_valid`` and ``xbr_ready``. Release
+1.2 adds the rising setup of ``upd_in_addr[4]`` at SS (129.51 ps against 124.14 ps). Its path runs through
+``eco_clear_9``, an ``AO33x2`` of the ECO's decode for ``counter_clear``.
 
-The check was run once on a wrong input: the top's shift models written with the scan clock as one clock on
-both clock pins. Those models related the ``cfg_clk`` registers to ``core_clk`` and had no ``cfg_clk``
-insertion arcs, and the check flagged 415 arcs at SS and FF (the earliest ``core_clk`` insertion at FF 49.8 ps
-under the layout's) and listed the ``cfg_clk`` insertion arcs as missing from the models.
+Arcs of the ECO'd top that differ by more than 2 ps and 1%
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.2's top showed 12 functional and 10 shift arcs beyond the former flag of 2 ps and 1%. Every one of
+them is pessimistic. Each is the first entry of its table (zero slew at the clock pin and at the data pin),
+and the edge is that of the data at the pin. The figures are the same in both modes, because a setup or
+hold figure does not depend on the clock period.
+
+Timed on the same netlist and parasitics with the same constraints, the router's timer, which writes the
+views, gives exactly the view's figure for each arc, and the open timer the netlist's. The two differ at one
+cell of each path, an AND-OR cell with two of its inputs on one net:
+
+* ``eco_69`` (``AO33x2``) on ``axi_rready`` to ``u_axi.axi_rvalid``, whose ``A1`` and ``B1`` both take
+  ``eco_net_68``. It belongs to the AXI4-Lite cone that the ECO copied from the new synthesized netlist,
+  behind 4 of the ECO's hold cells. In release 1.1 the same path ran through an ``AO221x1`` and an
+  inverter (``_23033_`` and ``_23034_``), and its arcs matched within 0.11 ps.
+* ``_21963_`` (``AO32x1``) on ``core_rst_n`` to ``u_engine.endpoints[7]`` in ``shift``, whose ``B1`` and
+  ``B2`` both take ``net2675``. It is frozen logic, and the arc was already listed in release 1.1 (+13.03 ps
+  at SS, +8.26 ps at FF).
+
+The input slew and the load of the cell are the same in both timers (within 1 ps and 0.01 fF), so the
+difference lies in the timing arc that each timer applies. The kit gives these cells one arc for each state
+of the other inputs, and with two inputs on one net some of those states cannot occur. On every path above,
+the router's timer gives the cell the shorter delay on the early paths and the longer one on the late paths,
+so the views ask more of the chip than the netlist needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - pin and arc
+     - view
+     - netlist
+     - difference
+     - reading
+     - cell delay, router's timer against open timer
+   * - ``func``, ``shift``
+     - SS
+     - ``axi_rready`` hold, fall
+     - 129.58 ps
+     - 111.88 ps
+     - +17.70 ps
+     - pessimistic, listed
+     - ``eco_69`` 28.86 against 44.78 ps
+   * - ``func``, ``shift``
+     - SS
+     - ``axi_rready`` hold, rise
+     - 92.03 ps
+     - 84.96 ps
+     - +7.07 ps
+     - pessimistic, listed
+     - ``eco_69`` 35.23 against 41.92 ps
+   * - ``func``, ``shift``
+     - SS
+     - ``axi_rready`` setup, fall
+     - 39.24 ps
+     - 34.19 ps
+     - +5.05 ps
+     - pessimistic, listed
+     - ``eco_69`` 65.59 against 60.62 ps
+   * - ``func``, ``shift``
+     - SS
+     - ``axi_rready`` setup, rise
+     - 88.06 ps
+     - 82.15 ps
+     - +5.91 ps
+     - pessimistic, listed
+     - ``eco_69`` 76.25 against 70.79 ps
+   * - ``func``
+     - TT
+     - ``axi_rready`` hold, fall
+     - 102.83 ps
+     - 90.52 ps
+     - +12.31 ps
+     - pessimistic, listed
+     - ``eco_69`` 18.61 against 29.83 ps
+   * - ``func``
+     - TT
+     - ``axi_rready`` hold, rise
+     - 86.23 ps
+     - 81.58 ps
+     - +4.65 ps
+     - pessimistic, listed
+     - ``eco_69`` 22.83 against 27.24 ps
+   * - ``func``
+     - TT
+     - ``axi_rready`` setup, fall
+     - 8.35 ps
+     - 4.79 ps
+     - +3.56 ps
+     - pessimistic, listed
+     - ``eco_69`` 43.76 against 40.36 ps
+   * - ``func``
+     - TT
+     - ``axi_rready`` setup, rise
+     - 34.59 ps
+     - 30.93 ps
+     - +3.66 ps
+     - pessimistic, listed
+     - ``eco_69`` 49.77 against 46.32 ps
+   * - ``func``, ``shift``
+     - FF
+     - ``axi_rready`` hold, fall
+     - 87.20 ps
+     - 77.92 ps
+     - +9.28 ps
+     - pessimistic, listed
+     - ``eco_69`` 12.76 against 21.27 ps
+   * - ``func``, ``shift``
+     - FF
+     - ``axi_rready`` hold, rise
+     - 76.11 ps
+     - 72.88 ps
+     - +3.23 ps
+     - pessimistic, listed
+     - ``eco_69`` 16.01 against 19.09 ps
+   * - ``func``, ``shift``
+     - FF
+     - ``axi_rready`` setup, fall
+     - -3.17 ps
+     - -5.71 ps
+     - +2.54 ps
+     - pessimistic, within the tolerance
+     - ``eco_69`` 31.73 against 29.26 ps
+   * - ``func``, ``shift``
+     - FF
+     - ``axi_rready`` setup, rise
+     - 9.12 ps
+     - 6.49 ps
+     - +2.63 ps
+     - pessimistic, within the tolerance
+     - ``eco_69`` 35.40 against 32.87 ps
+   * - ``shift``
+     - SS
+     - ``core_rst_n`` setup, fall
+     - 318.21 ps
+     - 305.40 ps
+     - +12.81 ps
+     - pessimistic, listed
+     - ``_21963_`` 119.24 against 107.01 ps
+   * - ``shift``
+     - FF
+     - ``core_rst_n`` setup, fall
+     - 120.34 ps
+     - 112.17 ps
+     - +8.17 ps
+     - pessimistic, listed
+     - ``_21963_`` 59.78 against 51.68 ps
+
+The 12 functional arcs are the 12 ``axi_rready`` rows. The 10 shift arcs are the 8 ``axi_rready`` rows at SS
+and FF and the 2 ``core_rst_n`` rows. The difference of the whole arc is larger than that of the cell where
+the cell's output slew differs as well, because the next cell of the path then differs too.
 
 Port budgets
 ------------
