@@ -60,3 +60,27 @@ release-1.2-first,fedee72,shiyan_ipp,pdn,,,,,,,,release run stopped at the top's
 eco-cases-fail,e52867c,shiyan_ipp_eco,bench,,,,,,,,make eco-bench-cases-fail on the ECO copy: cases 28 and 30 to 40 pass on the clean copy and each fails alone on its RTL fault (51 min; case 37 through the RTL's assertion)
 ci-1.2,97fdad0,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME passed in 1091 s (niced beside the release run), with lock design and bench of both ECO configurations
 release-1.2,97fdad0,both,signoff,36.2,0,10.6,0,0,,,make signoff SIGNOFF_FLAGS=--release on a clean clone with empty build and HOME: ipp_port ipp_port_eco shiyan_ipp shiyan_ipp_eco SIGNOFF PASS (release); every own check of both releases passes; 126 min (setup and hold figures are the ECO levels' worst)
+analysis-1.2,1b2fa16,both,analysis,,,,,,,,make recovery-tables on the routed levels of release 1.2 and their release sign-off runs: power split; instance power by unit and kind; area; Vt mix with setup slack; hold cells by class (partition 3638 by the current rule) and hold slack behind them at FF (none under +16 ps at the partition)
+budget-probe-1.2,1b2fa16,shiyan_ipp,analysis,,,,,,,,worst hold slack at FF of each partition pin group in the routed block of release 1.2 with the partition's views: lnk +42.8 (shift) xbr_ready +34.9 outputs from +78.3 upd_in +76.8 sts_out +47.3
+r13-t1,1b2fa16,ipp_port,final,,0,10.5,0,0,,,release 1.3's first partition: memory pins moved up the tree took 98 to 139 ps of slew and none moved; the routed power recovery resized cells and changed the pins of 1113 nets which the stage refused; 2601 hold cells; setup +14.4 ps
+r13-t3,1b2fa16,ipp_port,final,,0,10.8,0,0,,,link budget 0 ps and xbr_ready -10 ps with margins 3 6 6 ps and memory taps: 2717 hold cells; setup +21.8 ps
+r13-t4,1b2fa16,ipp_port,final,,0,9.6,0,0,,,hold repaired once after detailed routing at 6 ps: 2177 hold cells
+r13-t5,1b2fa16,ipp_port,final,,0,9.3,0,0,,,that repair with delay cells only: 1894 hold cells (1999 with HB2 to HB4 and buffers)
+r13-t6,1b2fa16,ipp_port,final,,0,4.2,0,0,,,tap slew up to 64 ps: 1938 hold cells and hold under the guard; back to 60 ps
+r13-t8,1b2fa16,ipp_port,final,,0,5.0,0,0,,,hold repair by need at 6 ps (shortfall read in seconds): 1246 hold cells
+r13-t9,1b2fa16,ipp_port,final,,0,6.9,0,0,,,margin 8 ps and recovery floor 20 ps: 1298 hold cells; setup +38.8 ps; the layout that the review read
+r13-t11,d769387,ipp_port,final,,0,7.3,0,0,,,after the review (link -6 ps; scan_en free in shift; cells taken back; hold floor in recovery): 1380 hold cells; setup +17.2 ps from a delay cell on xbr_ready's path; recovery moved no cell
+r13-t12,63126c0,ipp_port,final,,0,6.4,0,0,3979.6,26091,release layout of the partition: 1380 hold cells; setup +27.5 ps; recovery moved 1725 cells to RVT
+r13-u1,1b2fa16,shiyan_ipp,final,,0,11.7,0,0,,,release 1.3's first top: 1368 hold cells; setup +17.1 ps
+r13-u2,1b2fa16,shiyan_ipp,final,-31.6,,,0,0,,,hold repair by need with the shortfall read in seconds: AXI4-Lite inputs left 31.6 ps short of hold
+r13-u4,1b2fa16,shiyan_ipp,final,,0,7.0,0,0,,,cfg_clk window on the crossings: 679 hold cells; setup +20.1 ps; flat hold at FF +5.2 ps; the layout that the review read
+r13-u5,1b2fa16,shiyan_ipp,final,-32.5,-32.5,9.0,0,0,,,margin 10 ps with the partition's xbr_ready at -10 ps: a delay cell ahead of u_port0/xbr_ready broke setup
+r13-u6,d769387,shiyan_ipp,final,,0,8.4,0,0,,,after the review (cfg_clk chain of LVT buffers; trim by the worse corner; scan_en free in shift): 381 hold cells; setup +11.4 ps
+r13-u7,d769387,shiyan_ipp,flat,,,-5.2,,,,,flat hold in shift mode at SS -5.2 ps from scan_en to u_axi.ar_word[4]: the scan clock's mean over the whole block lies 16.2 ps before the top's own
+r13-u9,63126c0,shiyan_ipp,final,,0,7.5,0,0,,,12 ps more margin on port paths in shift mode: 1101 hold cells (696 on the links)
+r13-u10,63126c0,shiyan_ipp,final,,0,7.5,0,0,2088.3,17752,release layout of the top: 676 hold cells; setup +12.9 ps; recovery moved 689 cells to RVT
+review-1.3,1b2fa16,both,review,,,,,,,,review of the change on copies of t9 and u4: 7 faults (1 high: flat shift hold at SS -30.1 ps from scan_en) each fixed in t11 and u6 to u10
+ci-1.3-first,470cbee,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME stopped at validate: the included parts of the configurations were read as configurations
+ci-1.3,a48a6e7,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME passed in 1120 s with release 1.3's partition through placement equivalence and early sign-off
+idcheck-1.3,470cbee,both,build,,,,,,,,clean build of releases 1.1 and 1.2: final netlists and DEFs of all four levels byte for byte those of a build of 1b2fa16
+flat-1.3,63126c0,both,flat,22.3,0,8.1,,,,,flat timing of t12 and u10: setup +22.3 ps at SS and hold +8.1 ps at FF in both modes; shift hold +13.0 ps at SS

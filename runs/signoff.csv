@@ -39,6 +39,26 @@ ipp_port_eco,setup_slack_ns,0.036244
 ipp_port_eco,synth_cells,17093
 ipp_port_eco,timed_endpoints,28822
 ipp_port_eco,wire_length_um,283890
+ipp_port_r13,bench_capacity_pct,100
+ipp_port_r13,bench_data_gbps,272
+ipp_port_r13,bench_inserts,150
+ipp_port_r13,bench_latency_max_cycles,9
+ipp_port_r13,bench_lookup_mlps,354.17
+ipp_port_r13,bench_one_vl_gbps,272
+ipp_port_r13,bench_window_end_ns,13648
+ipp_port_r13,bench_window_start_ns,122
+ipp_port_r13,cell_area_um2,3872.36
+ipp_port_r13,core_area_um2,18428.2
+ipp_port_r13,die_area_um2,19050.6
+ipp_port_r13,excepted_endpoints,0
+ipp_port_r13,exceptions,2
+ipp_port_r13,hold_slack_ns,0.005333
+ipp_port_r13,period_ns,0.941176
+ipp_port_r13,power_mw,115.259
+ipp_port_r13,setup_slack_ns,0.032673
+ipp_port_r13,synth_cells,17093
+ipp_port_r13,timed_endpoints,28822
+ipp_port_r13,wire_length_um,278505
 shiyan_ipp,bench_capacity_pct,100
 shiyan_ipp,bench_data_gbps,272
 shiyan_ipp,bench_inserts,150
@@ -79,3 +99,23 @@ shiyan_ipp_eco,setup_slack_ns,0.039432
 shiyan_ipp_eco,synth_cells,11200
 shiyan_ipp_eco,timed_endpoints,17532
 shiyan_ipp_eco,wire_length_um,187026
+shiyan_ipp_r13,bench_capacity_pct,100
+shiyan_ipp_r13,bench_data_gbps,272
+shiyan_ipp_r13,bench_inserts,150
+shiyan_ipp_r13,bench_latency_max_cycles,9
+shiyan_ipp_r13,bench_lookup_mlps,354.17
+shiyan_ipp_r13,bench_one_vl_gbps,272
+shiyan_ipp_r13,bench_window_end_ns,13648
+shiyan_ipp_r13,bench_window_start_ns,122
+shiyan_ipp_r13,cell_area_um2,2014.69
+shiyan_ipp_r13,core_area_um2,101677
+shiyan_ipp_r13,die_area_um2,103196
+shiyan_ipp_r13,excepted_endpoints,0
+shiyan_ipp_r13,exceptions,4
+shiyan_ipp_r13,hold_slack_ns,0.005276
+shiyan_ipp_r13,period_ns,0.941176
+shiyan_ipp_r13,power_mw,475.817
+shiyan_ipp_r13,setup_slack_ns,0.016704
+shiyan_ipp_r13,synth_cells,11200
+shiyan_ipp_r13,timed_endpoints,17532
+shiyan_ipp_r13,wire_length_um,191149
