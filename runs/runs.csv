@@ -84,3 +84,4 @@ ci-1.3-first,470cbee,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME 
 ci-1.3,a48a6e7,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME passed in 1120 s with release 1.3's partition through placement equivalence and early sign-off
 idcheck-1.3,470cbee,both,build,,,,,,,,clean build of releases 1.1 and 1.2: final netlists and DEFs of all four levels byte for byte those of a build of 1b2fa16
 flat-1.3,63126c0,both,flat,22.3,0,8.1,,,,,flat timing of t12 and u10: setup +22.3 ps at SS and hold +8.1 ps at FF in both modes; shift hold +13.0 ps at SS
+model-check-1.2,1b2fa16,both,views,,,,,,,,make model-check with its bar on the views of releases 1.1 and 1.2 (byte for byte those of run release-1.2): every level mode and corner PASS; no arc optimistic by more than 3 ps and 1%; the 12 and 10 arcs that 1.2 flagged are pessimistic
