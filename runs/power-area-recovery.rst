@@ -328,7 +328,9 @@ Where the figures moved, and why:
   switching; the memories' 104 mW do not move.
 * Leakage hardly moves: the memories hold 2.320 of the partition's 2.33 mW. The standard cells' leakage fell
   by about a fifth, with 1,725 cells of the partition and 689 of the top moved to RVT.
-* Clock power rose by 0.017 mW at the partition (the 26 memory taps and a tree about 12 ps longer) and by
+* Clock power rose by 0.017 mW at the partition (the 26 memory taps and a tree about 12 ps longer; the tree
+  builder, given BUFx4 to BUFx12f below the root, still put a BUFx16f at the root of each clock gate's subtree,
+  88 against 91 in release 1.2, so the smaller buffers gained nothing) and by
   0.025 mW at the top (``cfg_clk``'s delay chain of 20 LVT buffers, which the window on the crossings needs
   to balance ``cfg_clk`` with ``core_clk``). Both miss their targets of no more than release 1.2.
 * The top's setup at SS fell to +16.7 ps: its worst path is ``xbr2_ready`` into ``u_port2``, where the
@@ -346,14 +348,20 @@ corner, clock slew (7,044 and 2,490 clock pins within 75 ps at every corner and 
 2.36%), M7 tracks, the floorplan check on both placed levels with release 1.3's stage scripts, both
 abstracts, scan chain list and shift (36 chains, 26,124 flops), four-state reset, the counter wrap, the model
 check (no arc optimistic beyond 3 ps and 1%; 3 and 4 pessimistic ones listed at SS) and the hold cell counts
-against their targets, with the failing cases of the hold count and the model check.
+against their targets, with the failing cases of the hold count and the model check. The new scripts were
+each seen to fail once on a wrong input: the recovery stage's check of unchanged nets in t1, the hold count on
+release 1.1's partition against a target of 1,815 (``hold-classes-fails``), the model check on edited views
+(``model-check-fails``), the floorplan check on a stage list that names a missing script (FAIL stage-layers),
+``scripts/view_diff.py`` and ``scripts/inline_sdc.py`` on a missing file (exit 1), and ``make
+recovery-tables-fails`` on a report without its leakage figure and an unparsed instance line.
 
 Releases 1.1 and 1.2
 --------------------
 
 Release 1.3 changes no file that the stages of releases 1.1 and 1.2 read. A clean build of 470cbee (``make
-steps`` of both releases' build steps, in a clone with an empty ``build/``) gave these files byte for byte as a
-build of 1b2fa16:
+steps`` of both releases' build steps, in a clone with an empty ``build/``), and the build of ``make
+signoff-1.2`` in a clean clone of a48a6e7 (run signoff-1.2), each gave these files byte for byte as a build of
+1b2fa16:
 
 .. code-block:: text
 
@@ -365,3 +373,25 @@ build of 1b2fa16:
    416b03c060e4c09f887f8a819e06f1d9  build/eco/layout/ipp_port/final.def
    719acf267beef90a5b6accc0d45ae6f5  build/eco/layout/shiyan_ipp/final.v
    4b66cdfda88b17e70d9610544da73343  build/eco/layout/shiyan_ipp/final.def
+
+Release run
+-----------
+
+Run release-1.3: ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of b6501b6 with an empty
+``build/`` and ``HOME``, 115 minutes. It built both release-1.3 levels byte for byte as the layouts of the
+record runs (final DEFs and netlists compared), and ended ``FAIL make signoff: ipp_port_r13 shiyan_ipp_r13``:
+
+.. code-block:: text
+
+   ipp_port_r13: SIGNOFF FAIL ipp_port_r13 (not signed off): 28 passed; failed: goals; not applicable:
+     frozen, antenna, rebuilt, levels, faults
+     goals: clock_power_mw 2.2634 (at most 2.25); power_mw 115.26 (at most 115.27), leakage_power_mw
+     2.3321 (at most 2.333), cell_area_um2 3872.4 (at most 3950) pass
+   shiyan_ipp_r13: failed: levels, goals; 28 passed
+     levels: build/signoff/ipp_port_r13/report.json says FAIL
+     goals: clock_power_mw 0.62681 (at most 0.6); the other 11 pass
+   record: 22 of 22 at the top, and every recorded figure of the partition, within 2%
+   own checks: 24 of 24 PASS
+
+Release 1.3 is therefore not signed off; its only misses are the two clock power targets, whose causes are
+given above.

@@ -85,3 +85,6 @@ ci-1.3,a48a6e7,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME passed
 idcheck-1.3,470cbee,both,build,,,,,,,,clean build of releases 1.1 and 1.2: final netlists and DEFs of all four levels byte for byte those of a build of 1b2fa16
 flat-1.3,63126c0,both,flat,22.3,0,8.1,,,,,flat timing of t12 and u10: setup +22.3 ps at SS and hold +8.1 ps at FF in both modes; shift hold +13.0 ps at SS
 model-check-1.2,1b2fa16,both,views,,,,,,,,make model-check with its bar on the views of releases 1.1 and 1.2 (byte for byte those of run release-1.2): every level mode and corner PASS; no arc optimistic by more than 3 ps and 1%; the 12 and 10 arcs that 1.2 flagged are pessimistic
+signoff-1.2,a48a6e7,both,signoff,,,,,,,,make signoff-1.2 (without the release bars) on a clean clone with an empty build and HOME: ipp_port ipp_port_eco shiyan_ipp shiyan_ipp_eco SIGNOFF PASS and every own check of both releases passed (about 128 min beside other runs); final netlists and DEFs of all four levels byte for byte those of a build of 1b2fa16
+release-1.3,b6501b6,both,signoff,16.7,0,5.3,0,0,,,make signoff SIGNOFF_FLAGS=--release on a clean clone with empty build and HOME (115 min): ipp_port_r13 SIGNOFF FAIL on the clock power goal alone (2.263 mW of 2.25) and shiyan_ipp_r13 on the clock power goal (0.627 of 0.60) and levels; 28 checks pass at each; all 24 own checks pass; layouts byte for byte the record's
+record-1.3,b6501b6,both,signoff,16.7,0,5.3,0,0,,,--record runs of ipp_port_r13 and shiyan_ipp_r13 on the layouts of t12 and u10 (runs/signoff.csv); goals then held the first leakage and power targets
