@@ -181,6 +181,10 @@ proc instance_slack {inst_name} {
 # regular one in rounds, those with the most setup slack first, while the worst setup slack of the two modes
 # at the slow corner stays at or above the floor and the worst hold slack at or above its floor; a round that
 # breaks either is taken back in halves.
+proc worst_setup {} {
+  return [expr {min([worst_slack -corner slow -max], [worst_slack -corner shift_slow -max])}]
+}
+
 proc worst_hold {} {
   return [expr {min([worst_slack -corner fast -min], [worst_slack -corner shift_fast -min], \
     [worst_slack -corner slow -min], [worst_slack -corner shift_slow -min])}]
@@ -191,7 +195,7 @@ proc recover_threshold_voltage {floor hold_floor} {
   # Neither slack may fall under its floor, or under its value at the stage's start where that is lower: a path
   # that starts under the floor keeps its cells, and the others still move. A slower cell can shorten a hold
   # check too.
-  set start_setup [expr {min([worst_slack -corner slow -max], [worst_slack -corner shift_slow -max])}]
+  set start_setup [worst_setup]
   set floor [expr {min($start_setup, $floor)}]
   set hold_floor [expr {min([worst_hold], $hold_floor)}]
   puts [format "recovery: worst setup %.1f ps and hold %.1f ps at the start, floors %.1f and %.1f ps" $start_setup \
@@ -232,7 +236,7 @@ proc recover_threshold_voltage {floor hold_floor} {
       foreach entry $batch {
         [$block findInst [lindex $entry 0]] swapMaster [$db findMaster [lindex $entry 2]]
       }
-      set worst [expr {min([worst_slack -corner slow -max], [worst_slack -corner shift_slow -max])}]
+      set worst [worst_setup]
       if {$worst >= $floor && [worst_hold] >= $hold_floor} {
         break
       }
@@ -258,7 +262,7 @@ proc recover_threshold_voltage {floor hold_floor} {
     }
     set candidates $remaining
     puts [format "recovery: round %d, %d cells to the regular threshold voltage, worst setup %.1f ps" $round \
-      [llength $batch] [expr {min([worst_slack -corner slow -max], [worst_slack -corner shift_slow -max])}]]
+      [llength $batch] [worst_setup]]
   }
   puts "recovery: $swapped cells moved to the regular threshold voltage, [llength $candidates] left"
 }
@@ -357,9 +361,9 @@ proc report_partition_offsets {stage clock master} {
 # its pin, the smallest whose delay covers the shortfall of the fast scenes and, at twice its fast delay, that of
 # the slow ones, after as many of the largest cells as the shortfall fills; an endpoint still short after the
 # timing is updated takes the next larger cell in place of its last one, and another cell only when the
-# largest is not enough. An endpoint whose setup slack at the slow corner
-# could not carry the cell is left to the repair that follows, which also sees every hold path that this one
-# left short.
+# largest is not enough. After each pass, an endpoint whose setup slack at the slow corner fell under the setup
+# floor with its cells gives them back and is left without; after the last pass, an endpoint that keeps the
+# margin without its cells gives them back.
 # A level's setting hold_port_extra (scene and ps) adds to the margin of paths that start at the level's ports:
 # alone, the top counts their delays from the mean over its own registers, where the flat hierarchy's mean
 # over every register of the block can lie earlier.
