@@ -50,7 +50,7 @@ built, and the sha256 of each delivered file in the format of ``sha256sum``. The
 folder.
 
 The constraints refer each port budget to the mean clock arrival at the level's registers with the procedure
-``at_mean_arrival``, which they take from the SDC helper of the sign-off installation (``sdc.tcl``). A chip flow
+``at_mean_arrival``, which they take from the SDC procedures of the sign-off installation (``sdc.tcl``). A chip flow
 that times the block flat must source that file, or replace each port delay by the model's arcs.
 
 Release 1.2
@@ -979,4 +979,4 @@ Estimates and limits
 * ASAP7 has no LVS deck, so sign-off extracted no device, and the top's LVS traces the partitions only to
   their pins.
 * The timing models of mode ``shift`` time neither ``scan_en`` nor capture, as given under Timing models.
-* The constraints need the sign-off installation's SDC helper, as given under Delivered views.
+* The constraints need the sign-off installation's SDC procedures, as given under Delivered views.
