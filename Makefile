@@ -53,6 +53,7 @@ build/rtl/shiyan_ipp.files: design.json
 -include eco/eco.mk
 include $(wildcard tools/*.mk)
 include scripts/recovery.mk
+include scripts/partition_means.mk
 -include model/model.mk
 -include tests/cases/model_cases/cases.mk
 # the ECO's case rules call the model cases' copy function as they are read
@@ -89,11 +90,17 @@ ECO_CHECKS := flat-timing clock-slew slvt-share m7-tracks scan-shift four-state 
 eco_check_layout ?= $(ECO_DIR)/layout
 eco_check_views ?= $(ECO_DIR)/handoff
 eco_check_dir ?= $(ECO_DIR)/checks
+# the ECO's levels are release 1.1's stages and the ECO's own, for the floorplan check's routing layers
+eco_port_stage_scripts = $(addprefix flow/ipp_port/,floorplan.tcl pdn.tcl scan_swap.tcl place.tcl cts.tcl route.tcl finish.tcl) \
+	$(wildcard flow/eco/ipp_port_*.tcl) flow/eco/common.tcl $(wildcard flow/common/*.tcl)
+eco_top_stage_scripts = $(addprefix flow/shiyan_ipp/,floorplan.tcl pdn.tcl scan_swap.tcl place.tcl cts.tcl route.tcl finish.tcl) \
+	$(wildcard flow/eco/shiyan_ipp_*.tcl) flow/eco/common.tcl $(wildcard flow/common/*.tcl)
 eco_check_variables = CHECK_PORT_LAYOUT=$(eco_check_layout)/ipp_port CHECK_TOP_LAYOUT=$(eco_check_layout)/shiyan_ipp \
 	CHECK_PORT_VIEWS=$(eco_check_views)/ipp_port CHECK_TOP_VIEWS=$(eco_check_views)/shiyan_ipp \
 	CHECK_PORT_LEF=$(eco_check_layout)/ipp_port/ipp_port.lef \
 	FLOORPLAN_PORT_DEF=$(eco_check_layout)/ipp_port/final.def FLOORPLAN_TOP_DEF=$(eco_check_layout)/shiyan_ipp/final.def \
 	FLOORPLAN_PORT_LEF=$(eco_check_layout)/ipp_port/ipp_port.lef UTILIZATION_SKIP='clkbuf_* clkload* hold*' \
+	FLOORPLAN_PORT_STAGES="$(eco_port_stage_scripts)" FLOORPLAN_TOP_STAGES="$(eco_top_stage_scripts)" \
 	PORT_SYNTH_NETLIST=$(ECO_DIR)/synth/ipp_port/ipp_port.v TOP_SYNTH_NETLIST=$(ECO_DIR)/synth/shiyan_ipp/shiyan_ipp.v \
 	COUNTER_WRAP_DESIGN=$(ECO_DIR)/src/design.json COUNTER_WRAP_FILES=$(ECO_DIR)/rtl/shiyan_ipp.files \
 	COUNTER_WRAP_BENCH=$(ECO_DIR)/src/tb CHECKS=$(eco_check_dir)/route VERIFY_DIR=$(eco_check_dir)/verify
@@ -109,7 +116,7 @@ R13_SIGNOFF_BUILD := platform synth place-port route-port handoff-port place-top
 	r13-port r13-handoff-port r13-top r13-handoff-top
 R13_SIGNOFF_LEVELS := ipp_port_r13 shiyan_ipp_r13
 R13_CHECKS := flat-timing clock-slew slvt-share m7-tracks scan-shift four-state check-floorplan check-abstract counter-wrap \
-	model-check hold-classes
+	model-check hold-classes partition-means partition-means-fails
 R13_FAILING_CASES := clock-stop-fails flat-timing-fails clock-slew-fails slvt-share-fails m7-tracks-fails scan-shift-fails \
 	four-state-fails check-floorplan-fails check-floorplan-final-fails check-abstract-fails counter-wrap-fails \
 	model-check-fails hold-classes-fails

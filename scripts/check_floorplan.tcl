@@ -153,11 +153,34 @@ foreach script $scripts {
   close $channel
   set file [file tail $script]
   set sets_layers 0
+  # depth of braces within a procedure's body, whose routing commands run after the calling stage set its layers
+  set proc_depth 0
   foreach line [split $text "\n"] {
     set line [string trim $line]
     set command [lindex [split $line] 0]
-    if {[lsearch -exact {global_route detailed_route clock_tree_synthesis} $command] >= 0 && !$sets_layers} {
+    if {$command eq "proc" || $proc_depth > 0} {
+      if {![string match "#*" $line]} {
+        incr proc_depth [expr {[regexp -all "\\\{" $line] - [regexp -all "\\\}" $line]}]
+      }
+      set in_proc 1
+    } else {
+      set in_proc 0
+    }
+    if {[lsearch -exact {global_route detailed_route clock_tree_synthesis} $command] >= 0 && !$sets_layers && !$in_proc} {
       lappend bad "$file: $command before set_routing_layers"
+    }
+    # a list of a routing command's options, which the command takes by expansion
+    if {$command eq "set" && [regexp -- {-(top|bottom)_routing_layer} $line]} {
+      foreach name [regexp -all -inline -- {\$[A-Za-z_][A-Za-z0-9_]*} $line] {
+        set name [string range $name 1 end]
+        if {![dict exists $settings $name]} {
+          $recorder eval [list set $name <$name>]
+        }
+      }
+      if {[catch {$recorder eval $line} message]} {
+        lappend bad "$file: options of a routing command not read ($message)"
+      }
+      continue
     }
     if {[lsearch -exact {set_routing_layers detailed_route set_global_routing_layer_adjustment} $command] < 0} {
       continue
@@ -165,7 +188,7 @@ foreach script $scripts {
     incr commands
     foreach name [regexp -all -inline -- {\$[A-Za-z_][A-Za-z0-9_]*} $line] {
       set name [string range $name 1 end]
-      if {![dict exists $settings $name]} {
+      if {![dict exists $settings $name] && ![$recorder eval [list info exists $name]]} {
         $recorder eval [list set $name <$name>]
       }
     }

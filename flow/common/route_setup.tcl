@@ -24,6 +24,21 @@ proc load_corners {checkpoint} {
   set_scene slow
 }
 
+# The nets into the named input pins of every instance of a partition keep their wiring through the repairs:
+# no buffer is put on them.
+proc keep_partition_nets {master pins} {
+  foreach inst [get_cells -quiet -filter "ref_name == $master" *] {
+    foreach pin $pins {
+      set_dont_touch [get_nets -of_objects [get_pins [get_full_name $inst]/$pin]]
+    }
+  }
+}
+
+# hold repair on the extracted wires of the route stage, with the settings' margin
+proc repair_route_hold {} {
+  repair_hold $::route_hold_margin
+}
+
 # Once the tree is built, port delays refer to the registers' mean clock arrival, which the constraints find
 # only when ::clock_tree_built is set.
 proc read_constraints {} {

@@ -3,7 +3,8 @@ source $flow_dir/../common/setup.tcl
 source $flow_dir/../common/report.tcl
 source $flow_dir/../common/route_setup.tcl
 source $flow_dir/../common/scan.tcl
-source $flow_dir/settings.tcl
+# a later release names its own settings, which read these first (FLOW_SETTINGS)
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "$flow_dir/settings.tcl"}]
 load_corners 4_place
 set_wire_models
 set_cell_choices
@@ -12,12 +13,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # the tree is routed on M5 and M6, whose resistance is about a third of the platform's clock estimate
 set_wire_rc -clock -layer M5
 
-# tree from core_clk, aimed at the constraints' clock slew at the slow corner
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_max_skew 30
-# The tree aims at four fifths of the constraints' clock-path limit, since routed wires add to the slew that
-# the builder estimates from placement.
+# The tree aims at four fifths of the constraints' clock-path limit at the slow corner, since routed wires add
+# to the slew that the builder estimates from placement.
 set clock_slew_limit [clock_path_slew_limit $::env(SDC_FILE)]
 if {$clock_slew_limit eq ""} {
   error "the constraints set no clock-path slew limit"
@@ -42,11 +39,20 @@ estimate_parasitics -placement
 report_clock_figures 5_cts
 report_memory_clocks core_clk
 
+# memories clocked ahead of the registers, where the settings ask for it
+if {[info exists memory_clock_advance]} {
+  advance_memory_clocks core_clk $memory_clock_advance $memory_clock_fast_advance $memory_clock_slew \
+    $memory_clock_taps $memory_clock_reach
+  detailed_placement
+  estimate_parasitics -placement
+  report_memory_clocks core_clk
+}
+
 # setup first, then hold; the memories ask 50 ps of hold at every corner, which the delay cells give
-set setup_margin 10
-set hold_margin 10
-repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+repair_timing -setup -setup_margin $cts_setup_margin
+if {$cts_hold_margin ne ""} {
+  repair_hold $cts_hold_margin
+}
 detailed_placement
 global_connect
 check_placement -verbose

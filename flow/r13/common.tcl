@@ -1,5 +1,8 @@
-# Procedures of release 1.3's own stages, beside the common procedures that every release uses
-# (the specification, Release 1.3).
+# Procedures of release 1.3's own stages, beside the common procedures that every release uses, some of which
+# they take the place of (the specification, Release 1.3 and Release 1.3.1).
+
+# the scenes that every check of a stage reads, both corners of both modes
+set ::scenes {slow fast shift_slow shift_fast}
 
 # clock pins of the memories, which are the blocks other than a partition
 proc memory_clock_iterms {} {
@@ -41,24 +44,45 @@ proc pin_slew {pin_name scene} {
   return $slew
 }
 
-# Each memory's clock pin gets a tap buffer of its own at the pin, fed from the tree one to three levels above
-# the leaf buffer that drove it: of these, the one that clocks the memory closest to `advance` ps ahead of the
-# registers' mean at the slow corner, and not further, with every clock slew that it touches under
-# `slew_limit`, is kept. A tree buffer left without loads is removed. Earlier memory clocks give the memory
-# inputs' hold, which the memories ask 50 ps of at every corner, from the clock rather than from delay cells;
-# the memory inputs have more than 120 ps of setup slack at the slow corner, and the memory outputs gain what
-# the inputs lose.
-proc advance_memory_clocks {clock advance slew_limit tap_cells} {
+# clock pins of each memory, by instance
+proc memory_clock_pins {} {
+  set memories {}
+  foreach iterm [memory_clock_iterms] {
+    dict lappend memories [[$iterm getInst] getName] $iterm
+  }
+  return $memories
+}
+
+proc pins_center {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# A tap buffer at a group of memory clock pins, fed from the tree one to three levels above the leaves that
+# drove them: of these, the feed and cell that clock the group's latest pin earliest, but no pin more than
+# `advance` ps ahead of the registers' mean at the slow corner, every pin at least 5 ps earlier than on its leaf
+# and at least `fast_advance` ps ahead of the mean at the fast corner, with every clock slew that the tap touches
+# under `slew_limit`. Returns the tap's name, or an empty string where no feed serves, and the pins go back to
+# their leaves. A tree buffer left without loads is removed.
+proc tap_memory_clocks {group number means advance fast_advance slew_limit tap_cells} {
   set block [ord::get_db_block]
   set db [ord::get_db]
-  estimate_parasitics -placement
-  set mean [mean_clock_arrival $clock slow]
-  set number 0
-  foreach iterm [memory_clock_iterms] {
+  lassign $means slow_mean fast_mean
+  set leaves {}
+  set starts {}
+  set feeds {}
+  foreach iterm $group {
     set name [iterm_name $iterm]
-    set start [expr {[clock_midpoint $name slow] - $mean}]
     set leaf [$iterm getNet]
-    set feeds {}
+    dict set leaves $name $leaf
+    dict set starts $name [list [expr {[clock_midpoint $name slow] - $slow_mean}] \
+      [expr {[clock_midpoint $name fast] - $fast_mean}]]
     set net $leaf
     for {set level 0} {$level < 3} {incr level} {
       set buffer [net_driver $net]
@@ -66,57 +90,75 @@ proc advance_memory_clocks {clock advance slew_limit tap_cells} {
         break
       }
       set net [[input_of $buffer] getNet]
-      lappend feeds $net
-    }
-    lassign [$iterm getAvgXY] found x y
-    set tap [odb::dbInst_create $block [$db findMaster [lindex $tap_cells 0]] memory_clock_tap_$number]
-    # the net takes a name of its own, since parasitics name nets and instances in one map
-    set tap_net [odb::dbNet_create $block memory_clock_feed_$number]
-    $tap_net setSigType CLOCK
-    $tap setLocation [expr {int($x)}] [expr {int($y)}]
-    $tap setPlacementStatus PLACED
-    [$tap findITerm Y] connect $tap_net
-    $iterm disconnect
-    $iterm connect $tap_net
-    set best {}
-    foreach feed $feeds {
-      foreach cell $tap_cells {
-        if {[[$tap getMaster] getName] ne $cell} {
-          $tap swapMaster [$db findMaster $cell]
-        }
-        [$tap findITerm A] disconnect
-        [$tap findITerm A] connect $feed
-        estimate_parasitics -placement
-        set offset [expr {[clock_midpoint $name slow] - $mean}]
-        set slew [pin_slew $name slow]
-        foreach sink [$feed getITerms] {
-          if {[$sink isInputSignal]} {
-            set slew [expr {max($slew, [pin_slew [iterm_name $sink] slow])}]
-          }
-        }
-        puts [format "clock: %s fed from %s by %s would be %+.1f ps from the mean, worst slew %.1f ps" $name \
-          [$feed getName] $cell $offset $slew]
-        if {$offset >= -$advance && $slew <= $slew_limit && $offset < $start - 5 &&
-            (![llength $best] || $offset < [lindex $best 0])} {
-          set best [list $offset $feed $cell]
-        }
+      if {[lsearch -exact $feeds $net] < 0} {
+        lappend feeds $net
       }
     }
-    if {![llength $best]} {
+  }
+  lassign [pins_center $group] x y
+  set tap [odb::dbInst_create $block [$db findMaster [lindex $tap_cells 0]] memory_clock_tap_$number]
+  # the net takes a name of its own, since parasitics name nets and instances in one map
+  set tap_net [odb::dbNet_create $block memory_clock_feed_$number]
+  $tap_net setSigType CLOCK
+  $tap setLocation [expr {int($x)}] [expr {int($y)}]
+  $tap setPlacementStatus PLACED
+  [$tap findITerm Y] connect $tap_net
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  set pins [lmap iterm $group {iterm_name $iterm}]
+  set best {}
+  foreach feed $feeds {
+    foreach cell $tap_cells {
+      if {[[$tap getMaster] getName] ne $cell} {
+        $tap swapMaster [$db findMaster $cell]
+      }
       [$tap findITerm A] disconnect
-      $iterm disconnect
-      $iterm connect $leaf
-      odb::dbInst_destroy $tap
-      odb::dbNet_destroy $tap_net
+      [$tap findITerm A] connect $feed
       estimate_parasitics -placement
-      puts [format "clock: %s stays on its leaf at %+.1f ps of the registers' mean" $name $start]
-      continue
+      set latest -1e9
+      set fits 1
+      set slew 0.0
+      foreach name $pins {
+        lassign [dict get $starts $name] slow_start fast_start
+        set slow_offset [expr {[clock_midpoint $name slow] - $slow_mean}]
+        set fast_offset [expr {[clock_midpoint $name fast] - $fast_mean}]
+        set latest [expr {max($latest, $slow_offset)}]
+        set slew [expr {max($slew, [pin_slew $name slow])}]
+        if {$slow_offset < -$advance || $slow_offset >= $slow_start - 5 || $fast_offset > -$fast_advance} {
+          set fits 0
+        }
+      }
+      foreach sink [$feed getITerms] {
+        if {[$sink isInputSignal]} {
+          set slew [expr {max($slew, [pin_slew [iterm_name $sink] slow])}]
+        }
+      }
+      puts [format "clock: %s fed from %s by %s: latest pin %+.1f ps from the mean, worst slew %.1f ps%s" \
+        [join $pins ", "] [$feed getName] $cell $latest $slew [expr {$fits ? "" : ", not taken"}]]
+      if {$fits && $slew <= $slew_limit && (![llength $best] || $latest < [lindex $best 0])} {
+        set best [list $latest $feed $cell]
+      }
     }
-    lassign $best offset feed cell
-    $tap swapMaster [$db findMaster $cell]
+  }
+  if {![llength $best]} {
     [$tap findITerm A] disconnect
-    [$tap findITerm A] connect $feed
-    incr number
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect [dict get $leaves [iterm_name $iterm]]
+    }
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy $tap_net
+    estimate_parasitics -placement
+    return ""
+  }
+  lassign $best latest feed cell
+  $tap swapMaster [$db findMaster $cell]
+  [$tap findITerm A] disconnect
+  [$tap findITerm A] connect $feed
+  foreach leaf_name [lsort -unique [lmap leaf [dict values $leaves] {$leaf getName}]] {
+    set leaf [$block findNet $leaf_name]
     set loads 0
     foreach sink [$leaf getITerms] {
       if {[$sink isInputSignal]} {
@@ -124,33 +166,99 @@ proc advance_memory_clocks {clock advance slew_limit tap_cells} {
       }
     }
     if {!$loads} {
-      set driver [net_driver $leaf]
-      odb::dbInst_destroy $driver
+      odb::dbInst_destroy [net_driver $leaf]
       odb::dbNet_destroy $leaf
     }
-    estimate_parasitics -placement
-    puts [format "clock: %s from %+.1f to %+.1f ps of the registers' mean at the slow corner, tap %s on %s" $name \
-      $start [expr {[clock_midpoint $name slow] - $mean}] $cell [$feed getName]]
   }
+  estimate_parasitics -placement
+  foreach name $pins {
+    puts [format "clock: %s from %+.1f to %+.1f ps of the registers' mean at the slow corner and from %+.1f to %+.1f ps at\
+      the fast corner, tap %s %s on %s" $name [lindex [dict get $starts $name] 0] \
+      [expr {[clock_midpoint $name slow] - $slow_mean}] [lindex [dict get $starts $name] 1] \
+      [expr {[clock_midpoint $name fast] - $fast_mean}] [$tap getName] $cell [$feed getName]]
+  }
+  return [$tap getName]
+}
+
+# Memories are clocked ahead of the registers by taps, one for all clock pins of a memory, or for two memories
+# whose clock pins lie within `reach` um of each other where one feed serves both. Earlier memory clocks give
+# the memory inputs' hold, which the memories ask 50 ps of at every corner, from the clock rather than from
+# delay cells; the memory inputs have more than 120 ps of setup slack at the slow corner, and the memory outputs
+# gain what the inputs lose. A memory that no tap serves, or that a tap would leave less than `fast_advance` ps
+# ahead of the registers at the fast corner, where hold is repaired, stays on its leaf.
+proc advance_memory_clocks {clock advance fast_advance slew_limit tap_cells reach} {
+  estimate_parasitics -placement
+  set means [list [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
+  set memories [memory_clock_pins]
+  set centers {}
+  dict for {memory iterms} $memories {
+    dict set centers $memory [pins_center $iterms]
+  }
+  set reach_dbu [expr {$reach * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set number 0
+  set done {}
+  foreach memory [lsort [dict keys $memories]] {
+    if {[dict exists $done $memory]} {
+      continue
+    }
+    dict set done $memory 1
+    lassign [dict get $centers $memory] x y
+    set nearest {}
+    set distance $reach_dbu
+    foreach other [lsort [dict keys $memories]] {
+      if {[dict exists $done $other]} {
+        continue
+      }
+      lassign [dict get $centers $other] other_x other_y
+      set apart [expr {hypot($other_x - $x, $other_y - $y)}]
+      if {$apart <= $distance} {
+        set nearest $other
+        set distance $apart
+      }
+    }
+    set groups {}
+    if {$nearest ne ""} {
+      lappend groups [concat [dict get $memories $memory] [dict get $memories $nearest]]
+    }
+    lappend groups [dict get $memories $memory]
+    foreach group $groups {
+      set tap [tap_memory_clocks $group $number $means $advance $fast_advance $slew_limit $tap_cells]
+      if {$tap ne ""} {
+        incr number
+        if {[llength $group] > [llength [dict get $memories $memory]]} {
+          dict set done $nearest 1
+        }
+        break
+      }
+    }
+    if {$tap eq ""} {
+      puts "clock: $memory stays on its leaf"
+    }
+  }
+  puts "clock: $number memory clock taps for [dict size $memories] memories"
   estimate_parasitics -placement
 }
 
-# the registers' mean clock arrival against the clock's arrival at its port, at both corners, for the top's
-# balancing of the partition
+# The registers' mean clock arrival against the clock's arrival at the loads of its port, at both corners, for the
+# top's balancing of the partition. The arrival at the port itself would leave the driving cell's delay inside
+# the insertion (5.6 ps at SS in release 1.3), where the top counts its own driver before the partition's pin.
+# The first tree buffer is faster behind a sharper edge, so the port is driven here as the top's tree drives the
+# pin, by a BUFx16f: behind the constraints' BUFx4 the insertion read 2.7 ps more at SS, and the flat hierarchy
+# found the partitions that much earlier than the flow did (trial v15).
 proc write_clock_insertion {clock file} {
+  set port [get_property [get_clocks $clock] sources]
+  set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  set_driving_cell -lib_cell BUFx16f_ASAP7_75t_L -pin Y $port
   set out [open $file w]
   foreach corner {slow fast} {
-    set port [get_property [get_clocks $clock] sources]
-    set_scene $corner
-    with_output_to_variable text {report_arrival -scene $corner -digits 3 $port}
-    set_scene slow
     set source 0.0
-    if {[regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-      set source [expr {($early + $late) / 2}]
+    foreach load $loads {
+      set source [expr {$source + [clock_midpoint [get_full_name $load] $corner] / [llength $loads]}]
     }
     puts $out [format "%s %.2f" $corner [expr {[mean_clock_arrival $clock $corner] - $source}]]
   }
   close $out
+  read_constraints
 }
 
 # cells on clock nets, which keep their threshold voltage
@@ -186,8 +294,7 @@ proc worst_setup {} {
 }
 
 proc worst_hold {} {
-  return [expr {min([worst_slack -corner fast -min], [worst_slack -corner shift_fast -min], \
-    [worst_slack -corner slow -min], [worst_slack -corner shift_slow -min])}]
+  return [tcl::mathfunc::min {*}[lmap scene $::scenes {worst_slack -corner $scene -min}]]
 }
 
 proc recover_threshold_voltage {floor hold_floor} {
@@ -202,69 +309,73 @@ proc recover_threshold_voltage {floor hold_floor} {
     [worst_hold] $floor $hold_floor]
   set db [ord::get_db]
   set keep [clock_cells]
-  set candidates {}
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem flavour]} {
-      continue
-    }
-    if {[dict exists $keep [$inst getName]] || [$inst isDoNotTouch]} {
-      continue
-    }
-    if {[$db findMaster ${stem}R] eq "NULL"} {
-      continue
-    }
-    lappend candidates [list [$inst getName] $master ${stem}R]
-  }
-  puts "recovery: [llength $candidates] cells of low threshold voltage off the clock tree"
-  set swapped 0
-  set undone 0
-  for {set round 0} {$round < 12 && [llength $candidates]} {incr round} {
-    set ranked {}
-    foreach candidate $candidates {
-      set slack [instance_slack [lindex $candidate 0]]
-      if {$slack >= $floor + 5} {
-        lappend ranked [concat $candidate $slack]
+  # Cells go to the regular threshold voltage first; super-low ones that cannot go so far then take the low one,
+  # whose leakage is a fraction of theirs.
+  foreach {from to} {L|SL R SL L} {
+    set candidates {}
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![regexp "^(.*_ASAP7_75t_)($from)\$" $master -> stem flavour]} {
+        continue
       }
-    }
-    if {![llength $ranked]} {
-      break
-    }
-    set ranked [lsort -real -decreasing -index 3 $ranked]
-    set batch [lrange $ranked 0 [expr {max(50, [llength $ranked] / 2) - 1}]]
-    while {[llength $batch]} {
-      foreach entry $batch {
-        [$block findInst [lindex $entry 0]] swapMaster [$db findMaster [lindex $entry 2]]
+      if {[dict exists $keep [$inst getName]] || [$inst isDoNotTouch]} {
+        continue
       }
-      set worst [worst_setup]
-      if {$worst >= $floor && [worst_hold] >= $hold_floor} {
+      if {[$db findMaster $stem$to] eq "NULL"} {
+        continue
+      }
+      lappend candidates [list [$inst getName] $master $stem$to]
+    }
+    puts "recovery: [llength $candidates] cells of threshold voltage $from off the clock tree, to $to"
+    set swapped 0
+    set undone 0
+    for {set round 0} {$round < 12 && [llength $candidates]} {incr round} {
+      set ranked {}
+      foreach candidate $candidates {
+        set slack [instance_slack [lindex $candidate 0]]
+        if {$slack >= $floor + 5} {
+          lappend ranked [concat $candidate $slack]
+        }
+      }
+      if {![llength $ranked]} {
         break
       }
+      set ranked [lsort -real -decreasing -index 3 $ranked]
+      set batch [lrange $ranked 0 [expr {max(50, [llength $ranked] / 2) - 1}]]
+      while {[llength $batch]} {
+        foreach entry $batch {
+          [$block findInst [lindex $entry 0]] swapMaster [$db findMaster [lindex $entry 2]]
+        }
+        set worst [worst_setup]
+        if {$worst >= $floor && [worst_hold] >= $hold_floor} {
+          break
+        }
+        foreach entry $batch {
+          [$block findInst [lindex $entry 0]] swapMaster [$db findMaster [lindex $entry 1]]
+        }
+        incr undone [llength $batch]
+        set batch [lrange $batch 0 [expr {[llength $batch] / 2 - 1}]]
+      }
+      if {![llength $batch]} {
+        break
+      }
+      incr swapped [llength $batch]
+      set done {}
       foreach entry $batch {
-        [$block findInst [lindex $entry 0]] swapMaster [$db findMaster [lindex $entry 1]]
+        dict set done [lindex $entry 0] 1
       }
-      incr undone [llength $batch]
-      set batch [lrange $batch 0 [expr {[llength $batch] / 2 - 1}]]
-    }
-    if {![llength $batch]} {
-      break
-    }
-    incr swapped [llength $batch]
-    set done {}
-    foreach entry $batch {
-      dict set done [lindex $entry 0] 1
-    }
-    set remaining {}
-    foreach candidate $candidates {
-      if {![dict exists $done [lindex $candidate 0]]} {
-        lappend remaining $candidate
+      set remaining {}
+      foreach candidate $candidates {
+        if {![dict exists $done [lindex $candidate 0]]} {
+          lappend remaining $candidate
+        }
       }
+      set candidates $remaining
+      puts [format "recovery: round %d, %d cells to threshold voltage %s, worst setup %.1f ps" $round \
+        [llength $batch] $to [worst_setup]]
     }
-    set candidates $remaining
-    puts [format "recovery: round %d, %d cells to the regular threshold voltage, worst setup %.1f ps" $round \
-      [llength $batch] [worst_setup]]
+    puts "recovery: $swapped cells moved to threshold voltage $to, [llength $candidates] left"
   }
-  puts "recovery: $swapped cells moved to the regular threshold voltage, [llength $candidates] left"
 }
 
 # every signal net's pins with the place and size of their cells, which a swap of threshold voltage keeps
@@ -304,7 +415,9 @@ proc changed_nets {before} {
 
 # Release 1.3's constraints read release 1.2's by 'source': the clock-path slew limit is then the least of the
 # file's own and those of the project's constraints that it sources.
-rename clock_path_slew_limit clock_path_slew_limit_of_file
+if {[llength [info procs clock_path_slew_limit_of_file]] == 0 && [llength [info procs clock_path_slew_limit]]} {
+  rename clock_path_slew_limit clock_path_slew_limit_of_file
+}
 proc clock_path_slew_limit {sdc_file} {
   set limit [clock_path_slew_limit_of_file $sdc_file]
   set channel [open $sdc_file]
@@ -320,8 +433,8 @@ proc clock_path_slew_limit {sdc_file} {
 }
 
 # The partition's registers are clocked at its pin's arrival plus their mean insertion delay, which the
-# partition's recovery stage writes from its routed tree (PORT_CLOCK_INSERTION). Release 1.2 took the midpoint
-# of the timing view's shortest and longest clock tree paths instead; the memories' earlier clocks of release 1.3
+# partition's recovery stage writes from its routed tree (PORT_CLOCK_INSERTION). Release 1.2 took the midpoint of
+# the timing view's shortest and longest clock tree paths instead; the memories' earlier clocks of release 1.3
 # shorten the shortest path and would move that midpoint off the registers' mean.
 proc partition_insertion {corner} {
   set channel [open $::env(PORT_CLOCK_INSERTION)]
@@ -334,7 +447,6 @@ proc partition_insertion {corner} {
 }
 
 proc partition_clock_offsets {clock master {corner slow}} {
-  set insertion [partition_insertion $corner]
   set mean [mean_clock_arrival $clock $corner]
   set offsets {}
   foreach inst [get_cells -filter "ref_name == $master" *] {
@@ -343,13 +455,15 @@ proc partition_clock_offsets {clock master {corner slow}} {
     set_scene $corner
     set slew [get_property $pin slew_max_rise]
     set_scene slow
+    set insertion [partition_insertion $corner]
     dict set offsets [get_full_name $inst] [list [expr {$arrival + $insertion - $mean}] $arrival $slew $insertion]
   }
   return $offsets
 }
 
-# each partition's registers against the top's mean at both corners
-proc report_partition_offsets {stage clock master} {
+# each partition's registers against the top's mean at both corners, in place of release 1.2's report by the
+# views' clock tree paths
+proc report_partition_clocks {stage clock master} {
   foreach corner {slow fast} {
     dict for {name entry} [partition_clock_offsets $clock $master $corner] {
       puts [format "%s: %s registers %+.1f ps from the top's mean at the %s corner" $stage $name [lindex $entry 0] $corner]
@@ -370,7 +484,7 @@ proc report_partition_offsets {stage clock master} {
 proc hold_shortfalls {margin} {
   set short {}
   set extra [expr {[info exists ::hold_port_extra] ? $::hold_port_extra : {}}]
-  foreach scene {slow fast shift_slow shift_fast} {
+  foreach scene $::scenes {
     set_scene $scene
     set speed [expr {[string match *slow $scene] ? "slow" : "fast"}]
     set port_margin [expr {$margin + ([dict exists $extra $scene] ? [dict get $extra $scene] : 0)}]
@@ -505,7 +619,7 @@ proc prune_extra {} {
 # worst hold slack of a pin over both corners and modes, in ps
 proc endpoint_hold {pin} {
   set worst 1e9
-  foreach scene {slow fast shift_slow shift_fast} {
+  foreach scene $::scenes {
     set_scene $scene
     set slack [get_property $pin slack_min]
     if {$slack ne "" && $slack < $worst} {
@@ -551,4 +665,163 @@ proc partition_offset {name clock master} {
   set slow [lindex [dict get [partition_clock_offsets $clock $master slow] $name] 0]
   set fast [lindex [dict get [partition_clock_offsets $clock $master fast] $name] 0]
   return [expr {abs($slow) >= abs($fast) ? $slow : $fast}]
+}
+
+# Buffers at the level's ports, which power recovery leaves alone: their paths are budgeted across the boundary,
+# and on estimated wires recovery took the top's buffer into a partition's xbr_ready pin from BUFx3 to BUFx2,
+# which the routed wire then made 45.8 ps slow (release 1.3).
+proc port_buffers {} {
+  set buffers {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[is_repeater $inst]} {
+        lappend buffers [$inst getName]
+      }
+    }
+  }
+  return [lsort -unique $buffers]
+}
+
+# Power recovery on the global routes: cells with setup slack over the margin are made smaller or slower, the
+# ports' buffers aside.
+proc recover_power_off_ports {margin} {
+  set kept [get_cells [port_buffers]]
+  set_dont_touch $kept
+  repair_timing -recover_power 100 -setup_margin $margin
+  unset_dont_touch $kept
+}
+
+# Hold is repaired by need on the extracted wires of the route stage, in place of release 1.2's repair. The nets
+# that the settings keep unbuffered into the partitions take delay cells where their hold needs them.
+proc repair_route_hold {} {
+  if {$::route_hold_margin eq ""} {
+    return
+  }
+  set kept {}
+  if {[info exists ::direct_partition_pins]} {
+    foreach inst [get_cells -quiet -filter "ref_name == ipp_port" *] {
+      foreach pin $::direct_partition_pins {
+        lappend kept [get_nets -of_objects [get_pins [get_full_name $inst]/$pin]]
+      }
+    }
+  }
+  foreach net $kept {
+    unset_dont_touch $net
+  }
+  repair_hold_by_need $::route_hold_margin $::hold_need_cells $::hold_need_delays $::hold_setup_floor
+  report_corners 6_2_need
+  if {[info exists ::direct_partition_pins]} {
+    keep_partition_nets ipp_port $::direct_partition_pins
+  }
+}
+
+# Release 1.3.1's trim of the partitions' clock pins, in place of release 1.2's. Each buffer of a partition's delay
+# chain, from the pin up, takes the cell that brings the partition's registers closest to the top's mean. With
+# insert set, a partition early by more than the tolerance gains a buffer at its pin, and one late by more loses
+# the buffer next to its pin, each only where the chain, sized again, then comes closer; else the change is taken
+# back. The builder's balance of the pins missed by up to 29 ps either way, and one more buffer of 15 ps or so
+# could overshoot as far as the tolerance.
+proc size_delay_chain {name clock master cells} {
+  foreach buffer [delay_chain $name $clock] {
+    set best {}
+    foreach cell $cells {
+      replace_cell [get_cells $buffer] $cell
+      set offset [partition_offset $name $clock $master]
+      if {![llength $best] || abs($offset) < abs([lindex $best 1])} {
+        set best [list $cell $offset]
+      }
+    }
+    replace_cell [get_cells $buffer] [lindex $best 0]
+  }
+  return [partition_offset $name $clock $master]
+}
+
+proc chain_masters {name clock} {
+  return [lmap buffer [delay_chain $name $clock] {[[[ord::get_db_block] findInst $buffer] getMaster] getName}]
+}
+
+proc trim_partition_clocks {clock master tolerance cells insert} {
+  foreach inst [get_cells -filter "ref_name == $master" *] {
+    set name [get_full_name $inst]
+    foreach buffer [delay_chain $name $clock] {
+      unset_dont_touch [get_cells $buffer]
+    }
+    set offset [size_delay_chain $name $clock $master $cells]
+    while {$insert && $offset < -$tolerance && [llength [delay_chain $name $clock]] < 4} {
+      set masters [chain_masters $name $clock]
+      insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $name/$clock] -buffer_name ${name}_clock_delay \
+        -net_name ${name}_clock_delay
+      estimate_parasitics -placement
+      set sized [size_delay_chain $name $clock $master $cells]
+      if {abs($sized) < abs($offset)} {
+        set offset $sized
+        continue
+      }
+      remove_buffers [lindex [delay_chain $name $clock] 0 0]
+      foreach buffer [delay_chain $name $clock] cell $masters {
+        replace_cell [get_cells $buffer] $cell
+      }
+      estimate_parasitics -placement
+      break
+    }
+    while {$insert && $offset > $tolerance && [llength [delay_chain $name $clock]] > 0} {
+      set masters [chain_masters $name $clock]
+      remove_buffers [lindex [delay_chain $name $clock] 0]
+      estimate_parasitics -placement
+      set sized [size_delay_chain $name $clock $master $cells]
+      if {abs($sized) < abs($offset)} {
+        set offset $sized
+        continue
+      }
+      insert_buffer -buffer_cell [lindex $masters 0] -load_pins [get_pins $name/$clock] -buffer_name ${name}_clock_delay \
+        -net_name ${name}_clock_delay
+      foreach buffer [delay_chain $name $clock] cell $masters {
+        replace_cell [get_cells $buffer] $cell
+      }
+      estimate_parasitics -placement
+      break
+    }
+    foreach buffer [delay_chain $name $clock] {
+      set_dont_touch [get_cells $buffer]
+    }
+    puts [format "clock: %s registers %+.1f ps from the top's mean after the trim, delay chain %s" $name \
+      [partition_offset $name $clock $master] [join [chain_masters $name $clock] {, }]]
+  }
+}
+
+# On the routed database a partition's delay chain is trimmed once more by threshold voltage: each buffer takes
+# the flavour of its cell, in its own footprint, that brings the partition's registers closest to the top's
+# mean. The last detailed route moved the partitions by up to 4 ps against the trim before it (trial v15), and
+# a flavour moves a buffer's delay by a few ps.
+proc trim_partition_thresholds {clock master} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  foreach inst [get_cells -filter "ref_name == $master" *] {
+    set name [get_full_name $inst]
+    set before [partition_offset $name $clock $master]
+    foreach buffer [delay_chain $name $clock] {
+      set cell [$block findInst $buffer]
+      if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [[$cell getMaster] getName] -> stem]} {
+        continue
+      }
+      $cell setDoNotTouch 0
+      set best {}
+      foreach flavour {R L SL} {
+        $cell swapMaster [$db findMaster $stem$flavour]
+        set offset [partition_offset $name $clock $master]
+        if {![llength $best] || abs($offset) < abs([lindex $best 1])} {
+          set best [list $stem$flavour $offset]
+        }
+      }
+      $cell swapMaster [$db findMaster [lindex $best 0]]
+      $cell setDoNotTouch 1
+    }
+    puts [format "clock: %s registers from %+.1f to %+.1f ps of the top's mean by threshold voltage, delay chain %s" $name \
+      $before [partition_offset $name $clock $master] [join [chain_masters $name $clock] {, }]]
+  }
 }

@@ -3,7 +3,8 @@ source $flow_dir/../common/setup.tcl
 source $flow_dir/../common/report.tcl
 source $flow_dir/../common/route_setup.tcl
 source $flow_dir/../common/scan.tcl
-source $flow_dir/settings.tcl
+# a later release names its own settings, which read these first (FLOW_SETTINGS)
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "$flow_dir/settings.tcl"}]
 load_corners 4_place
 set_wire_models
 set_cell_choices
@@ -12,9 +13,6 @@ set_wire_rc -clock -layer M5
 
 # trees of both clocks at the constraints' clock slew; the partitions' clock pins are sinks with the
 # insertion delay that their timing view gives, and the memories' clock pins are sinks like the registers'
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_max_skew 30
 # The tree aims at four fifths of the constraints' clock-path limit, since routed wires add to the slew that
 # the builder estimates from placement.
 set clock_slew_limit [clock_path_slew_limit $::env(SDC_FILE)]
@@ -72,7 +70,7 @@ for {set round 0} {$round < 40} {incr round} {
   if {[mean_clock_arrival core_clk slow] - [mean_clock_arrival cfg_clk slow] <= 10} {
     break
   }
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$cfg_port getNet] getName] -location $cfg_place \
+  insert_buffer -buffer_cell $cfg_chain_cell -net [[$cfg_port getNet] getName] -location $cfg_place \
     -buffer_name cfg_clk_delay -net_name cfg_clk_delay
   incr added
 }
@@ -92,10 +90,10 @@ report_clock_figures 5_cts
 report_partition_clocks 5_cts core_clk ipp_port
 report_memory_clocks core_clk
 
-set setup_margin 10
-set hold_margin 10
-repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+repair_timing -setup -setup_margin $cts_setup_margin
+if {$cts_hold_margin ne ""} {
+  repair_hold $cts_hold_margin
+}
 detailed_placement
 global_connect
 check_placement -verbose

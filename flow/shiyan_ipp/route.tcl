@@ -2,7 +2,8 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/../common/setup.tcl
 source $flow_dir/../common/report.tcl
 source $flow_dir/../common/route_setup.tcl
-source $flow_dir/settings.tcl
+# a later release names its own settings, which read these first (FLOW_SETTINGS)
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "$flow_dir/settings.tcl"}]
 set ::clock_tree_built 1
 load_corners 5_cts
 set_wire_models
@@ -23,6 +24,9 @@ for {set x [expr {round($m7_reserved_offset * $unit)}]} {$x < [$die xMax]} {incr
 }
 puts "route: $count reserved M7 tracks obstructed"
 
+# nets into the partitions' pins that the settings name stay unbuffered
+keep_partition_nets ipp_port $direct_partition_pins
+
 # global route; overflow stops the stage here
 set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -congestion_iterations 100 -verbose
@@ -33,12 +37,15 @@ report_port_registers 6_1_groute cfg_clk
 report_partition_clocks 6_1_groute core_clk ipp_port
 
 # repairs on the global routes, then the touched nets again
-set setup_margin 5
-set hold_margin 10
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+repair_timing -setup -setup_margin $groute_setup_margin
+if {$groute_power_recovery} {
+  recover_power_off_ports $groute_setup_margin
+}
+if {$groute_hold_margin ne ""} {
+  repair_hold $groute_hold_margin
+}
 detailed_placement
 global_route -end_incremental
 global_connect
@@ -60,11 +67,14 @@ if {$worst < $route_gate} {
     $worst $route_gate]
 }
 
-detailed_route -output_drc $layout_dir/6_2_route.drc -droute_end_iter 64 -verbose 1 \
+detailed_route -output_drc $layout_dir/$route_checkpoint.drc -droute_end_iter 64 -verbose 1 \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_routing_layer
-read_extraction $layout_dir/6_2_route.spef
-report_corners 6_2_route
-report_port_registers 6_2_route core_clk
+read_extraction $layout_dir/$route_checkpoint.spef
+if {$constraints_after_extraction} {
+  read_constraints
+}
+report_corners $route_checkpoint
+report_port_registers $route_checkpoint core_clk
 
 # one repair round on the extracted wires; the touched nets are routed again
 set before [net_snapshot]
@@ -84,7 +94,7 @@ for {set step 0} {$step < 20} {incr step} {
   set last_sign $sign
   set root [$cfg_port getNet]
   if {$sign > 0} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$root getName] -location [chain_place $cfg_port] \
+    insert_buffer -buffer_cell $cfg_chain_cell -net [$root getName] -location [chain_place $cfg_port] \
       -buffer_name cfg_clk_delay -net_name cfg_clk_delay
     incr changed
     continue
@@ -118,24 +128,28 @@ for {set step 0} {$step < 20} {incr step} {
 }
 puts [format "clock: cfg_clk chain changed by %+d buffers, registers' mean %.1f ps against %.1f ps for core_clk" $changed \
   [mean_clock_arrival cfg_clk slow] [mean_clock_arrival core_clk slow]]
-trim_partition_clocks core_clk ipp_port 5 $partition_delay_cells 0
+trim_partition_clocks core_clk ipp_port 5 $partition_delay_cells $route_trim_insert
 repair_design
-repair_timing -setup -setup_margin 0
-repair_hold 5
+repair_timing -setup -setup_margin $route_setup_margin
+repair_route_hold
 # the setup repair can leave a small driver on a wide net, so slew and load are repaired last
 repair_design_unheld
 detailed_placement
 global_route -end_incremental
 clear_touched_wires $before
-detailed_route -output_drc $layout_dir/6_2_route.drc -droute_end_iter 64 -verbose 1 \
+detailed_route -output_drc $layout_dir/$route_checkpoint.drc -droute_end_iter 64 -verbose 1 \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_routing_layer
-set drc [route_violations $layout_dir/6_2_route.drc]
+set drc [route_violations $layout_dir/$route_checkpoint.drc]
 
-read_extraction $layout_dir/6_2_route.spef
-report_corners 6_2_route
-report_clock_figures 6_2_route
+read_extraction $layout_dir/$route_checkpoint.spef
+if {$constraints_after_extraction} {
+  read_constraints
+}
+report_corners $route_checkpoint
+report_clock_figures $route_checkpoint
+report_partition_clocks $route_checkpoint core_clk ipp_port
 report_register_groups 2000
-report_stage 6_2_route
-write_route_metrics 6_2_route 0 $drc
-stop_on_clock_slew 6_2_route
-save_checkpoint 6_2_route
+report_stage $route_checkpoint
+write_route_metrics $route_checkpoint 0 $drc
+stop_on_clock_slew $route_checkpoint
+save_checkpoint $route_checkpoint
