@@ -148,6 +148,8 @@ check-floorplan-fails: $(PORT_PLACED_DEF)
 	$(call expect_failure,stage-layers,LEVEL=ipp_port FLOW_DIR=$(floorplan_cases)/flow)
 	$(call edited_flow,shiyan_ipp,route.tcl,/dbObstruction_create/d)
 	$(call expect_failure,stage-layers,LEVEL=shiyan_ipp FLOW_DIR=$(floorplan_cases)/flow)
+	$(call edited_flow,eco,common.tcl,s/-top_routing_layer \$$top_routing_layer\]/-top_routing_layer M7]/)
+	$(call expect_failure,stage-layers,LEVEL=ipp_port STAGE_SCRIPTS=$(floorplan_cases)/flow/eco/common.tcl)
 	$(call expect_failure,scan-chains,LEVEL=ipp_port DEF_FILE=$(PORT_PLACED_DEF) SETTING='scan_chains 7')
 	sed -E '0,/fakeram7_128x64 \+ FIXED \( ([0-9]+) ([0-9]+) \) FN/s//fakeram7_128x64 + FIXED ( \1 \2 ) N/' \
 		$(PORT_PLACED_DEF) > $(floorplan_cases)/flipped.def
@@ -158,7 +160,7 @@ check-floorplan-fails: $(PORT_PLACED_DEF)
 	sed -E '0,/^( *- \S+ \S+_ASAP7_75t_\S+) \+ PLACED \( [0-9]+ [0-9]+ \) \S+ ;/s//\1 ;/' \
 		$(PORT_PLACED_DEF) > $(floorplan_cases)/unplaced.def
 	$(call expect_failure,keep-outs,LEVEL=ipp_port DEF_FILE=$(floorplan_cases)/unplaced.def)
-	@echo "PASS: the floorplan check refused wrong routing layers and reserved tracks in the settings and the stages, a wrong chain count, a flipped macro, a pin of no side and an unplaced cell"
+	@echo "PASS: the floorplan check refused wrong routing layers and reserved tracks in the settings and the stages, a procedure's routing options included, a wrong chain count, a flipped macro, a pin of no side and an unplaced cell"
 
 # A routed partition stands in for a placed one only with its clock tree and hold cells left out. Counted with
 # them, its utilization must fail.

@@ -20,10 +20,10 @@ r13_top_sdcs := $(R13_TOP_SDC) constraints/shiyan_ipp_r13.shift.sdc constraints/
 R13_PORT_HOLD_MAX := 1798
 R13_TOP_HOLD_MAX := 839
 # the stage scripts of each level, for the floorplan check's routing layers
-r13_port_stage_scripts = $(addprefix flow/ipp_port/,floorplan.tcl pdn.tcl scan_swap.tcl place.tcl finish.tcl) \
-	$(addprefix flow/r13/ipp_port/,cts.tcl route.tcl recover.tcl) $(wildcard flow/common/*.tcl) flow/r13/common.tcl
-r13_top_stage_scripts = $(addprefix flow/shiyan_ipp/,floorplan.tcl pdn.tcl scan_swap.tcl place.tcl finish.tcl) \
-	$(addprefix flow/r13/shiyan_ipp/,cts.tcl route.tcl recover.tcl) $(wildcard flow/common/*.tcl) flow/r13/common.tcl
+r13_port_stage_scripts = $(addprefix flow/ipp_port/,floorplan.tcl pdn.tcl scan_swap.tcl place.tcl cts.tcl route.tcl finish.tcl) \
+	flow/r13/recover.tcl $(wildcard flow/common/*.tcl) flow/r13/common.tcl
+r13_top_stage_scripts = $(addprefix flow/shiyan_ipp/,floorplan.tcl pdn.tcl scan_swap.tcl place.tcl cts.tcl route.tcl finish.tcl) \
+	flow/r13/recover.tcl $(wildcard flow/common/*.tcl) flow/r13/common.tcl
 r13_common := flow/common/setup.tcl flow/common/grid.tcl flow/common/pins.tcl flow/common/scan.tcl flow/common/report.tcl \
 	flow/common/route_setup.tcl flow/r13/common.tcl build/platform/asap7.done
 
@@ -55,15 +55,15 @@ endef
 # recovery, and release 1.2's finish
 r13_port_inputs = $(r13_common) flow/ipp_port/settings.tcl $(R13_PORT_NETLIST) $(r13_port_sdcs)
 r13_port_own = flow/r13/ipp_port/settings.tcl
-r13_port_stage = $(call r13_stage,ipp_port,$(1),$(2),$(R13_PORT_NETLIST),$(R13_PORT_SDC))
+r13_port_stage = $(call r13_stage,ipp_port,$(1),$(2),$(R13_PORT_NETLIST),$(R13_PORT_SDC),FLOW_SETTINGS=$(r13_port_own))
 
 $(R13_PORT_LAYOUT)/1_floorplan.sums: flow/ipp_port/floorplan.tcl $(r13_port_inputs)
 $(R13_PORT_LAYOUT)/2_pdn.sums: flow/ipp_port/pdn.tcl $(r13_port_inputs) $(R13_PORT_LAYOUT)/1_floorplan.odb
 $(R13_PORT_LAYOUT)/3_scan.sums: flow/ipp_port/scan_swap.tcl $(r13_port_inputs) $(R13_PORT_LAYOUT)/2_pdn.odb
 $(R13_PORT_LAYOUT)/4_place.sums: flow/ipp_port/place.tcl $(r13_port_inputs) $(R13_PORT_LAYOUT)/3_scan.odb
-$(R13_PORT_LAYOUT)/5_cts.sums: flow/r13/ipp_port/cts.tcl $(r13_port_own) $(r13_port_inputs) $(R13_PORT_LAYOUT)/4_place.odb
-$(R13_PORT_LAYOUT)/6_route.sums: flow/r13/ipp_port/route.tcl $(r13_port_own) $(r13_port_inputs) $(R13_PORT_LAYOUT)/5_cts.odb
-$(R13_PORT_LAYOUT)/6_3_recover.sums: flow/r13/ipp_port/recover.tcl $(r13_port_own) $(r13_port_inputs) \
+$(R13_PORT_LAYOUT)/5_cts.sums: flow/ipp_port/cts.tcl $(r13_port_own) $(r13_port_inputs) $(R13_PORT_LAYOUT)/4_place.odb
+$(R13_PORT_LAYOUT)/6_route.sums: flow/ipp_port/route.tcl $(r13_port_own) $(r13_port_inputs) $(R13_PORT_LAYOUT)/5_cts.odb
+$(R13_PORT_LAYOUT)/6_3_recover.sums: flow/r13/recover.tcl $(r13_port_own) $(r13_port_inputs) \
 	$(R13_PORT_LAYOUT)/6_2_droute.odb
 $(R13_PORT_LAYOUT)/final.sums: flow/ipp_port/finish.tcl flow/common/route_gds.py $(r13_port_inputs) $(R13_PORT_LAYOUT)/6_2_route.odb
 
@@ -78,11 +78,11 @@ $(R13_PORT_LAYOUT)/4_place.odb $(R13_PORT_LAYOUT)/4_place.def $(R13_PORT_LAYOUT)
 	$(call r13_port_stage,flow/ipp_port/place.tcl,place)
 	@if grep -E 'unconstrained endpoints|PSM-9098' $(@D)/place.log; then echo "place: an endpoint is unconstrained or a supply is cut off"; exit 1; fi
 $(R13_PORT_LAYOUT)/5_cts.odb $(R13_PORT_LAYOUT)/5_cts.v &: $(R13_PORT_LAYOUT)/5_cts.sums
-	$(call r13_port_stage,flow/r13/ipp_port/cts.tcl,cts)
+	$(call r13_port_stage,flow/ipp_port/cts.tcl,cts)
 $(R13_PORT_LAYOUT)/6_1_groute.odb $(R13_PORT_LAYOUT)/6_2_droute.odb &: $(R13_PORT_LAYOUT)/6_route.sums
-	$(call r13_port_stage,flow/r13/ipp_port/route.tcl,route)
+	$(call r13_port_stage,flow/ipp_port/route.tcl,route)
 $(R13_PORT_LAYOUT)/6_2_route.odb $(R13_PORT_LAYOUT)/clock_insertion.txt &: $(R13_PORT_LAYOUT)/6_3_recover.sums
-	$(call r13_port_stage,flow/r13/ipp_port/recover.tcl,recover)
+	$(call r13_port_stage,flow/r13/recover.tcl,recover)
 $(R13_PORT_LAYOUT)/final.odb $(R13_PORT_LAYOUT)/final.def $(R13_PORT_LAYOUT)/final.v $(R13_PORT_LAYOUT)/final.spef \
 		$(R13_PORT_LAYOUT)/final.gds &: $(R13_PORT_LAYOUT)/final.sums
 	$(call r13_port_stage,flow/ipp_port/finish.tcl,finish)
@@ -136,24 +136,37 @@ r13-handoff-port: $(R13_PORT_VIEWS)/ipp_port.lef $(R13_PORT_VIEWS)/ipp_port_slow
 # top: release 1.2's floorplan, grid, scan and placement scripts against the placed partition's abstract and
 # views, then release 1.3's clock tree, route and recovery against the routed partition's views and its
 # registers' mean insertion delay, and release 1.2's finish
-r13_top_place_env = EXTRA_LEF=$(R13_PORT_LAYOUT)/ipp_port.lef EXTRA_LIBERTY=$(R13_PORT_LAYOUT)/ipp_port_slow.lib
-r13_top_env = EXTRA_LEF=$(R13_PORT_LAYOUT)/ipp_port.lef EXTRA_LIBERTY=$(R13_PORT_VIEWS)/ipp_port_slow.lib \
+r13_top_place_env = FLOW_SETTINGS=flow/r13/shiyan_ipp/settings.tcl EXTRA_LEF=$(R13_PORT_LAYOUT)/ipp_port.lef EXTRA_LIBERTY=$(R13_PORT_LAYOUT)/ipp_port_slow.lib
+r13_top_env = FLOW_SETTINGS=flow/r13/shiyan_ipp/settings.tcl EXTRA_LEF=$(R13_PORT_LAYOUT)/ipp_port.lef EXTRA_LIBERTY=$(R13_PORT_VIEWS)/ipp_port_slow.lib \
 	EXTRA_LIBERTY_FAST=$(R13_PORT_VIEWS)/ipp_port_fast.lib EXTRA_GDS=$(R13_PORT_LAYOUT)/final.gds \
 	PORT_CLOCK_INSERTION=$(R13_PORT_LAYOUT)/clock_insertion.txt
 r13_top_inputs = $(r13_common) flow/shiyan_ipp/settings.tcl $(R13_TOP_NETLIST) $(r13_top_sdcs) $(R13_PORT_LAYOUT)/ipp_port.lef \
 	$(R13_PORT_LAYOUT)/ipp_port_slow.lib
 r13_top_route_inputs = $(r13_top_inputs) flow/r13/shiyan_ipp/settings.tcl $(R13_PORT_VIEWS)/ipp_port_slow.lib \
 	$(R13_PORT_VIEWS)/ipp_port_fast.lib $(R13_PORT_LAYOUT)/clock_insertion.txt
+# The tree builder balances each partition by the clock tree paths of these copies of its views, which give the
+# registers' mean insertion delay and a margin. The builder's balance of the partitions' pins missed by up to
+# 29 ps either way (trials v3 to v10); with the margin a partition comes out early, and the trim's delay cells,
+# which only add delay, bring it to the top's mean.
+R13_TREE_MARGIN := 12
+r13_top_cts_env = FLOW_SETTINGS=flow/r13/shiyan_ipp/settings.tcl EXTRA_LEF=$(R13_PORT_LAYOUT)/ipp_port.lef EXTRA_LIBERTY=$(R13_PORT_LAYOUT)/ipp_port_slow.tree.lib \
+	EXTRA_LIBERTY_FAST=$(R13_PORT_LAYOUT)/ipp_port_fast.tree.lib EXTRA_GDS=$(R13_PORT_LAYOUT)/final.gds \
+	PORT_CLOCK_INSERTION=$(R13_PORT_LAYOUT)/clock_insertion.txt
+$(R13_PORT_LAYOUT)/ipp_port_%.tree.lib: $(R13_PORT_VIEWS)/ipp_port_%.lib $(R13_PORT_LAYOUT)/clock_insertion.txt scripts/tree_view.py
+	$(PYTHON) scripts/tree_view.py --lib $< --insertion $(R13_PORT_LAYOUT)/clock_insertion.txt --corner $* \
+		--margin $(R13_TREE_MARGIN) > $@
 r13_top_place_stage = $(call r13_stage,shiyan_ipp,$(1),$(2),$(R13_TOP_NETLIST),$(R13_TOP_SDC),$(r13_top_place_env))
+r13_top_cts_stage = $(call r13_stage,shiyan_ipp,$(1),$(2),$(R13_TOP_NETLIST),$(R13_TOP_SDC),$(r13_top_cts_env))
 r13_top_stage = $(call r13_stage,shiyan_ipp,$(1),$(2),$(R13_TOP_NETLIST),$(R13_TOP_SDC),$(r13_top_env))
 
 $(R13_TOP_LAYOUT)/1_floorplan.sums: flow/shiyan_ipp/floorplan.tcl $(r13_top_inputs)
 $(R13_TOP_LAYOUT)/2_pdn.sums: flow/shiyan_ipp/pdn.tcl $(r13_top_inputs) $(R13_TOP_LAYOUT)/1_floorplan.odb
 $(R13_TOP_LAYOUT)/3_scan.sums: flow/shiyan_ipp/scan_swap.tcl $(r13_top_inputs) $(R13_TOP_LAYOUT)/2_pdn.odb
 $(R13_TOP_LAYOUT)/4_place.sums: flow/shiyan_ipp/place.tcl $(r13_top_inputs) $(R13_TOP_LAYOUT)/3_scan.odb
-$(R13_TOP_LAYOUT)/5_cts.sums: flow/r13/shiyan_ipp/cts.tcl $(r13_top_route_inputs) $(R13_TOP_LAYOUT)/4_place.odb
-$(R13_TOP_LAYOUT)/6_route.sums: flow/r13/shiyan_ipp/route.tcl $(r13_top_route_inputs) $(R13_TOP_LAYOUT)/5_cts.odb
-$(R13_TOP_LAYOUT)/6_3_recover.sums: flow/r13/shiyan_ipp/recover.tcl $(r13_top_route_inputs) $(R13_TOP_LAYOUT)/6_2_droute.odb
+$(R13_TOP_LAYOUT)/5_cts.sums: flow/shiyan_ipp/cts.tcl $(r13_top_route_inputs) $(R13_TOP_LAYOUT)/4_place.odb \
+	$(R13_PORT_LAYOUT)/ipp_port_slow.tree.lib $(R13_PORT_LAYOUT)/ipp_port_fast.tree.lib
+$(R13_TOP_LAYOUT)/6_route.sums: flow/shiyan_ipp/route.tcl $(r13_top_route_inputs) $(R13_TOP_LAYOUT)/5_cts.odb
+$(R13_TOP_LAYOUT)/6_3_recover.sums: flow/r13/recover.tcl $(r13_top_route_inputs) $(R13_TOP_LAYOUT)/6_2_droute.odb
 $(R13_TOP_LAYOUT)/final.sums: flow/shiyan_ipp/finish.tcl flow/common/route_gds.py $(r13_top_route_inputs) \
 	$(R13_TOP_LAYOUT)/6_2_route.odb $(R13_PORT_LAYOUT)/final.gds
 
@@ -168,11 +181,11 @@ $(R13_TOP_LAYOUT)/4_place.odb $(R13_TOP_LAYOUT)/4_place.def $(R13_TOP_LAYOUT)/4_
 	$(call r13_top_place_stage,flow/shiyan_ipp/place.tcl,place)
 	@if grep -E 'unconstrained endpoints|PSM-9098' $(@D)/place.log; then echo "place: an endpoint is unconstrained or a supply is cut off"; exit 1; fi
 $(R13_TOP_LAYOUT)/5_cts.odb $(R13_TOP_LAYOUT)/5_cts.v &: $(R13_TOP_LAYOUT)/5_cts.sums
-	$(call r13_top_stage,flow/r13/shiyan_ipp/cts.tcl,cts)
+	$(call r13_top_cts_stage,flow/shiyan_ipp/cts.tcl,cts)
 $(R13_TOP_LAYOUT)/6_1_groute.odb $(R13_TOP_LAYOUT)/6_2_droute.odb &: $(R13_TOP_LAYOUT)/6_route.sums
-	$(call r13_top_stage,flow/r13/shiyan_ipp/route.tcl,route)
+	$(call r13_top_stage,flow/shiyan_ipp/route.tcl,route)
 $(R13_TOP_LAYOUT)/6_2_route.odb &: $(R13_TOP_LAYOUT)/6_3_recover.sums
-	$(call r13_top_stage,flow/r13/shiyan_ipp/recover.tcl,recover)
+	$(call r13_top_stage,flow/r13/recover.tcl,recover)
 $(R13_TOP_LAYOUT)/final.odb $(R13_TOP_LAYOUT)/final.def $(R13_TOP_LAYOUT)/final.v $(R13_TOP_LAYOUT)/final.spef \
 		$(R13_TOP_LAYOUT)/final.gds &: $(R13_TOP_LAYOUT)/final.sums
 	$(call r13_top_stage,flow/shiyan_ipp/finish.tcl,finish)
