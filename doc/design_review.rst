@@ -484,3 +484,85 @@ under-constrained crossing was found, and every memory kept at least 108 ps of s
      - The chain is built of the tree's low threshold voltage buffers, which scale between corners as the tree
        does.
      - the top's clock report and the hold cell count of the top
+
+Clock structure of release 1.3.1
+--------------------------------
+
+Release 1.3.1's clock changes (the clock gates' subtree roots, the memory taps, the partition balance, the
+``cfg_clk`` chain and the ``xbr_ready`` paths) were read against the requirements and the specification (section
+Release 1.3.1 and those it names) by a reviewer who had no part in them. The cases were worked with the open
+timer on copies of the routed levels of trial v13, which differ from the release layouts in the top's trim
+cells and the partition's recovery: hold at FF and setup at SS on both sides of each memory in both modes, each
+``cfg_clk`` crossing at SS and FF in both modes at the top and flat, the flat trim at both corners, and the clock
+slew at the new subtree roots and taps at every corner. Every memory kept at least 78.4 ps of setup at its
+inputs at SS and 8.5 ps of hold at FF, the tapped ones 7.3 to 34.9 ps ahead of the registers at FF; the
+crossings kept 6.8 ps of hold at FF and 57.0 ps of setup at SS; the registers on port paths lay within 14.4 ps
+of the mean with the top's skew limit of 45 ps; and no clock pin came within 5 ps of the 75 ps limit. The cases
+below showed a fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run that covers it
+   * - DR-47
+     - The flat trim missed its 5 ps budget at both corners: ``u_port0`` -5.1 ps at SS and +7.5 ps at FF,
+       ``u_port2`` -5.2 ps at SS. The offsets of a partition with a cell at its pin lay up to 12.6 ps apart
+       between SS and FF, since the trunk to the west partitions is mostly wire; the late partitions at FF took
+       426 delay cells on their ``lnk`` pins (282 in release 1.3).
+     - high
+     - The partition's insertion is read behind a BUFx16f (DR-48), the views give the builder the mean plus
+       12 ps, and the recovery stage trims the chains again by threshold voltage on the routed database. The
+       release layouts lie within -3.6 to 0.0 ps at SS and +3.2 to +4.7 ps at FF. The trunk's corner spread
+       itself is not mended, and the route stage does not stop on a trim that misses its tolerance; the flat
+       check does.
+     - ``make partition-means`` in ``make signoff``
+   * - DR-48
+     - The insertion was one figure per corner, read behind the constraints' BUFx4, while the top drives the
+       pins at 9.6 to 24.6 ps of slew: the flat insertion at SS ran 218.1 to 221.8 ps against the written
+       220.66 ps, which alone took ``u_port2`` and ``u_port3`` over 5 ps.
+     - medium
+     - The insertion is read behind a BUFx16f, as the top's tree drives the pin (2.7 ps less at SS). A figure
+       by pin slew was tried and not kept: the flow read one transition at the port's loads whatever the
+       driving cell.
+     - ``make partition-means``
+   * - DR-49
+     - The ports' buffers are kept out of power recovery only on the global routes: the repair after routing
+       resized 787 of the top's 2,233 port buffers in trial v13, the four ``xbr_ready`` buffers to BUFx2_R (46.5
+       ps from port to pin at SS), and the recovery stage moved 565 of the partition's 1,654 to RVT.
+     - medium
+     - Not mended in release 1.3.1, whose four ``xbr_ready`` buffers are BUFx6f_L; every port path is timed by
+       the sign-off against its budget. Keeping the ports' buffers through every repair is open.
+     - sign-off slack of both levels, flat timing's boundary classes
+   * - DR-50
+     - Taps are chosen on placement parasitics at SS in the functional scene: routed, three memories sit 60.6
+       to 62.2 ps ahead of the registers at SS (the rule is 60) and five taps drive 61.9 to 63.5 ps of slew (the
+       aim is 60).
+     - low
+     - None: the memories' input setup keeps 78.4 ps at SS and the clock slew check holds every pin to 75 ps.
+     - clock slew check, sign-off slack
+   * - DR-51
+     - A gated subtree root at the top (BUFx8 behind ``u_engine.u_node_low_gate``) drives seven BUFx12f at
+       64.7 ps of slew, and their inputs reach 68.9 ps at SS, the block's worst clock slew.
+     - low
+     - None: it lies 6.1 ps under the limit, and the clock slew check stops any pin over it.
+     - clock slew check at every corner and mode
+   * - DR-52
+     - The specification's draft said the clock's own root stayed BUFx16f (the trial's roots were BUFx12f and
+       BUFx8) and that the views were at the mean; the finish stage reads release 1.2's settings
+       and its log reports the partitions by the views' clock tree paths, about 23 ps early.
+     - low
+     - The specification is corrected. The finish stage's report is left; the route and recovery stages report
+       the partitions by their mean insertion.
+     - reading of the specification
+   * - DR-53
+     - The flat timing check reads the constraints before the parasitics, so the port delays' reference
+       register is chosen on unannotated wires: the flat classes move by up to 9 ps against sign-off's order
+       (link hold at FF 10.9 against 19.1 ps, credit hold 100.6 against 92.5 ps).
+     - low
+     - Open: the check is also read by ``make signoff-1.2``, which was running on the commit before the
+       finding. Its verdicts pass in both orders on the release layouts of trial v13.
+     - flat timing check
