@@ -47,18 +47,18 @@ ipp_port_r13,bench_lookup_mlps,354.17
 ipp_port_r13,bench_one_vl_gbps,272
 ipp_port_r13,bench_window_end_ns,13648
 ipp_port_r13,bench_window_start_ns,122
-ipp_port_r13,cell_area_um2,3872.36
+ipp_port_r13,cell_area_um2,3835.02
 ipp_port_r13,core_area_um2,18428.2
 ipp_port_r13,die_area_um2,19050.6
 ipp_port_r13,excepted_endpoints,0
 ipp_port_r13,exceptions,2
-ipp_port_r13,hold_slack_ns,0.005333
+ipp_port_r13,hold_slack_ns,0.006091
 ipp_port_r13,period_ns,0.941176
-ipp_port_r13,power_mw,115.259
-ipp_port_r13,setup_slack_ns,0.032673
+ipp_port_r13,power_mw,115.176
+ipp_port_r13,setup_slack_ns,0.02945
 ipp_port_r13,synth_cells,17093
 ipp_port_r13,timed_endpoints,28822
-ipp_port_r13,wire_length_um,278505
+ipp_port_r13,wire_length_um,281111
 shiyan_ipp,bench_capacity_pct,100
 shiyan_ipp,bench_data_gbps,272
 shiyan_ipp,bench_inserts,150
