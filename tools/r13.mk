@@ -1,6 +1,7 @@
-# Release 1.3 by laypnr: release 1.2's netlists (the ECO's synthesized copy) laid out anew. The stages that
-# release 1.3 keeps run release 1.2's scripts; its own stages run the scripts under flow/r13/. Every stage
-# writes a database into build/r13/layout/LEVEL, and the hand-off views go to build/r13/handoff/LEVEL.
+# Release 1.3 by laypnr: release 1.2's netlists (the ECO's synthesized copy) laid out anew. Every stage runs
+# release 1.2's script with release 1.3's settings (FLOW_SETTINGS=flow/r13/LEVEL/settings.tcl), and the recovery
+# stage runs flow/r13/recover.tcl. Every stage writes a database into build/r13/layout/LEVEL, and the hand-off
+# views go to build/r13/handoff/LEVEL.
 
 R13_ROUTER := laypnr
 R13_THREADS := 4
@@ -51,8 +52,7 @@ define r13_stage
 		echo "$(3): a constraint matches nothing"; exit 1; fi
 endef
 
-# partition: release 1.2's floorplan, grid, scan and placement scripts, release 1.3's clock tree, route and
-# recovery, and release 1.2's finish
+# partition: release 1.2's stage scripts with release 1.3's settings, and release 1.3's recovery
 r13_port_inputs = $(r13_common) flow/ipp_port/settings.tcl $(R13_PORT_NETLIST) $(r13_port_sdcs)
 r13_port_own = flow/r13/ipp_port/settings.tcl
 r13_port_stage = $(call r13_stage,ipp_port,$(1),$(2),$(R13_PORT_NETLIST),$(R13_PORT_SDC),FLOW_SETTINGS=$(r13_port_own))
@@ -133,9 +133,9 @@ r13-handoff-port: $(R13_PORT_VIEWS)/ipp_port.lef $(R13_PORT_VIEWS)/ipp_port_slow
 		$(R13_PORT_LAYOUT)/final.gds $(R13_PORT_LAYOUT)/scan_chains.txt
 	$(call r13_handoff,ipp_port,$(R13_PORT_LAYOUT),$(R13_PORT_VIEWS),floorplan pdn scan_swap place cts route recover finish,ipp_port_r13)
 
-# top: release 1.2's floorplan, grid, scan and placement scripts against the placed partition's abstract and
-# views, then release 1.3's clock tree, route and recovery against the routed partition's views and its
-# registers' mean insertion delay, and release 1.2's finish
+# top: release 1.2's stage scripts with release 1.3's settings, placed against the placed partition's abstract
+# and views, then built against the routed partition's views and its registers' mean insertion delay, with
+# release 1.3's recovery
 r13_top_place_env = FLOW_SETTINGS=flow/r13/shiyan_ipp/settings.tcl EXTRA_LEF=$(R13_PORT_LAYOUT)/ipp_port.lef EXTRA_LIBERTY=$(R13_PORT_LAYOUT)/ipp_port_slow.lib
 r13_top_env = FLOW_SETTINGS=flow/r13/shiyan_ipp/settings.tcl EXTRA_LEF=$(R13_PORT_LAYOUT)/ipp_port.lef EXTRA_LIBERTY=$(R13_PORT_VIEWS)/ipp_port_slow.lib \
 	EXTRA_LIBERTY_FAST=$(R13_PORT_VIEWS)/ipp_port_fast.lib EXTRA_GDS=$(R13_PORT_LAYOUT)/final.gds \
