@@ -133,6 +133,53 @@ change a few lines; the hand-off gives each mode's constraints as one file, with
   anew at placement and along its tree's leaf nets, 753 or 754 flops each, and the top's chains keep their
   lengths. The chain lists in the hand-off give the order.
 
+
+Release 1.3.1
+~~~~~~~~~~~~~
+
+Release 1.3.1 is release 1.3 with its clock structures mended (Shiyan-IPP specification, section Release 1.3.1).
+``make r13-handoff-port r13-handoff-top`` write its views into ``build/r13/handoff/LEVEL/``, in place of release
+1.3's, with the same files and manifest. What release 1.3 says above holds, with these changes:
+
+* Pins, pin order, outlines, the M7 track rule, the constraints and the port budgets, early ones included, are
+  release 1.3's. Only the layouts and views are new.
+* ``cfg_clk`` and ``core_clk``: the chip must bring ``cfg_clk`` to its pin 0 to 80 ps after ``core_clk`` reaches
+  its own, with each rising edge of ``cfg_clk`` on every second rising edge of ``core_clk``, as for every
+  release. Inside the block, sign-off reads the two clocks' latency as 418.2 and 412.7 ps at SS and 252.5 and
+  233.3 ps at FF; the crossings keep about 10 ps of hold at FF each way against that relation.
+* Clock insertion is shorter. Against release 1.3 the top's view moved ``core_clk``'s insertion by -76.6 to
+  -89.8 ps at SS and -44.3 to -48.5 ps at FF, and ``cfg_clk``'s with it; the partition's by -9.9 to -13.1 ps at
+  SS and -6.7 to -7.5 ps at FF. A chip tree that balances the block against its neighbours must be built again
+  from the 1.3.1 views.
+* The arcs that moved by more than 5 ps, at the first entry of each table (``scripts/view_diff.py``):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - level and corner
+       - against release 1.3
+       - against release 1.2
+     * - ``ipp_port``, SS
+       - clock to output 1,367 of 1,656 (-80.4 to +101.8 ps, ``upd_out_data``), hold 1,182 of 1,652 (-31.2 to
+         +35.6 ps), setup 1,005 (-46.0 to +29.7 ps)
+       - clock to output 1,585 (-38.0 to +172.7 ps), hold 1,648 (-1.2 to +152.2 ps), setup 1,645 (-182.7 to
+         +11.5 ps), insertion max +12.6 ps and min -38.6 ps (the memories' taps)
+     * - ``ipp_port``, FF
+       - clock to output 970 (-36.1 to +28.5 ps), hold 680 (-18.9 to +11.8 ps), setup 597
+       - clock to output 1,361 (-25.2 to +63.2 ps), hold 1,644 (+2.7 to +61.7 ps), setup 1,632
+     * - ``shiyan_ipp``, SS
+       - clock to output 2,242 of 2,254 (-130.6 to +17.6 ps), hold 2,269 of 2,278 (-235.0 to +2.0 ps), setup
+         2,224 (-24.2 to +244.0 ps), all following the shorter insertion
+       - clock to output 2,132 (-277.6 to +102.7 ps, the AXI4-Lite outputs since release 1.3's window), hold
+         2,141, setup 2,248
+     * - ``shiyan_ipp``, FF
+       - clock to output 2,253 (-82.6 to -4.5 ps), hold 2,278 (-89.4 to -14.6 ps), setup 2,270
+       - clock to output 2,137 (-112.5 to +37.5 ps), hold 1,601, setup 2,123
+
+* Power at TT over the workload's steady window (run record-1.3.1): the partition 115.18 mW, of which clock 2.13
+  mW (2.26 in 1.3) and leakage 2.33 mW; the top's own clock cells 0.543 mW (0.627 in 1.3). The partition's
+  drop is 0.40%.
+
 Outline and pins
 ----------------
 

@@ -107,15 +107,15 @@ shiyan_ipp_r13,bench_lookup_mlps,354.17
 shiyan_ipp_r13,bench_one_vl_gbps,272
 shiyan_ipp_r13,bench_window_end_ns,13648
 shiyan_ipp_r13,bench_window_start_ns,122
-shiyan_ipp_r13,cell_area_um2,2014.69
+shiyan_ipp_r13,cell_area_um2,2003.85
 shiyan_ipp_r13,core_area_um2,101677
 shiyan_ipp_r13,die_area_um2,103196
 shiyan_ipp_r13,excepted_endpoints,0
 shiyan_ipp_r13,exceptions,4
-shiyan_ipp_r13,hold_slack_ns,0.005276
+shiyan_ipp_r13,hold_slack_ns,0.007431
 shiyan_ipp_r13,period_ns,0.941176
 shiyan_ipp_r13,power_mw,475.817
-shiyan_ipp_r13,setup_slack_ns,0.016704
+shiyan_ipp_r13,setup_slack_ns,0.03672
 shiyan_ipp_r13,synth_cells,11200
 shiyan_ipp_r13,timed_endpoints,17532
-shiyan_ipp_r13,wire_length_um,191149
+shiyan_ipp_r13,wire_length_um,190967
