@@ -114,7 +114,7 @@ shiyan_ipp_r13,excepted_endpoints,0
 shiyan_ipp_r13,exceptions,4
 shiyan_ipp_r13,hold_slack_ns,0.007431
 shiyan_ipp_r13,period_ns,0.941176
-shiyan_ipp_r13,power_mw,475.817
+shiyan_ipp_r13,power_mw,475.446
 shiyan_ipp_r13,setup_slack_ns,0.03672
 shiyan_ipp_r13,synth_cells,11200
 shiyan_ipp_r13,timed_endpoints,17532
