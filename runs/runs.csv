@@ -88,3 +88,20 @@ model-check-1.2,1b2fa16,both,views,,,,,,,,make model-check with its bar on the v
 signoff-1.2,a48a6e7,both,signoff,,,,,,,,make signoff-1.2 (without the release bars) on a clean clone with an empty build and HOME: ipp_port ipp_port_eco shiyan_ipp shiyan_ipp_eco SIGNOFF PASS and every own check of both releases passed (about 128 min beside other runs); final netlists and DEFs of all four levels byte for byte those of a build of 1b2fa16
 release-1.3,b6501b6,both,signoff,16.7,0,5.3,0,0,,,make signoff SIGNOFF_FLAGS=--release on a clean clone with empty build and HOME (115 min): ipp_port_r13 SIGNOFF FAIL on the clock power goal alone (2.263 mW of 2.25) and shiyan_ipp_r13 on the clock power goal (0.627 of 0.60) and levels; 28 checks pass at each; all 24 own checks pass; layouts byte for byte the record's
 record-1.3,b6501b6,both,signoff,16.7,0,5.3,0,0,,,--record runs of ipp_port_r13 and shiyan_ipp_r13 on the layouts of t12 and u10 (runs/signoff.csv); goals then held the first leakage and power targets
+v1,4af63ee+,ipp_port,route,20.0,0,7.0,0,0,3954.3,25982,root buffers as a list (gated subtrees BUFx6f to BUFx12f); one tap per memory; 8 taps and no register file tapped; clock power estimate 2.187 mW against 2.297 for 1.3 by the same estimate
+v2,4af63ee+,ipp_port,route,23.8,0,7.7,0,0,3945.0,25825,BUFx12f among the tap cells: 13 taps for 18 memories; 1044 hold cells; clock estimate 2.162 mW
+v3,4af63ee+,both,route,21.1,0,9.7,0,0,2087.8,17746,insertion from the clock port's loads; top tree views at the mean; top latency 220-464 ps at CTS (1.3: 266-554); cfg chain 14; two partitions 7.6 ps early with no trim cell; top clock estimate 0.661 mW
+v4,4af63ee+,shiyan_ipp,route,16.4,0,9.8,0,0,2137.5,18386,root BUFx16f alone: clock estimate 0.608 mW; partitions 6 to 12.6 ps late; 1260 hold cells
+v5,4af63ee+,shiyan_ipp,route,27.5,0,10.7,0,0,2113.6,18101,top's own sinks behind one branch buffer: estimate 0.635 mW; 927 hold cells; partitions up to 12 ps late; dropped
+v6,4af63ee+,shiyan_ipp,route,22.1,0,10.1,0,0,2106.2,17935,tree without BUFx16f: estimate 0.597 mW; 769 hold cells
+v7,4af63ee+,shiyan_ipp,route,11.2,0,10.0,0,0,2077.6,17623,skew limit 45 ps: estimate 0.533 mW; 532 hold cells; partitions within 2 ps; xbr3_ready through a 41 ps buffer at the pin
+v8,4af63ee+,shiyan_ipp,route,12.3,0,9.9,0,0,2077.6,17623,setup repaired to 25 ps after routing: the 41 ps buffer stayed; probed without it +59.5 ps setup at SS and +19.5 ps hold at FF
+v9,4af63ee+,shiyan_ipp,route,25.9,0,9.8,0,0,2081.4,17688,xbr_ready nets unbuffered: 597 hold cells; estimate 0.533 mW
+v10,36fa20b-,both,route,18.7,0,9.6,0,0,2105.0,18200,first build with one copy of each script: partitions +20 and +11 ps late at the top; 1142 hold cells
+v11,36fa20b-,shiyan_ipp,route,29.8,0,8.8,0,0,2069.2,17906,tree views at mean + 30 ps: two partitions 10 ps late after a second trim cell; 990 hold cells
+v12-v14,36fa20b-,shiyan_ipp,route,26.1,0,6.8,0,0,2056.8,17690,trim takes cells out again; wider LVT and SLVT and HB cells: two partitions 6 to 8 ps late at FF; flat -5.1 and +7.5 ps
+v15,36fa20b-,shiyan_ipp,route,39.5,0,9.6,0,0,2043.2,17477,mean + 12 ps and trim by threshold voltage on the routed database: flat u_port0 -6.4 ps at SS; insertion behind BUFx4 2.7 ps over that behind BUFx16f
+v16,38fa324,both,route,25.3,0,10.3,0,0,2077.4,17736,release layouts: insertion behind BUFx16f; SLVT to LVT in recovery; flat means within -3.6 to +4.7 ps; 669 hold cells by the flow (684 by hold-classes); clock estimate 0.549 mW
+record-1.3.1,38fa324,both,signoff,36.7,0,6.1,0,0,,,--record runs of ipp_port_r13 (goals pass) and shiyan_ipp_r13 (its power step could not read the partition's report then written; power renewed by a later --only power run: 475.45 mW)
+review-1.3.1,36fa20b-,both,review,,,,,,,,design review of the clock changes on copies of v13: DR-47 to DR-53
+identity-1.3.1,36fa20b-,both,build,,,,,,,,releases 1.1 and 1.2 built from the scripts of one copy: final netlists DEFs and views byte for byte those of b6501b6; GDS equal with dates zeroed
