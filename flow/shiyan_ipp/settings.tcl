@@ -34,24 +34,10 @@ set partition_delay_cells {
   BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 }
 
-# clock trees
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_max_skew 30
+# clock trees, repair margins and route stage, the same at both levels
+source [file join [file dirname [info script]] .. common settings.tcl]
 # the delay chain at the root of cfg_clk
 set cfg_chain_cell BUFx2_ASAP7_75t_R
 
-# setup and hold margins of each stage's repairs; an empty hold margin leaves hold alone in that stage
-set cts_setup_margin 10
-set cts_hold_margin 10
-set groute_setup_margin 5
-set groute_hold_margin 10
-set route_setup_margin 0
-set route_hold_margin 5
-
-# route stage; with the trim's insertion set, a partition still early on the extracted wires gains a delay cell
-set groute_power_recovery 0
-set constraints_after_extraction 0
-set route_checkpoint 6_2_route
+# with the trim's insertion set, a partition still early on the extracted wires gains a delay cell
 set route_trim_insert 0
-set direct_partition_pins {}
