@@ -9,7 +9,7 @@ ECO_PORT_LAYOUT := $(ECO_DIR)/layout/ipp_port
 ECO_PORT_VIEWS := $(ECO_DIR)/handoff/ipp_port
 ECO_PORT_REFERENCE := $(ECO_DIR)/synth/ipp_port/ipp_port.v
 eco_common := flow/eco/common.tcl flow/common/setup.tcl flow/common/report.tcl flow/common/route_setup.tcl \
-	flow/common/scan.tcl build/platform/asap7.done
+	flow/common/scan.tcl flow/common/settings.tcl build/platform/asap7.done
 
 .PHONY: eco-port eco-port-patch eco-port-place eco-port-repair eco-port-route eco-handoff-port
 eco-port-patch: $(ECO_PORT_LAYOUT)/eco_1_patch.odb

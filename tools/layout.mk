@@ -3,7 +3,8 @@
 
 LAYOUT_ROUTER := laypnr
 LAYOUT_THREADS := 4
-layout_common := flow/common/setup.tcl flow/common/grid.tcl flow/common/pins.tcl flow/common/scan.tcl flow/common/report.tcl
+layout_common := flow/common/setup.tcl flow/common/grid.tcl flow/common/pins.tcl flow/common/scan.tcl flow/common/report.tcl \
+	flow/common/settings.tcl
 
 PORT_NETLIST ?= build/synth/ipp_port/ipp_port.v
 TOP_NETLIST ?= build/synth/shiyan_ipp/shiyan_ipp.v

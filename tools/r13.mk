@@ -26,7 +26,7 @@ r13_port_stage_scripts = $(addprefix flow/ipp_port/,floorplan.tcl pdn.tcl scan_s
 r13_top_stage_scripts = $(addprefix flow/shiyan_ipp/,floorplan.tcl pdn.tcl scan_swap.tcl place.tcl cts.tcl route.tcl finish.tcl) \
 	flow/r13/recover.tcl $(wildcard flow/common/*.tcl) flow/r13/common.tcl
 r13_common := flow/common/setup.tcl flow/common/grid.tcl flow/common/pins.tcl flow/common/scan.tcl flow/common/report.tcl \
-	flow/common/route_setup.tcl flow/r13/common.tcl build/platform/asap7.done
+	flow/common/route_setup.tcl flow/common/settings.tcl flow/r13/common.tcl build/platform/asap7.done
 
 .PHONY: r13-port r13-place-port r13-cts-port r13-route-port r13-recover-port r13-handoff-port r13-top r13-place-top \
 	r13-cts-top r13-route-top r13-recover-top r13-handoff-top

@@ -9,7 +9,7 @@ HANDOFF := build/handoff
 PORT_VIEWS := $(HANDOFF)/ipp_port
 TOP_VIEWS := $(HANDOFF)/shiyan_ipp
 route_common := flow/common/setup.tcl flow/common/report.tcl flow/common/route_setup.tcl flow/common/scan.tcl \
-	build/platform/asap7.done
+	flow/common/settings.tcl build/platform/asap7.done
 
 .PHONY: hold-classes route route-port route-top cts-port cts-top routed-port routed-top gds-port gds-top handoff handoff-port \
 	handoff-top route-checks route-checks-fail flat-timing clock-slew slvt-share m7-tracks flat-timing-fails \
