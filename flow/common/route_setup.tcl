@@ -359,10 +359,30 @@ proc delay_chain {name clock} {
   }
 }
 
+# Each buffer of a partition's delay chain, from the pin up, takes the cell that brings the partition's registers
+# closest to the top's mean. A resize keeps every wire, so that on extracted wires the chain is only resized.
+proc size_delay_chain {name clock master cells} {
+  foreach buffer [delay_chain $name $clock] {
+    set best {}
+    foreach cell $cells {
+      replace_cell [get_cells $buffer] $cell
+      set offset [partition_offset $name $clock $master]
+      if {![llength $best] || abs($offset) < abs([lindex $best 1])} {
+        set best [list $cell $offset]
+      }
+    }
+    replace_cell [get_cells $buffer] [lindex $best 0]
+  }
+  return [partition_offset $name $clock $master]
+}
+
+proc chain_masters {name clock} {
+  return [lmap buffer [delay_chain $name $clock] {[[[ord::get_db_block] findInst $buffer] getMaster] getName}]
+}
+
 # The delay buffers at a partition's clock pin come in steps of 20 to 45 ps, coarser than the tolerance. With
-# insert set, a partition whose registers lead the top's mean gains buffers until it is within the tolerance.
-# Then each buffer of the chain, from the pin up, takes the cell that brings the partition's registers closest
-# to the top's mean. A resize keeps every wire, so that on extracted wires the chain is only resized.
+# insert set, a partition whose registers lead the top's mean gains buffers until it is within the tolerance,
+# and then the chain is sized.
 proc trim_partition_clocks {clock master tolerance cells insert} {
   foreach inst [get_cells -filter "ref_name == $master" *] {
     set name [get_full_name $inst]
@@ -374,21 +394,12 @@ proc trim_partition_clocks {clock master tolerance cells insert} {
         -net_name ${name}_clock_delay
       estimate_parasitics -placement
     }
+    size_delay_chain $name $clock $master $cells
     foreach buffer [delay_chain $name $clock] {
-      set best {}
-      foreach cell $cells {
-        replace_cell [get_cells $buffer] $cell
-        set offset [partition_offset $name $clock $master]
-        if {![llength $best] || abs($offset) < abs([lindex $best 1])} {
-          set best [list $cell $offset]
-        }
-      }
-      replace_cell [get_cells $buffer] [lindex $best 0]
       set_dont_touch [get_cells $buffer]
     }
     puts [format "clock: %s registers %+.1f ps from the top's mean after the trim, delay chain %s" $name \
-      [partition_offset $name $clock $master] \
-      [join [lmap buffer [delay_chain $name $clock] {[[[ord::get_db_block] findInst $buffer] getMaster] getName}] {, }]]
+      [partition_offset $name $clock $master] [join [chain_masters $name $clock] {, }]]
   }
 }
 

@@ -720,31 +720,11 @@ proc repair_route_hold {} {
   }
 }
 
-# Release 1.3.1's trim of the partitions' clock pins, in place of release 1.2's. Each buffer of a partition's delay
-# chain, from the pin up, takes the cell that brings the partition's registers closest to the top's mean. With
-# insert set, a partition early by more than the tolerance gains a buffer at its pin, and one late by more loses
-# the buffer next to its pin, each only where the chain, sized again, then comes closer; else the change is taken
-# back. The builder's balance of the pins missed by up to 29 ps either way, and one more buffer of 15 ps or so
-# could overshoot as far as the tolerance.
-proc size_delay_chain {name clock master cells} {
-  foreach buffer [delay_chain $name $clock] {
-    set best {}
-    foreach cell $cells {
-      replace_cell [get_cells $buffer] $cell
-      set offset [partition_offset $name $clock $master]
-      if {![llength $best] || abs($offset) < abs([lindex $best 1])} {
-        set best [list $cell $offset]
-      }
-    }
-    replace_cell [get_cells $buffer] [lindex $best 0]
-  }
-  return [partition_offset $name $clock $master]
-}
-
-proc chain_masters {name clock} {
-  return [lmap buffer [delay_chain $name $clock] {[[[ord::get_db_block] findInst $buffer] getMaster] getName}]
-}
-
+# Release 1.3.1's trim of the partitions' clock pins, in place of release 1.2's. The chain is sized first. With
+# insert set, a partition early by more than the tolerance then gains a buffer at its pin, and one late by more
+# loses the buffer next to its pin, each only where the chain, sized again, then comes closer; else the change is
+# taken back. The builder's balance of the pins missed by up to 29 ps either way, and one more buffer of 15 ps or
+# so could overshoot as far as the tolerance.
 proc trim_partition_clocks {clock master tolerance cells insert} {
   foreach inst [get_cells -filter "ref_name == $master" *] {
     set name [get_full_name $inst]
