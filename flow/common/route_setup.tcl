@@ -224,6 +224,26 @@ proc read_extraction {spef} {
   read_spef $spef
 }
 
+# The routed level on its extracted wires. Where the settings ask for it, the constraints are read again, so
+# that the port delays count from the routed tree's mean clock arrival, as sign-off counts them.
+proc read_routed_wires {checkpoint} {
+  global layout_dir constraints_after_extraction
+  read_extraction $layout_dir/$checkpoint.spef
+  if {$constraints_after_extraction} {
+    read_constraints
+  }
+  report_corners $checkpoint
+}
+
+# figures of the routed level, and its checkpoint unless a clock pin is over the slew limit
+proc save_routed {checkpoint drc} {
+  report_register_groups 2000
+  report_stage $checkpoint
+  write_route_metrics $checkpoint 0 $drc
+  stop_on_clock_slew $checkpoint
+  save_checkpoint $checkpoint
+}
+
 # port registers against the mean clock arrival, the figure that sign-off bounds
 proc report_port_registers {stage clock} {
   set port_pins {}

@@ -69,11 +69,7 @@ if {$worst < $route_gate} {
 
 detailed_route -output_drc $layout_dir/$route_checkpoint.drc -droute_end_iter 64 -verbose 1 \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_routing_layer
-read_extraction $layout_dir/$route_checkpoint.spef
-if {$constraints_after_extraction} {
-  read_constraints
-}
-report_corners $route_checkpoint
+read_routed_wires $route_checkpoint
 report_port_registers $route_checkpoint core_clk
 
 # one repair round on the extracted wires; the touched nets are routed again
@@ -141,15 +137,7 @@ detailed_route -output_drc $layout_dir/$route_checkpoint.drc -droute_end_iter 64
   -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_routing_layer
 set drc [route_violations $layout_dir/$route_checkpoint.drc]
 
-read_extraction $layout_dir/$route_checkpoint.spef
-if {$constraints_after_extraction} {
-  read_constraints
-}
-report_corners $route_checkpoint
+read_routed_wires $route_checkpoint
 report_clock_figures $route_checkpoint
 report_partition_clocks $route_checkpoint core_clk ipp_port
-report_register_groups 2000
-report_stage $route_checkpoint
-write_route_metrics $route_checkpoint 0 $drc
-stop_on_clock_slew $route_checkpoint
-save_checkpoint $route_checkpoint
+save_routed $route_checkpoint $drc
