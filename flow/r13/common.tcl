@@ -450,13 +450,9 @@ proc partition_clock_offsets {clock master {corner slow}} {
   set mean [mean_clock_arrival $clock $corner]
   set offsets {}
   foreach inst [get_cells -filter "ref_name == $master" *] {
-    set pin [get_pins [get_full_name $inst]/$clock]
-    set arrival [clock_midpoint [get_full_name $pin] $corner]
-    set_scene $corner
-    set slew [get_property $pin slew_max_rise]
-    set_scene slow
+    set arrival [clock_midpoint [get_full_name $inst]/$clock $corner]
     set insertion [partition_insertion $corner]
-    dict set offsets [get_full_name $inst] [list [expr {$arrival + $insertion - $mean}] $arrival $slew $insertion]
+    dict set offsets [get_full_name $inst] [list [expr {$arrival + $insertion - $mean}] $arrival $insertion]
   }
   return $offsets
 }
@@ -702,22 +698,14 @@ proc repair_route_hold {} {
   if {$::route_hold_margin eq ""} {
     return
   }
-  set kept {}
-  if {[info exists ::direct_partition_pins]} {
-    foreach inst [get_cells -quiet -filter "ref_name == ipp_port" *] {
-      foreach pin $::direct_partition_pins {
-        lappend kept [get_nets -of_objects [get_pins [get_full_name $inst]/$pin]]
-      }
+  foreach inst [get_cells -quiet -filter "ref_name == ipp_port" *] {
+    foreach pin $::direct_partition_pins {
+      unset_dont_touch [get_nets -of_objects [get_pins [get_full_name $inst]/$pin]]
     }
-  }
-  foreach net $kept {
-    unset_dont_touch $net
   }
   repair_hold_by_need $::route_hold_margin $::hold_need_cells $::hold_need_delays $::hold_setup_floor
   report_corners 6_2_need
-  if {[info exists ::direct_partition_pins]} {
-    keep_partition_nets ipp_port $::direct_partition_pins
-  }
+  keep_partition_nets ipp_port $::direct_partition_pins
 }
 
 # Release 1.3.1's trim of the partitions' clock pins, in place of release 1.2's. The chain is sized first. With
