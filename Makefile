@@ -108,10 +108,10 @@ eco_check_variables = CHECK_PORT_LAYOUT=$(eco_check_layout)/ipp_port CHECK_TOP_L
 $(addsuffix -eco,$(ECO_CHECKS)): %-eco:
 	$(MAKE) --no-print-directory $* $(eco_check_variables)
 
-# Release 1.3, which `make signoff` signs off: the frozen levels, whose databases the own checks' failing cases
-# edit, and release 1.3's levels are built, then release 1.3's two configurations are signed off, the partition
-# first, and every own check runs on release 1.3's levels, with its failing case. Every check runs even after a
-# failure, so that one run lists every miss.
+# Release 1.3.1, which `make signoff-1.3.1` signs off, and `make signoff` with it: the frozen levels, whose
+# databases the own checks' failing cases edit, and release 1.3.1's levels are built, then its two configurations
+# are signed off, the partition first, and every own check runs on release 1.3.1's levels, with its failing case.
+# Every check runs even after a failure, so that one run lists every miss.
 R13_SIGNOFF_BUILD := platform synth place-port route-port handoff-port place-top route-top handoff-top eco-synth \
 	r13-port r13-handoff-port r13-top r13-handoff-top
 R13_SIGNOFF_LEVELS := ipp_port_r13 shiyan_ipp_r13
@@ -139,8 +139,8 @@ $(addsuffix -r13,$(R13_CHECKS)): %-r13:
 r13_verdicts = $(signoff_dir)/own_checks_r13.txt
 # The top's sign-off reads the partition's run, so the partition is signed off first; the own checks read no
 # sign-off run and go on beside them.
-.PHONY: signoff signoff-r13-levels signoff-r13-checks
-signoff:
+.PHONY: signoff signoff-1.3.1 signoff-r13-levels signoff-r13-checks
+signoff signoff-1.3.1:
 	$(MAKE) --no-print-directory steps STEPS="$(R13_SIGNOFF_BUILD)"
 	@mkdir -p $(signoff_dir)
 	@rm -f $(signoff_failed) $(r13_verdicts)
@@ -149,8 +149,8 @@ signoff:
 		echo "$$level: $$(tail -1 $(signoff_dir)/$$level.log 2>/dev/null || echo 'no sign-off log')"; \
 	done
 	@cat $(r13_verdicts) 2>/dev/null || true
-	@if [ -s $(signoff_failed) ]; then echo "FAIL make signoff:" $$(cat $(signoff_failed)); exit 1; fi
-	@echo "make signoff: no sign-off run failed and every own check passed"
+	@if [ -s $(signoff_failed) ]; then echo "FAIL make $@:" $$(cat $(signoff_failed)); exit 1; fi
+	@echo "make $@: no sign-off run failed and every own check passed"
 signoff-r13-levels:
 	@$(call signoff_runs,$(R13_SIGNOFF_LEVELS))
 signoff-r13-checks:
