@@ -1,22 +1,12 @@
 source [file join [file dirname [info script]] timing_setup.tcl]
 read_corner_libraries $corner
 
-# both levels' final netlists, linked flat, with each level's extracted parasitics; the partition's file is
-# read once for each of its instances
-read_verilog $::env(PORT_NETLIST)
-read_verilog $::env(TOP_NETLIST)
-link_design shiyan_ipp
-read_mode_constraints $::env(SDC_FILE)
+set partitions [read_flat_design $::env(SDC_FILE)]
 
 # With scan_en held at 1 the timer passes no clock edge through a clock gate, so the gated registers would go
 # untimed in shift mode. Left free, scan_en times both inputs of every scan flop, a superset of the shift paths.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
-}
-read_spef $::env(TOP_SPEF)
-set partitions [get_cells -filter "ref_name == ipp_port" *]
-foreach inst $partitions {
-  read_spef -path [get_full_name $inst] $::env(PORT_SPEF)
 }
 
 set label "flat $mode $corner"

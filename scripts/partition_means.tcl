@@ -1,16 +1,7 @@
 source [file join [file dirname [info script]] timing_setup.tcl]
 read_corner_libraries $corner
 
-# flat hierarchy with both levels' parasitics
-read_verilog $::env(PORT_NETLIST)
-read_verilog $::env(TOP_NETLIST)
-link_design shiyan_ipp
-read_mode_constraints $::env(SDC_FILE)
-read_spef $::env(TOP_SPEF)
-set partitions [get_cells -filter "ref_name == ipp_port" *]
-foreach inst $partitions {
-  read_spef -path [get_full_name $inst] $::env(PORT_SPEF)
-}
+set partitions [read_flat_design $::env(SDC_FILE)]
 if {[info exists ::env(EXTRA_SDC)]} {
   read_sdc $::env(EXTRA_SDC)
 }

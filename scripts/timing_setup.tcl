@@ -33,6 +33,22 @@ proc read_mode_constraints {sdc_file} {
   set_propagated_clock [all_clocks]
 }
 
+# Both levels' final netlists linked flat, with each level's extracted parasitics, the partition's once for each
+# of its instances, which are returned. The mode's constraints come last, as sign-off reads them: the port delays
+# then take their reference register from the annotated wires.
+proc read_flat_design {sdc_file} {
+  read_verilog $::env(PORT_NETLIST)
+  read_verilog $::env(TOP_NETLIST)
+  link_design shiyan_ipp
+  read_spef $::env(TOP_SPEF)
+  set partitions [get_cells -filter "ref_name == ipp_port" *]
+  foreach inst $partitions {
+    read_spef -path [get_full_name $inst] $::env(PORT_SPEF)
+  }
+  read_mode_constraints $sdc_file
+  return $partitions
+}
+
 # Drivers whose loads carry no extracted parasitics. Drivers without loads, such as unused memory outputs and
 # carry outputs, have no net in the parasitics and are left out.
 proc unannotated_loaded_drivers {} {
