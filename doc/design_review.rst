@@ -563,6 +563,10 @@ below showed a fault.
        register is chosen on unannotated wires: the flat classes move by up to 9 ps against sign-off's order
        (link hold at FF 10.9 against 19.1 ps, credit hold 100.6 against 92.5 ps).
      - low
-     - Open: the check is also read by ``make signoff-1.2``, which was running on the commit before the
-       finding. Its verdicts pass in both orders on the release layouts of trial v13.
-     - flat timing check
+     - Both the flat timing and the partition means checks now read the flat hierarchy through one procedure,
+       parasitics first and then the constraints, as sign-off reads them. On the release layouts of 1.2 and
+       1.3.1 the boundary classes moved by up to 8.3 and 11.7 ps (1.3.1's link hold in shift mode at FF from
+       10.5 to 22.2 ps, its credit hold from 103.2 to 91.5 ps). The worst setup at SS and hold at FF moved by
+       0.1 ps at most, the partition means not at all, and every verdict and failing case stayed as it was.
+     - flat timing and ``make partition-means`` with their failing cases, run refactor-1.3.1 on the layouts of
+       releases 1.2 and 1.3.1
