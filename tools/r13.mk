@@ -12,11 +12,22 @@ R13_PORT_VIEWS := $(R13_DIR)/handoff/ipp_port
 R13_TOP_VIEWS := $(R13_DIR)/handoff/shiyan_ipp
 R13_PORT_NETLIST := $(ECO_DIR)/synth/ipp_port/ipp_port.v
 R13_TOP_NETLIST := $(ECO_DIR)/synth/shiyan_ipp/shiyan_ipp.v
-R13_PORT_SDC := constraints/ipp_port_r13.func.sdc
-R13_TOP_SDC := constraints/shiyan_ipp_r13.func.sdc
-r13_port_sdcs := $(R13_PORT_SDC) constraints/ipp_port_r13.shift.sdc constraints/ipp_port.func.sdc constraints/ipp_port.shift.sdc
-r13_top_sdcs := $(R13_TOP_SDC) constraints/shiyan_ipp_r13.shift.sdc constraints/shiyan_ipp.func.sdc \
-	constraints/shiyan_ipp.shift.sdc
+# The constraints, settings and netlists of a layout. The fast speed grade runs these rules with its own
+# (tools/fast.mk), and each constraints file may source release 1.3.1's and release 1.2's.
+R13_PORT_STEM := constraints/ipp_port_r13
+R13_TOP_STEM := constraints/shiyan_ipp_r13
+R13_PORT_SDC = $(R13_PORT_STEM).func.sdc
+R13_TOP_SDC = $(R13_TOP_STEM).func.sdc
+R13_PORT_SETTINGS := flow/r13/ipp_port/settings.tcl
+R13_TOP_SETTINGS := flow/r13/shiyan_ipp/settings.tcl
+# files that a later grade's settings read besides
+R13_EXTRA_INPUTS :=
+r13_port_own_sdcs = $(R13_PORT_SDC) $(R13_PORT_STEM).shift.sdc
+r13_top_own_sdcs = $(R13_TOP_SDC) $(R13_TOP_STEM).shift.sdc
+r13_port_sdcs = $(r13_port_own_sdcs) $(filter-out $(r13_port_own_sdcs),constraints/ipp_port_r13.func.sdc \
+	constraints/ipp_port_r13.shift.sdc) constraints/ipp_port.func.sdc constraints/ipp_port.shift.sdc
+r13_top_sdcs = $(r13_top_own_sdcs) $(filter-out $(r13_top_own_sdcs),constraints/shiyan_ipp_r13.func.sdc \
+	constraints/shiyan_ipp_r13.shift.sdc) constraints/shiyan_ipp.func.sdc constraints/shiyan_ipp.shift.sdc
 # release 1.3's hold cell targets (the specification, Release 1.3, Targets)
 R13_PORT_HOLD_MAX := 1798
 R13_TOP_HOLD_MAX := 839
@@ -53,8 +64,9 @@ define r13_stage
 endef
 
 # partition: release 1.2's stage scripts with release 1.3's settings, and release 1.3's recovery
-r13_port_inputs = $(r13_common) flow/ipp_port/settings.tcl $(R13_PORT_NETLIST) $(r13_port_sdcs)
-r13_port_own = flow/r13/ipp_port/settings.tcl
+r13_port_inputs = $(r13_common) flow/ipp_port/settings.tcl $(R13_PORT_NETLIST) $(r13_port_sdcs) \
+	$(filter-out $(R13_PORT_SETTINGS),flow/r13/ipp_port/settings.tcl) $(R13_EXTRA_INPUTS)
+r13_port_own = $(R13_PORT_SETTINGS)
 r13_port_stage = $(call r13_stage,ipp_port,$(1),$(2),$(R13_PORT_NETLIST),$(R13_PORT_SDC),FLOW_SETTINGS=$(r13_port_own))
 
 $(R13_PORT_LAYOUT)/1_floorplan.sums: flow/ipp_port/floorplan.tcl $(r13_port_inputs)
@@ -107,7 +119,7 @@ $(R13_PORT_VIEWS)/views.sdc: $(r13_port_sdcs)
 	$(PYTHON) scripts/inline_sdc.py --drop set_driving_cell $(R13_PORT_SDC) > $@
 $(R13_PORT_VIEWS)/views_shift.sdc: $(r13_port_sdcs)
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/inline_sdc.py --drop set_driving_cell constraints/ipp_port_r13.shift.sdc > $@
+	$(PYTHON) scripts/inline_sdc.py --drop set_driving_cell $(R13_PORT_STEM).shift.sdc > $@
 r13_view_inputs := flow/common/route_views.tcl flow/common/setup.tcl build/platform/asap7.done
 $(R13_PORT_VIEWS)/views.sums: $(r13_view_inputs) flow/common/abstract_lef.py $(R13_PORT_LAYOUT)/final.odb \
 	$(R13_PORT_LAYOUT)/final.spef $(R13_PORT_VIEWS)/views.sdc
@@ -124,32 +136,32 @@ define r13_handoff
 	cp $(2)/final.gds $(3)/$(1).gds
 	cp $(2)/final.v $(3)/$(1).v
 	cp $(2)/final.spef $(3)/$(1).spef
-	$(PYTHON) scripts/inline_sdc.py constraints/$(5).func.sdc > $(3)/$(1).func.sdc
-	$(PYTHON) scripts/inline_sdc.py constraints/$(5).shift.sdc > $(3)/$(1).shift.sdc
+	$(PYTHON) scripts/inline_sdc.py $(5).func.sdc > $(3)/$(1).func.sdc
+	$(PYTHON) scripts/inline_sdc.py $(5).shift.sdc > $(3)/$(1).shift.sdc
 	cp $(2)/scan_chains.txt $(3)/$(1).scan_chains.txt
 	$(PYTHON) scripts/handoff_manifest.py --level $(1) --dir $(3) --layout $(2) --runs "$(4)" $(call handoff_files,$(1))
 endef
 r13-handoff-port: $(R13_PORT_VIEWS)/ipp_port.lef $(R13_PORT_VIEWS)/ipp_port_slow.lib $(R13_PORT_VIEWS)/ipp_port_shift_slow.lib \
 		$(R13_PORT_LAYOUT)/final.gds $(R13_PORT_LAYOUT)/scan_chains.txt
-	$(call r13_handoff,ipp_port,$(R13_PORT_LAYOUT),$(R13_PORT_VIEWS),floorplan pdn scan_swap place cts route recover finish,ipp_port_r13)
+	$(call r13_handoff,ipp_port,$(R13_PORT_LAYOUT),$(R13_PORT_VIEWS),floorplan pdn scan_swap place cts route recover finish,$(R13_PORT_STEM))
 
 # top: release 1.2's stage scripts with release 1.3's settings, placed against the placed partition's abstract
 # and views, then built against the routed partition's views and its registers' mean insertion delay, with
 # release 1.3's recovery
-r13_top_place_env = FLOW_SETTINGS=flow/r13/shiyan_ipp/settings.tcl EXTRA_LEF=$(R13_PORT_LAYOUT)/ipp_port.lef EXTRA_LIBERTY=$(R13_PORT_LAYOUT)/ipp_port_slow.lib
-r13_top_env = FLOW_SETTINGS=flow/r13/shiyan_ipp/settings.tcl EXTRA_LEF=$(R13_PORT_LAYOUT)/ipp_port.lef EXTRA_LIBERTY=$(R13_PORT_VIEWS)/ipp_port_slow.lib \
+r13_top_place_env = FLOW_SETTINGS=$(R13_TOP_SETTINGS) EXTRA_LEF=$(R13_PORT_LAYOUT)/ipp_port.lef EXTRA_LIBERTY=$(R13_PORT_LAYOUT)/ipp_port_slow.lib
+r13_top_env = FLOW_SETTINGS=$(R13_TOP_SETTINGS) EXTRA_LEF=$(R13_PORT_LAYOUT)/ipp_port.lef EXTRA_LIBERTY=$(R13_PORT_VIEWS)/ipp_port_slow.lib \
 	EXTRA_LIBERTY_FAST=$(R13_PORT_VIEWS)/ipp_port_fast.lib EXTRA_GDS=$(R13_PORT_LAYOUT)/final.gds \
 	PORT_CLOCK_INSERTION=$(R13_PORT_LAYOUT)/clock_insertion.txt
 r13_top_inputs = $(r13_common) flow/shiyan_ipp/settings.tcl $(R13_TOP_NETLIST) $(r13_top_sdcs) $(R13_PORT_LAYOUT)/ipp_port.lef \
-	$(R13_PORT_LAYOUT)/ipp_port_slow.lib
-r13_top_route_inputs = $(r13_top_inputs) flow/r13/shiyan_ipp/settings.tcl $(R13_PORT_VIEWS)/ipp_port_slow.lib \
+	$(R13_PORT_LAYOUT)/ipp_port_slow.lib $(filter-out $(R13_TOP_SETTINGS),flow/r13/shiyan_ipp/settings.tcl) $(R13_EXTRA_INPUTS)
+r13_top_route_inputs = $(r13_top_inputs) $(R13_TOP_SETTINGS) $(R13_PORT_VIEWS)/ipp_port_slow.lib \
 	$(R13_PORT_VIEWS)/ipp_port_fast.lib $(R13_PORT_LAYOUT)/clock_insertion.txt
 # The tree builder balances each partition by the clock tree paths of these copies of its views, which give the
 # registers' mean insertion delay and a margin. The builder's balance of the partitions' pins missed by up to
 # 29 ps either way (trials v3 to v10); with the margin a partition comes out early, and the trim's delay cells,
 # which only add delay, bring it to the top's mean.
 R13_TREE_MARGIN := 12
-r13_top_cts_env = FLOW_SETTINGS=flow/r13/shiyan_ipp/settings.tcl EXTRA_LEF=$(R13_PORT_LAYOUT)/ipp_port.lef EXTRA_LIBERTY=$(R13_PORT_LAYOUT)/ipp_port_slow.tree.lib \
+r13_top_cts_env = FLOW_SETTINGS=$(R13_TOP_SETTINGS) EXTRA_LEF=$(R13_PORT_LAYOUT)/ipp_port.lef EXTRA_LIBERTY=$(R13_PORT_LAYOUT)/ipp_port_slow.tree.lib \
 	EXTRA_LIBERTY_FAST=$(R13_PORT_LAYOUT)/ipp_port_fast.tree.lib EXTRA_GDS=$(R13_PORT_LAYOUT)/final.gds \
 	PORT_CLOCK_INSERTION=$(R13_PORT_LAYOUT)/clock_insertion.txt
 $(R13_PORT_LAYOUT)/ipp_port_%.tree.lib: $(R13_PORT_VIEWS)/ipp_port_%.lib $(R13_PORT_LAYOUT)/clock_insertion.txt scripts/tree_view.py
@@ -196,7 +208,7 @@ $(R13_TOP_VIEWS)/views.sdc: $(r13_top_sdcs)
 	$(PYTHON) scripts/inline_sdc.py --drop set_driving_cell $(R13_TOP_SDC) > $@
 $(R13_TOP_VIEWS)/views_shift.sdc: $(r13_top_sdcs)
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/inline_sdc.py --drop set_driving_cell constraints/shiyan_ipp_r13.shift.sdc > $@
+	$(PYTHON) scripts/inline_sdc.py --drop set_driving_cell $(R13_TOP_STEM).shift.sdc > $@
 $(R13_TOP_VIEWS)/views.sums: $(r13_view_inputs) flow/common/abstract_lef.py $(R13_TOP_LAYOUT)/final.odb \
 	$(R13_TOP_LAYOUT)/final.spef $(R13_TOP_VIEWS)/views.sdc $(R13_PORT_VIEWS)/ipp_port_slow.lib \
 	$(R13_PORT_VIEWS)/ipp_port_typical.lib $(R13_PORT_VIEWS)/ipp_port_fast.lib
@@ -210,4 +222,4 @@ $(R13_TOP_VIEWS)/shiyan_ipp_shift_slow.lib $(R13_TOP_VIEWS)/shiyan_ipp_shift_fas
 
 r13-handoff-top: $(R13_TOP_VIEWS)/shiyan_ipp.lef $(R13_TOP_VIEWS)/shiyan_ipp_slow.lib $(R13_TOP_VIEWS)/shiyan_ipp_shift_slow.lib \
 		$(R13_TOP_LAYOUT)/final.gds $(R13_TOP_LAYOUT)/scan_chains.txt
-	$(call r13_handoff,shiyan_ipp,$(R13_TOP_LAYOUT),$(R13_TOP_VIEWS),floorplan pdn scan_swap place cts route recover finish,shiyan_ipp_r13)
+	$(call r13_handoff,shiyan_ipp,$(R13_TOP_LAYOUT),$(R13_TOP_VIEWS),floorplan pdn scan_swap place cts route recover finish,$(R13_TOP_STEM))
