@@ -127,20 +127,21 @@ r13_check_variables = CHECK_PORT_LAYOUT=$(R13_PORT_LAYOUT) CHECK_TOP_LAYOUT=$(R1
 	FLOORPLAN_PORT_DEF=$(R13_PORT_LAYOUT)/4_place.def FLOORPLAN_TOP_DEF=$(R13_TOP_LAYOUT)/4_place.def \
 	FLOORPLAN_PORT_LEF=$(R13_PORT_LAYOUT)/ipp_port.lef FLOORPLAN_FLOW_DIR=flow/r13 \
 	FLOORPLAN_PORT_STAGES="$(r13_port_stage_scripts)" FLOORPLAN_TOP_STAGES="$(r13_top_stage_scripts)" \
-	PORT_SYNTH_NETLIST=$(ECO_DIR)/synth/ipp_port/ipp_port.v TOP_SYNTH_NETLIST=$(ECO_DIR)/synth/shiyan_ipp/shiyan_ipp.v \
+	PORT_SYNTH_NETLIST=$(R13_PORT_NETLIST) TOP_SYNTH_NETLIST=$(R13_TOP_NETLIST) \
 	COUNTER_WRAP_DESIGN=$(ECO_DIR)/src/design.json COUNTER_WRAP_FILES=$(ECO_DIR)/rtl/shiyan_ipp.files \
 	COUNTER_WRAP_BENCH=$(ECO_DIR)/src/tb CHECKS=$(r13_check_dir)/route VERIFY_DIR=$(r13_check_dir)/verify \
-	HOLD_PORT_MAX=$(R13_PORT_HOLD_MAX) HOLD_TOP_MAX=$(R13_TOP_HOLD_MAX) CHECK_PORT_SDC=constraints/ipp_port_r13 \
-	CHECK_TOP_SDC=constraints/shiyan_ipp_r13
+	HOLD_PORT_MAX=$(R13_PORT_HOLD_MAX) HOLD_TOP_MAX=$(R13_TOP_HOLD_MAX) CHECK_PORT_SDC=$(R13_PORT_STEM) \
+	CHECK_TOP_SDC=$(R13_TOP_STEM)
 .PHONY: $(addsuffix -r13,$(R13_CHECKS))
 $(addsuffix -r13,$(R13_CHECKS)): %-r13:
 	$(MAKE) --no-print-directory $* $(r13_check_variables)
 
 r13_verdicts = $(signoff_dir)/own_checks_r13.txt
+signoff_target ?= signoff-1.3.1
 # The top's sign-off reads the partition's run, so the partition is signed off first; the own checks read no
 # sign-off run and go on beside them.
 .PHONY: signoff signoff-1.3.1 signoff-r13-levels signoff-r13-checks
-signoff signoff-1.3.1:
+signoff-1.3.1:
 	$(MAKE) --no-print-directory steps STEPS="$(R13_SIGNOFF_BUILD)"
 	@mkdir -p $(signoff_dir)
 	@rm -f $(signoff_failed) $(r13_verdicts)
@@ -149,12 +150,19 @@ signoff signoff-1.3.1:
 		echo "$$level: $$(tail -1 $(signoff_dir)/$$level.log 2>/dev/null || echo 'no sign-off log')"; \
 	done
 	@cat $(r13_verdicts) 2>/dev/null || true
-	@if [ -s $(signoff_failed) ]; then echo "FAIL make $@:" $$(cat $(signoff_failed)); exit 1; fi
-	@echo "make $@: no sign-off run failed and every own check passed"
+	@if [ -s $(signoff_failed) ]; then echo "FAIL make $(signoff_target):" $$(cat $(signoff_failed)); exit 1; fi
+	@echo "make $(signoff_target): no sign-off run failed and every own check passed"
 signoff-r13-levels:
 	@$(call signoff_runs,$(R13_SIGNOFF_LEVELS))
 signoff-r13-checks:
 	@$(call own_checks,$(R13_SIGNOFF_CHECKS),$(r13_verdicts))
+
+# Release 1.4, the fast speed grade, which `make signoff` signs off: release 1.3.1's build, sign-off and own
+# checks, run on the fast grade's netlists, constraints, settings and layouts (tools/fast.mk) with its two
+# configurations, ipp_port_1g2 first.
+signoff:
+	$(MAKE) --no-print-directory signoff-1.3.1 signoff_target=signoff $(fast_variables) \
+		R13_SIGNOFF_LEVELS="ipp_port_1g2 shiyan_ipp_1g2"
 
 # Releases 1.1 and 1.2: every level is built to GDS, then signed off whole, the partition first because the top's
 # levels check reads its run. The frozen levels and the ECO's then go on side by side, each chain at -j 4: the ECO is built on the

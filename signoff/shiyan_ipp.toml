@@ -1,4 +1,4 @@
-include = ["signoff/shiyan_ipp.limits.toml", "signoff/shiyan_ipp.common.toml", "signoff/shiyan_ipp.modes.toml"]
+include = ["signoff/shiyan_ipp.limits.toml", "signoff/shiyan_ipp.common.toml", "signoff/shiyan_ipp.budgets.toml", "signoff/shiyan_ipp.modes.toml"]
 design = "design.json"
 
 # the chip's divider makes cfg_clk from core_clk, so the two keep a fixed phase

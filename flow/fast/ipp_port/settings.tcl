@@ -1,0 +1,6 @@
+# Fast speed grade of the partition: release 1.3.1's settings and procedures, with the differences below (the
+# specification, Fast speed grade).
+set fast_dir [file dirname [file dirname [file normalize [info script]]]]
+source [file join $fast_dir .. r13 ipp_port settings.tcl]
+source [file join $fast_dir common.tcl]
+
