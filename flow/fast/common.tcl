@@ -19,6 +19,47 @@ proc repair_route_hold {} {
   set_dont_touch [get_cells [port_buffers]]
 }
 
+# The upper levels of the partition's tree, which every register and memory reaches through one cell each,
+# take the regular threshold voltage once the memories' taps are in, ahead of the repairs.
+if {[info commands advance_memory_clocks_untrimmed] eq ""} {
+  rename advance_memory_clocks advance_memory_clocks_untrimmed
+}
+proc advance_memory_clocks {clock args} {
+  advance_memory_clocks_untrimmed $clock {*}$args
+  if {[info exists ::clock_root_levels]} {
+    slow_clock_root $clock $::clock_root_levels
+  }
+}
+
+proc slow_clock_root {clock levels} {
+  set db [ord::get_db]
+  estimate_parasitics -placement
+  set start [list [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
+  set nets [list [[[ord::get_db_block] findBTerm $clock] getNet]]
+  set swapped 0
+  for {set level 0} {$level < $levels} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![is_repeater $inst]} {
+          continue
+        }
+        if {[regexp {^(.*_ASAP7_75t_)(L|SL)$} [[$inst getMaster] getName] -> stem]} {
+          $inst swapMaster [$db findMaster ${stem}R]
+          incr swapped
+        }
+        lappend next [[$inst getFirstOutput] getNet]
+      }
+    }
+    set nets $next
+  }
+  estimate_parasitics -placement
+  puts [format "clock: %d cells of the first %d levels of %s to regular threshold voltage, registers' mean %+.1f ps at\
+    the slow corner and %+.1f ps at the fast corner" $swapped $levels $clock \
+    [expr {[mean_clock_arrival $clock slow] - [lindex $start 0]}] [expr {[mean_clock_arrival $clock fast] - [lindex $start 1]}]]
+}
+
 # Repeaters of the clock tree that clock nothing but partitions: those between the clock port and the
 # partitions' pins whose loads are partitions' pins or other such repeaters.
 proc partition_trunk_cells {clock master} {
@@ -85,12 +126,6 @@ proc worst_partition_offset {clock master} {
 # voltage slows at the slow corner by a larger share than one of low threshold voltage, so the trunk's cells
 # that clock only partitions, and their delay chains, take the flavours in their own footprint that bring every
 # partition closest to the top's mean at both corners.
-# The trims before routing and on the extracted wires bring each partition to the top's mean at the fast corner,
-# where it comes out latest, and so leave it early at the slow corner, where the trunk's cells are then slowed.
-proc partition_offset {name clock master} {
-  return [lindex [dict get [partition_clock_offsets $clock $master fast] $name] 0]
-}
-
 proc trim_partition_thresholds {clock master} {
   set db [ord::get_db]
   set cells {}

@@ -4,3 +4,10 @@ set fast_dir [file dirname [file dirname [file normalize [info script]]]]
 source [file join $fast_dir .. r13 ipp_port settings.tcl]
 source [file join $fast_dir common.tcl]
 
+
+# The first levels of the partition's tree, which every register and memory reaches through one cell each, are
+# of regular threshold voltage. Such a buffer slows at the slow corner by a larger share than the tree's low
+# threshold voltage ones, so the partition's registers come out earlier against its clock pin at the fast
+# corner than at the slow one, which offsets the top's trunk to the partitions, a fifth to a quarter wire delay
+# that does not speed up at the fast corner (the specification, Fast speed grade).
+set clock_root_levels 3
