@@ -281,18 +281,22 @@ clean:
 	rm -rf build/synth build/rtl build/equiv build/signoff/*.early build/signoff/*.bench
 
 # committed pictures of the routed levels and of the partition's clock nets, drawn from their final DEF; the
-# pictures in doc/ show the current release, 1.3 (make pictures), and those of 1.1 come from make pictures-1.1
-PICTURE_LAYOUT ?= $(R13_DIR)/layout
-.PHONY: pictures pictures-1.1
+# pictures in doc/ show the current release, 1.4 (make pictures), those named _1.3.1 release 1.3.1 (make
+# pictures-1.3.1), and those of 1.1 come from make pictures-1.1
+PICTURE_LAYOUT ?= $(FAST_DIR)/layout
+PICTURE_SUFFIX ?=
+.PHONY: pictures pictures-1.1 pictures-1.3.1
 pictures-1.1:
 	$(MAKE) --no-print-directory pictures PICTURE_LAYOUT=build/layout
+pictures-1.3.1:
+	$(MAKE) --no-print-directory pictures PICTURE_LAYOUT=$(R13_DIR)/layout PICTURE_SUFFIX=_1.3.1
 pictures: $(PICTURE_LAYOUT)/shiyan_ipp/final.def $(PICTURE_LAYOUT)/ipp_port/final.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(PICTURE_LAYOUT)/shiyan_ipp/final.def \
-		EXTRA_LEF=$(PICTURE_LAYOUT)/ipp_port/ipp_port.lef PNG_FILE=doc/layout.png PNG_WIDTH=640 \
+		EXTRA_LEF=$(PICTURE_LAYOUT)/ipp_port/ipp_port.lef PNG_FILE=doc/layout$(PICTURE_SUFFIX).png PNG_WIDTH=640 \
 		openroad -no_splash -exit scripts/layout_picture.tcl > $(PICTURE_LAYOUT)/pictures.log 2>&1
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(PICTURE_LAYOUT)/ipp_port/final.def \
-		PNG_FILE=doc/ipp_port.png PNG_WIDTH=400 \
+		PNG_FILE=doc/ipp_port$(PICTURE_SUFFIX).png PNG_WIDTH=400 \
 		openroad -no_splash -exit scripts/layout_picture.tcl >> $(PICTURE_LAYOUT)/pictures.log 2>&1
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(PICTURE_LAYOUT)/ipp_port/final.def \
-		PNG_FILE=doc/ipp_port_clock.png PNG_WIDTH=400 CLOCK_NETS_ONLY=1 \
+		PNG_FILE=doc/ipp_port_clock$(PICTURE_SUFFIX).png PNG_WIDTH=400 CLOCK_NETS_ONLY=1 \
 		openroad -no_splash -exit scripts/layout_picture.tcl >> $(PICTURE_LAYOUT)/pictures.log 2>&1
