@@ -570,3 +570,78 @@ below showed a fault.
        0.1 ps at most, the partition means not at all, and every verdict and failing case stayed as it was.
      - flat timing and ``make partition-means`` with their failing cases, run refactor-1.3.1 on the layouts of
        releases 1.2 and 1.3.1
+
+Fast speed grade
+----------------
+
+The fast grade changes no RTL, so no row covers an RTL change. The review of its constraints, budgets and
+clock trees (run review-1.4) worked on copies of the layouts of trial v11: each ``cfg_clk`` crossing at SS and
+FF in both modes, the constraints' exceptions, each boundary budget on both sides, the flat means at both
+corners and the clock trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - finding
+     - weight
+     - mended or accepted
+     - covered by
+   * - DR-54
+     - ``cfg_clk``'s registers lie 3.8 ps after ``core_clk``'s at SS and 15.6 ps before them at FF, a move of
+       19.4 ps between corners: the chain at ``cfg_clk``'s root (20 LVT BUFx2) is built to ``core_clk``'s
+       latency at SS only, and that latency now holds RVT cells. The crossings' hold at FF is +10.1 ps
+       (``cfg_clk`` to ``core_clk``) and +9.6 ps (``core_clk`` to ``cfg_clk``); the uncertainties (108 ps and
+       88 ps) and the edges (launch and capture one ``core_clk`` period apart) are right at 600 MHz.
+     - medium
+     - Accepted: the two holds at FF stand balanced about 10 ps over zero. A trim of the chain by threshold
+       voltage at both corners (trial v12) brought the worse offset from 15.6 to 13.4 ps but took a crossing's
+       hold at FF to +7.2 ps, and was taken out.
+     - sign-off slack of ``shiyan_ipp_1g2`` at FF in both modes, flat timing
+   * - DR-55
+     - The top's hold repair put an HB1 at 130 of the 1,036 link pins of the partitions (the link's early
+       budget is -6 ps). Each drives the partition's pin and its 7 fF at up to 165 ps of slew and 95 ps of
+       delay at SS, so the top's part of such a path is up to 124 ps against the 25 ps that the partition's
+       budget leaves for the port buffer and wire; on ``lnk0_data[75]`` the partition alone keeps +210.1 ps and
+       the flat hierarchy +105.3 ps.
+     - medium
+     - Open: the cells stand next to the pins already (trial v14 moved them there and changed nothing), so the
+       delay is the weak cell's on the pin's load. The flat hierarchy holds every such path with over 100 ps.
+       A delay cell that drives the pin at the budget's slew, or a budget that names the hold cell, is left.
+     - flat timing at SS in both modes
+   * - DR-56
+     - The partition's budget on ``scan_in``, ``scan_en`` and ``scan_out`` in the functional mode is the
+       block's (266 ps), which leaves the top nothing for its 77 to 288 ps of scan wiring; flat keeps +34.4 ps on
+       ``scan_in[4]``. Release 1.3.1 has the same structure.
+     - low
+     - Accepted: the pins are static in functional use, and the flat timing check holds these paths.
+     - flat timing
+   * - DR-57
+     - The top's segments on the credit and crossbar outputs take 61 to 64 ps at SS against the 25 ps term,
+       and the derate on the trunk ahead of a partition pin comes to about 35 ps against the 30 ps term.
+     - low
+     - Accepted: the partition alone is more pessimistic than the flat hierarchy on those paths (+131.7 against
+       +148.5 ps on ``crd``, +88.0 against +110.8 ps on ``xbr`` data).
+     - flat timing
+   * - DR-58
+     - ``memory_clock_tap_8`` clocks two memories (lanes 2 and 3 of the node store) at 69.3 ps of slew after
+       routing, where release 1.3.1's text has one memory a tap under 60 ps; the tap was chosen at 56.7 ps.
+     - low
+     - Accepted: the taps may serve two memories within 25 um (``memory_clock_reach``), and the routed slew lies
+       5.7 ps under the limit. The aim of 60 ps holds only where the tap is chosen.
+     - clock slew check at every corner and mode
+   * - DR-59
+     - The top's extra hold margin on port paths in shift mode (8 and 5 ps, from release 1.3's 16.2 ps between
+       the block's scan clock mean and the top's) rests on an offset that is now about 0 ps; and the top alone
+       reads -0.3 ps of hold at SS in shift mode from ``scan_en`` into ``u_axi.ar_word[0]``, +17.6 ps flat.
+     - low
+     - Accepted: the margin only adds delay cells, and sign-off holds ``scan_en`` at 1 in shift mode, which does
+       not time that path; the flat timing check with ``scan_en`` free holds it.
+     - flat timing in shift mode
+   * - DR-60
+     - The specification cited a run record that was not yet written, and a comment in
+       ``signoff/ipp_port_1g2.toml`` still spoke of release 1.3.
+     - low
+     - Mended: the record Fast speed grade is written and the comment is gone.
+     - reading of the documents
+

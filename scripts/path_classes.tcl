@@ -62,7 +62,7 @@ proc path_class {start end start_clock end_clock} {
 # endpoints under the slack limit, 0 ps unless given
 set label "$level $::env(MODE) $corner"
 set limit [expr {[info exists ::env(SLACK_LIMIT)] ? $::env(SLACK_LIMIT) : 0}]
-set worst_slack [get_property [lindex [find_timing_paths -path_delay max -group_path_count 1] 0] slack]
+set worst_slack [get_property [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0] slack]
 set paths [find_timing_paths -path_delay max -slack_max $limit -group_path_count 200000 -endpoint_path_count 1 \
   -sort_by_slack]
 puts [format "paths %s: %d endpoints under %s ps, worst %.1f ps" $label [llength $paths] $limit $worst_slack]

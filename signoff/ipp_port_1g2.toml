@@ -1,7 +1,7 @@
 include = ["signoff/ipp_port_1g2.limits.toml", "signoff/ipp_port.common.toml"]
 design = "build/eco/src/designs/ipp_port.json"
 
-# Release 1.3: release 1.2's RTL (the ECO's copy) laid out anew for power and area, with the same limits
+
 # Release 1.4, the fast speed grade: release 1.2's RTL (the ECO's copy) synthesized and laid out for core_clk at
 # 1.2 GHz, in release 1.3.1's outline and pins
 [files]
@@ -107,3 +107,7 @@ sdc = ["constraints/ipp_port_1g2.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/ipp_port_1g2.shift.sdc"]
+
+# the workload at the fast grade's period, for the power analysis
+[power]
+workload = "test=workload +period_ns=0.83333"

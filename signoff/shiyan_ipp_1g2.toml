@@ -26,3 +26,7 @@ lef = "build/fast/layout/ipp_port/ipp_port.lef"
 gds = "build/fast/layout/ipp_port/final.gds"
 lib = { slow = "build/fast/handoff/ipp_port/ipp_port_slow.lib", typical = "build/fast/handoff/ipp_port/ipp_port_typical.lib", fast = "build/fast/handoff/ipp_port/ipp_port_fast.lib" }
 report = "build/signoff/ipp_port_1g2/report.json"
+
+# the workload at the fast grade's period, for the power analysis
+[power]
+workload = "test=workload +period_ns=0.83333"
