@@ -180,6 +180,70 @@ Release 1.3.1 is release 1.3 with its clock structures mended (Shiyan-IPP specif
   mW (2.26 in 1.3) and leakage 2.33 mW; the top's own clock cells 0.543 mW (0.627 in 1.3). The partition's
   drop is 0.40%.
 
+Release 1.4, the fast speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is the block's fast speed grade, for chips that run the router at 1.2 GHz (Shiyan-IPP
+specification, section Fast speed grade). ``make fast-handoff-port fast-handoff-top`` (and ``make signoff``)
+write its views into ``build/fast/handoff/LEVEL/``, with the same files and manifest as above. The standard
+grade's views of release 1.3.1 stay as they are, and a chip takes one grade or the other in the same slot.
+What is said above holds, with these differences:
+
+* Outline, pins, pin order, supply pins, the M7 track rule and the routing layers are release 1.3.1's, so the
+  abstract (LEF) of either grade fits the same placement and routing.
+* Clocks at the pins: ``core_clk`` 833.33 ps (1.2 GHz) and ``cfg_clk`` 1,666.66 ps (600 MHz), divided by two
+  from ``core_clk`` in the chip. The chip must bring ``cfg_clk`` to its pin 0 to 80 ps after ``core_clk``
+  reaches its own, with each rising edge of ``cfg_clk`` on every second rising edge of ``core_clk``, as for the
+  standard grade; the block's constraints hold 28 ps of setup and 8 ps of hold uncertainty, and the window on
+  the crossings. The scan clock stays at 100 MHz. Inside the block, sign-off reads the clocks' latency as
+  483.3 ps (``core_clk``) and 486.7 ps (``cfg_clk``) at SS, and 286.5 and 269.5 ps at FF
+  (run record-1.4; 418.2, 412.7, 252.5 and 233.3 ps at the standard grade), and the crossings keep about 10 ps
+  of hold at FF each way.
+* Port budgets, counted from the mean clock arrival at the block's registers, on ``core_clk`` unless named:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - port
+       - input or output delay at the fast grade
+       - at the standard grade
+     * - ``lnk*`` in
+       - 333 ps
+       - 376 ps
+     * - ``crd*`` out
+       - 375 ps
+       - 423 ps
+     * - ``xbr*_ready`` in
+       - 417 ps
+       - 470 ps
+     * - ``xbr*`` out
+       - 458 ps
+       - 517 ps
+     * - ``axi_*`` in and out, on ``cfg_clk``
+       - 833 ps
+       - 940 ps
+     * - ``core_rst_n`` in
+       - 417 ps
+       - 470 ps
+     * - ``cfg_rst_n`` in, on ``cfg_clk``
+       - 833 ps
+       - 940 ps
+     * - ``scan_in``, ``scan_en``, ``test_mode`` in, ``scan_out`` out, mode ``func``
+       - 266 ps
+       - 300 ps
+
+  The early side of every budget is 0 ps, as before; the shift mode's budgets are unchanged (3.0 ns).
+* The timing views are the fast grade's own: every arc differs from the standard grade's, since the netlists
+  are synthesized and laid out anew. A chip tree that balances the block against its neighbours must be built
+  from the fast grade's views.
+* Power at TT over the workload's steady window at 1.2 GHz (run record-1.4): the block 537.32 mW with its four
+  partitions, each 130.19 mW, of which clock 2.53 mW and leakage 2.34 mW; the top's own cells draw clock
+  0.665 mW and leakage 0.267 mW. The macro powers of the fast grade's limits are the standard grade's scaled
+  with the clock (1.7 mW for each SRAM of the partition, 4.52 mW for the node store and 1.7 mW for the result
+  store). The partition's static drop is 0.45% (3.2 mV) at these powers.
+* Each port looks up 400 M headers/s and carries 307.2 Gb/s at 1.2 GHz, with a lookup latency of 9 cycles
+  (7.5 ns).
+
 Outline and pins
 ----------------
 

@@ -105,3 +105,18 @@ v16,38fa324,both,route,25.3,0,10.3,0,0,2077.4,17736,release layouts: insertion b
 record-1.3.1,38fa324,both,signoff,36.7,0,6.1,0,0,,,--record runs of ipp_port_r13 (goals pass) and shiyan_ipp_r13 (its power step could not read the partition's report then written; power renewed by a later --only power run: 475.45 mW)
 review-1.3.1,36fa20b-,both,review,,,,,,,,design review of the clock changes on copies of v13: DR-47 to DR-53
 identity-1.3.1,36fa20b-,both,build,,,,,,,,releases 1.1 and 1.2 built from the scripts of one copy: final netlists DEFs and views byte for byte those of b6501b6; GDS equal with dates zeroed
+grade-1.3.1,12abc51,both,signoff,-86.6,-25182,,,,,,release 1.3.1's routed levels timed at 833.33 ps with the fast grade's budgets (scripts/path_classes.tcl): partition -86.6 ps (806 endpoints); top -81.6 ps (346); flat -85.8 ps (3522); shift mode met
+fast-v1,22e1884+,both,route,26.5,0,-0.1,0,0,3963.1,25985,fast netlists with release 1.3.1's settings: partition +32.8 ps SS; top +26.5 ps and hold +7.1 ps; flat means +5.5 to +8.4 ps at FF (fail)
+fast-v2,22e1884+,shiyan_ipp,route,25.5,0,8.9,0,0,2141.7,18543,tree buffers at most 50 um apart: 21 levels; flat means +9.9 to +13.3 ps at FF; dropped
+fast-v3,22e1884+,shiyan_ipp,route,14.8,0,-9.8,0,0,2058.8,17599,trunk nets at twice the width and spacing: trunk wire not lower by extraction; cfg_clk crossing hold -9.8 ps at FF; dropped
+fast-v4,22e1884+,shiyan_ipp,route,23.2,0,-0.1,0,0,2090.4,18137,trunk cells trimmed by threshold voltage at both corners: flat means up to +7.6 ps at FF (fail)
+fast-v5,5bb07db+,both,route,11.6,0,-3.4,0,0,4039.8,26609,every partition tree root of RVT: flat means within 3.5 ps; partition setup +11.6 ps (xbr_ready into clock gates)
+fast-v6,5bb07db+,shiyan_ipp,route,,,,0,0,,,trims to the fast corner alone: worst partition offset 6.5 ps by the flow; dropped
+fast-v8,5bb07db+,ipp_port,route,9.2,0,-1.8,0,0,4039.9,26598,v5 with repair margins of 20 ps: +9.2 ps on the same path
+fast-v9,5bb07db+,both,route,-3.3,-6.5,-1.2,0,0,3974.4,26067,two RVT BUFx4 at the partition's clock root: insertion read behind BUFx16f off the flat by 5 to 8 ps; flat means up to +10.2 ps
+fast-v10,5bb07db+,both,route,6.0,0,6.5,0,0,,,three RVT BUFx12f at the root: flat means up to +11.8 ps at FF; dropped
+fast-v11,57d83bd,both,route,18.5,0,7.2,0,0,3972.6,26158,first three partition tree levels of RVT and the top's trunk trim: partition +18.5/+7.2 ps; top +25.6/+9.6 ps; flat means -0.6 to +2.0 ps; the release layouts
+review-1.4,57d83bd,both,review,,,,,,,,review of the fast grade's constraints budgets and clock trees on copies of v11: DR-54 to DR-60
+fast-v12,57d83bd+,shiyan_ipp,route,25.6,0,7.2,0,0,2073.2,17601,cfg_clk chain trimmed by threshold voltage: worse offset 15.6 to 13.4 ps but crossing hold +7.2 ps at FF; taken out
+fast-v14,57d83bd+,shiyan_ipp,route,25.6,0,9.6,0,0,2073.2,17601,top hold cells moved to the partition pins they drive: they stood there already; taken out
+refactor-1.3.1,d19f07a,both,build,,,,,,,,releases 1.1 1.2 (with the ECO) and 1.3.1 built from the scripts of one copy: 132 files against clean builds of fa47e2a and 12abc51; 114 byte for byte; 12 GDS equal with dates zeroed; 6 manifests differ in commit and time lines only

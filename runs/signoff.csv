@@ -19,6 +19,26 @@ ipp_port,setup_slack_ns,0.042073
 ipp_port,synth_cells,17120
 ipp_port,timed_endpoints,28818
 ipp_port,wire_length_um,283401
+ipp_port_1g2,bench_capacity_pct,100
+ipp_port_1g2,bench_data_gbps,272
+ipp_port_1g2,bench_inserts,150
+ipp_port_1g2,bench_latency_max_cycles,9
+ipp_port_1g2,bench_lookup_mlps,354.17
+ipp_port_1g2,bench_one_vl_gbps,272
+ipp_port_1g2,bench_window_end_ns,13648
+ipp_port_1g2,bench_window_start_ns,122
+ipp_port_1g2,cell_area_um2,3865.36
+ipp_port_1g2,core_area_um2,18428.2
+ipp_port_1g2,die_area_um2,19050.6
+ipp_port_1g2,excepted_endpoints,0
+ipp_port_1g2,exceptions,2
+ipp_port_1g2,hold_slack_ns,0.006762
+ipp_port_1g2,period_ns,0.83333
+ipp_port_1g2,power_mw,130.187
+ipp_port_1g2,setup_slack_ns,0.025309
+ipp_port_1g2,synth_cells,17344
+ipp_port_1g2,timed_endpoints,28822
+ipp_port_1g2,wire_length_um,289677
 ipp_port_eco,bench_capacity_pct,100
 ipp_port_eco,bench_data_gbps,272
 ipp_port_eco,bench_inserts,150
@@ -79,6 +99,26 @@ shiyan_ipp,setup_slack_ns,0.049589
 shiyan_ipp,synth_cells,11270
 shiyan_ipp,timed_endpoints,17524
 shiyan_ipp,wire_length_um,186081
+shiyan_ipp_1g2,bench_capacity_pct,100
+shiyan_ipp_1g2,bench_data_gbps,272
+shiyan_ipp_1g2,bench_inserts,150
+shiyan_ipp_1g2,bench_latency_max_cycles,9
+shiyan_ipp_1g2,bench_lookup_mlps,354.17
+shiyan_ipp_1g2,bench_one_vl_gbps,272
+shiyan_ipp_1g2,bench_window_end_ns,13648
+shiyan_ipp_1g2,bench_window_start_ns,122
+shiyan_ipp_1g2,cell_area_um2,1999.63
+shiyan_ipp_1g2,core_area_um2,101677
+shiyan_ipp_1g2,die_area_um2,103196
+shiyan_ipp_1g2,excepted_endpoints,0
+shiyan_ipp_1g2,exceptions,4
+shiyan_ipp_1g2,hold_slack_ns,0.007481
+shiyan_ipp_1g2,period_ns,0.83333
+shiyan_ipp_1g2,power_mw,537.315
+shiyan_ipp_1g2,setup_slack_ns,0.032916
+shiyan_ipp_1g2,synth_cells,11403
+shiyan_ipp_1g2,timed_endpoints,17532
+shiyan_ipp_1g2,wire_length_um,185769
 shiyan_ipp_eco,bench_capacity_pct,100
 shiyan_ipp_eco,bench_data_gbps,272
 shiyan_ipp_eco,bench_inserts,150
