@@ -607,6 +607,7 @@ corners and the clock trees.
      - medium
      - Open: the cells stand next to the pins already (trial v14 moved them there and changed nothing), so the
        delay is the weak cell's on the pin's load. The flat hierarchy holds every such path with over 100 ps.
+       Release 1.3.1 has 340 such pins, at up to 184 ps (``scripts/clock_trunk.tcl``).
        A delay cell that drives the pin at the budget's slew, or a budget that names the hold cell, is left.
      - flat timing at SS in both modes
    * - DR-56

@@ -58,9 +58,10 @@ SS at 941.18 ps. At 833.33 ps, with the fast grade's budgets:
    * - flat hierarchy
      - 3,522
      - -85.8 ps
-     - -108,914 ps
+     - -109,113 ps
 
-The shift mode keeps its 100 MHz scan clock and has no failing endpoint at either level or flat. By class, in
+The shift mode keeps its 100 MHz scan clock and has no failing endpoint in the flat hierarchy (worst +3,708 ps
+at SS with ``scan_en`` free). By class, in
 the flat hierarchy (the partition's classes appear four times):
 
 .. list-table::
@@ -196,15 +197,37 @@ means those of ``make fast-check-partition-means`` (flat, at SS and FF).
 The trunk
 ~~~~~~~~~
 
-Release 1.3.1's structure at the fast grade (v1), by the flow's extraction, flat at SS: the trunk from the
-clock pin to ``u_port0``'s pin took 189 ps, of it 45.8 ps wire; to ``u_port2``'s, 189 ps with 35.4 ps wire.
+``scripts/clock_trunk.tcl`` splits each partition's clock trunk in the flat hierarchy, from the first cell
+inside the partition back to the clock port, into wire and cells, at one corner a run (the figures of v1 below
+came from the same computation in a working session before the script was committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - to ``u_port0``, SS
+     - to ``u_port2``, SS
+     - to ``u_port0``, FF
+   * - 1.3.1 (run release-1.3.1's layouts)
+     - 211.6 ps, 46.6 ps of it wire
+     - 211.3 ps, 44.3 ps wire
+     - 135.5 ps, 46.1 ps wire
+   * - v1
+     - 189 ps, 45.8 ps wire
+     - 189 ps, 35.4 ps wire
+     -
+   * - 1.4 (v11)
+     - 253.0 ps, 49.4 ps wire
+     - 255.4 ps, 37.3 ps wire
+     - 154.3 ps, 48.2 ps wire
+
 Inside the partition the clock path has about 35 ps of wire in 231 ps, and its ratio from SS to FF (1.66)
 equals that of the top's registers (1.654). The trunk alone has 1.51 to 1.58, so the partitions are late at FF
 by 6 to 12 ps when they are balanced at SS. Trees at half the buffer spacing (v2) and wide trunk wires (v3) did
-not lower the wire's share. An LVT buffer slows by 1.8 times from FF to SS and an RVT one by 2.1 (trial v1's
-trunk cells and the partition's clock gates), so RVT cells at the partition's upper levels (v11) take the
-partition's registers earlier at FF against its pin, and the top's trunk trim chooses flavours for the cells
-that clock only partitions.
+not lower the wire's share. An LVT buffer of the trunk slows by 1.8 times from FF to SS and an RVT one by 2.1
+(the trunk's cells and the partition's clock gates in v1), so RVT cells at the partition's upper levels (v11)
+take the partition's registers earlier at FF against its pin, and the top's trunk trim chooses flavours for the
+cells that clock only partitions.
 
 .. list-table::
    :header-rows: 1
@@ -237,10 +260,13 @@ that clock only partitions.
 The ``xbr_ready`` nets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-On v11's routed top, by the flow's extraction, each of the four ``xbr*_ready`` ports drives a BUFx2 of LVT
-(sized on the global routes and kept from then on), whose unbuffered net reaches the partition's pin 31.6 to
-32.1 ps after the port at SS, with 29.7 to 30.6 ps of slew at the pin (14.9 to 15.4 ps at FF); the setup slack
-through the pins is +30.7 to +33.0 ps at SS. Release 1.3.1's repair after routing had resized them to BUFx6f.
+On v11's routed top (``scripts/clock_trunk.tcl``, flat), each of the four ``xbr*_ready`` ports drives a BUFx2
+of LVT, sized on the global routes and kept from then on, whose unbuffered net reaches the partition's first
+cell with at most 31.7 ps of slew at SS and 16.9 ps at FF; the top alone reads the net 31.6 to 32.1 ps after the
+port at SS, and +30.7 to +33.0 ps of setup slack through the pins. Release 1.3.1's repair after routing had
+resized them to BUFx6f (18.6 and 12.0 ps of slew). The link pins: 906 of 1,036 are driven by the ports' BUFx2
+and 130 by an HB1 delay cell of the hold repair, at up to 167.5 ps of slew at SS (DR-55); in release 1.3.1 340
+were behind an HB1, at up to 184.3 ps.
 
 Figures of both grades
 ----------------------

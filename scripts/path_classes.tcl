@@ -4,19 +4,13 @@ read_corner_libraries $corner
 # one level's final netlist and parasitics, or both levels linked flat
 set level $::env(LEVEL)
 if {$level eq "flat"} {
-  read_verilog $::env(PORT_NETLIST)
-  read_verilog $::env(TOP_NETLIST)
-  link_design shiyan_ipp
-  read_spef $::env(TOP_SPEF)
-  foreach inst [get_cells -filter "ref_name == ipp_port" *] {
-    read_spef -path [get_full_name $inst] $::env(PORT_SPEF)
-  }
+  read_flat_design $::env(SDC_FILE)
 } else {
   read_verilog $::env(NETLIST)
   link_design $level
   read_spef $::env(SPEF)
+  read_mode_constraints $::env(SDC_FILE)
 }
-read_mode_constraints $::env(SDC_FILE)
 
 # Classes by the register or pin at either end, first match wins. A path belongs to the class of its endpoint
 # where that has one, else to its startpoint's.
