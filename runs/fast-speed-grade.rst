@@ -411,7 +411,39 @@ whole run.
    PASS  clocks       13 of 13 items passed: clock_latency 0.4867 ns, clock_skew 0.0331 ns, port_skew 0.0213 ns
    figures: ... cell_area_um2=1999.6 ... period_ns=0.83333 setup_slack_ns=0.032916 hold_slack_ns=0.007481
 
-The release run's excerpts follow once it has ended.
+Run release-1.4 (``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of 07d43d1, empty ``build/`` and
+``HOME``, 115 minutes) built the layouts byte for byte as those of record-1.4 (final DEF, netlist and SPEF of both levels
+compared) and ran every own check and its failing case (26 PASS). From its logs:
+
+.. code-block:: text
+
+   PASS  ir           0.45157 % (at most 0.5), 3.16 mV at u_input_buffer.g_bank[1].g_lane[0].u_ram.u_ram
+   PASS  mutants      28 of 30 caught; 17 of 20 caught
+   PASS  coverage     347 of 347 lines, 129 of 129 branches
+   PASS  power        130.2 mW on the run test=workload +period_ns=0.83333, mode func, corner TT
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS ipp_port_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2.0223 % (at most 2.5), 14.2 mV at u_port0
+   PASS  mutants      27 of 30 caught; 19 of 20 caught
+   PASS  levels       build/signoff/ipp_port_1g2/report.json says PASS
+   PASS  goals        8 of 8 items passed: 400 (at least 399.8), 307.2 (at least 307.19), 307.2 (at least 307.19),
+                      9 (at most 10), 150 (at least 100), 100 (at least 100), die area
+   FAIL  record       21 of 22 items passed
+         fail listed: 3 figures are not in runs/signoff.csv (--record writes them): grade_data_gbps,
+         grade_lookup_mlps, grade_one_vl_gbps
+   SIGNOFF FAIL shiyan_ipp_1g2 (not signed off): 29 passed; failed: record; not applicable: frozen, antenna,
+         rebuilt, faults
+   FAIL make signoff: shiyan_ipp_1g2
+
+The top's ``--record`` runs had named the checks that give the figures of release 1.3.1's record, and the fast
+grade's limits add three figures that the goals check computes from the bench's rates. They were missing from
+``runs/signoff.csv``, and the release run's record check failed on them alone. A ``--record --only
+bench,goals`` run of the top on the same layouts wrote them after the release run. Release 1.4 is not signed
+off until a release run passes on the commit that holds them; that run was not made before the six-hour mark.
 
 What failed or went unchecked
 -----------------------------

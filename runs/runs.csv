@@ -120,3 +120,7 @@ review-1.4,57d83bd,both,review,,,,,,,,review of the fast grade's constraints bud
 fast-v12,57d83bd+,shiyan_ipp,route,25.6,0,7.2,0,0,2073.2,17601,cfg_clk chain trimmed by threshold voltage: worse offset 15.6 to 13.4 ps but crossing hold +7.2 ps at FF; taken out
 fast-v14,57d83bd+,shiyan_ipp,route,25.6,0,9.6,0,0,2073.2,17601,top hold cells moved to the partition pins they drive: they stood there already; taken out
 refactor-1.3.1,d19f07a,both,build,,,,,,,,releases 1.1 1.2 (with the ECO) and 1.3.1 built from the scripts of one copy: 132 files against clean builds of fa47e2a and 12abc51; 114 byte for byte; 12 GDS equal with dates zeroed; 6 manifests differ in commit and time lines only
+record-1.4,57d83bd,both,signoff,25.3,0,6.8,0,0,,,--record runs of ipp_port_1g2 (with --only then whole: SIGNOFF PASS) and shiyan_ipp_1g2 (with --only; power again after the partition's whole run: 537.32 mW)
+signoff-1.2-14,5bb07db,both,signoff,,,,,,,,make signoff-1.2 on a clean clone: no sign-off run failed and every own check passed (127 min)
+signoff-1.3.1-14,5bb07db,both,signoff,,,,,,,,make signoff-1.3.1 on a clean clone: no sign-off run failed and every own check passed (110 min)
+release-1.4,07d43d1,both,signoff,25.3,0,6.8,0,0,3865.4,,make signoff SIGNOFF_FLAGS=--release (115 min): ipp_port_1g2 SIGNOFF PASS; shiyan_ipp_1g2 SIGNOFF FAIL on record alone (three grade figures not recorded); 26 own checks PASS

@@ -112,6 +112,9 @@ shiyan_ipp_1g2,core_area_um2,101677
 shiyan_ipp_1g2,die_area_um2,103196
 shiyan_ipp_1g2,excepted_endpoints,0
 shiyan_ipp_1g2,exceptions,4
+shiyan_ipp_1g2,grade_data_gbps,307.2
+shiyan_ipp_1g2,grade_lookup_mlps,400.004
+shiyan_ipp_1g2,grade_one_vl_gbps,307.2
 shiyan_ipp_1g2,hold_slack_ns,0.007481
 shiyan_ipp_1g2,period_ns,0.83333
 shiyan_ipp_1g2,power_mw,537.315
