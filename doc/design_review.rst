@@ -437,7 +437,9 @@ under-constrained crossing was found, and every memory kept at least 108 ps of s
        buffers. The flow's hold repair timed shift mode with ``scan_en`` held at 1, which stops the timer's clock
        at every clock gate, so it never saw these paths.
      - high
-     - The hold repair frees ``scan_en`` in shift mode, as the flat check and sign-off do.
+     - The hold repair frees ``scan_en`` in shift mode, as the flat check does. Sign-off holds ``scan_en`` at 1
+       in shift mode, as the committed constraints do, and leaves these paths untimed, so only the flat check
+       times them.
      - flat timing check of release 1.3, shift mode at SS, FF and TT
    * - DR-41
      - The trim balanced each partition at SS only: at FF the flow's own report put ``u_port0`` 8.2 ps after

@@ -39,7 +39,12 @@ Clocks and resets
 
 Each reset is taken through a two-stage synchronizer in its own domain, and every register is reset
 synchronously from the synchronizer's output. The internal reset therefore starts two or three cycles of its
-clock after the port falls and ends two or three cycles after it rises.
+clock after the port falls and ends two or three cycles after it rises. The partitions take the core's
+internal reset through one more register. Counted in rising edges of ``core_clk`` from the first edge after
+``core_rst_n`` falls, ``xbrN_abort`` and ``crdN_init`` are 1 after the fourth edge. Counted from the first
+edge after the pin rises, ``xbrN_abort`` is 0 after the fourth edge and ``crdN_init`` after the fifth. A pin
+that changes too close to the first edge can be taken by the synchronizer one edge later, which adds one to
+each of these counts.
 
 ``core_rst_n`` must be held low for at least 8 ``core_clk`` cycles and ``cfg_rst_n`` for at least 4
 ``cfg_clk`` cycles (8 ``core_clk`` cycles). These lengths cover the synchronizer, the registered reset fanned
@@ -539,11 +544,12 @@ SLVERR (2). Bits 1 and 0 of an address are ignored.
      - ``STATUS``
      - R
      - Bit 0 busy, bit 1 the last insert was refused, bit 2 the last insert updated an existing endpoint, bits
-       24 to 16 the number of endpoints held.
+       24 to 16 the number of endpoints held. While busy, bits 2 to 1 and 24 to 16 keep their values from
+       before the insert, and they change when busy falls. Other bits read as 0.
    * - 0x014
      - ``CAPACITY``
      - R
-     - Bits 15 to 0 the capacity ``(K + 1)^3 - 1``, bits 19 to 16 K.
+     - Bits 15 to 0 the capacity ``(K + 1)^3 - 1``, bits 19 to 16 K. Other bits read as 0.
    * - 0x018
      - ``COUNTER_CLEAR``
      - W
@@ -555,13 +561,15 @@ SLVERR (2). Bits 1 and 0 of an address are ignored.
      - Counter c (0 to 7) of port p (0 to 3).
 
 Writes honour ``axi_wstrb`` byte by byte. A write to ``COMMAND`` while ``STATUS`` shows busy is ignored and
-answered SLVERR; so is a write to a read-only or unmapped address, and a read of an unmapped address returns 0
-with SLVERR. ``KEY_LO``, ``KEY_HI`` and ``RESULT`` may be written while busy, because the engine takes its own
-copy when the command starts. Busy is 1 from the acceptance of the write to ``COMMAND`` until the insert is
-complete, and the write is answered only once the engine has taken the command, so a ``STATUS`` read issued
-after the write response sees busy or the outcome. A write to ``COMMAND`` with bit 0 at 0, or without byte 0
-in its strobes, does nothing and is answered OKAY. A read and a write of the same register that are accepted
-in the same cycle return the old value.
+answered SLVERR, whatever its data and strobes. So is a write to a read-only or unmapped address, and a read of
+an unmapped address returns 0 with SLVERR. ``KEY_LO``, ``KEY_HI`` and ``RESULT`` may be written while busy,
+because the engine takes its own copy when the command starts. A ``STATUS`` read accepted in a later
+``cfg_clk`` cycle than the write to ``COMMAND`` shows busy from then until the insert is complete, and a read
+accepted in the same cycle as the write shows the state from before the write. The write is answered only
+once the engine has taken the command, so a ``STATUS`` read issued after the write response sees busy or the
+outcome. A write to ``COMMAND`` with bit 0 at 0, or without byte 0 in its strobes, does nothing and is
+answered OKAY while ``STATUS`` shows idle. A read and a write of the same register that are accepted in the
+same cycle return the old value.
 
 An insert of a key that is already an endpoint replaces its result (bit 2 of ``STATUS``). An insert into a
 full table is refused (bit 1) and changes nothing. Inserts are carried out one at a time. Busy falls once the
@@ -584,8 +592,8 @@ is in ``axi_wstrb``, bits 31 to 4 are ignored whatever their value, and a read r
 command, a clear is accepted while ``STATUS``
 shows busy, and it changes neither busy nor the outcome bits.
 
-* A write with bits 3 to 0 all at 0, or without byte 0 in its strobes, does nothing and is answered as such a
-  write to ``COMMAND`` is: OKAY, or SLVERR while the core is in reset, with ``axi_bvalid`` rising two
+* A write with bits 3 to 0 all at 0, or without byte 0 in its strobes, does nothing and is answered OKAY, also
+  while ``STATUS`` shows busy, or SLVERR while the core is in reset, with ``axi_bvalid`` rising two
   ``cfg_clk`` cycles after the cycle in which the later of its address and data was accepted.
 * Otherwise the clear travels down the update chain as one message and the write is answered OKAY only once
   every port named in it has applied the clear, so no port applies it after the response. The response comes
