@@ -62,9 +62,11 @@ equiv-fails: $$(PORT_NETLIST) build/rtl/ipp_port.files
 	cd $(equiv_root)/ipp_port.damaged && { eqcheck --config job.yaml > run.log 2>&1 && status=0 || status=$$?; } \
 		&& grep Verdict run.log && test $$status -eq 1
 
-# release 1.3's placed partition against release 1.2's RTL, the ECO's copy
+# release 1.3's placed partition against release 1.2's RTL, the ECO's copy, or another layout by release 1.3's
+# rules against the copy that its netlist was synthesized from
+R13_EQUIV_NAME ?= ipp_port_r13
 .PHONY: r13-equiv-placed
 r13-equiv-placed: $$(R13_PORT_LAYOUT)/4_place.v $$(R13_PORT_NETLIST)
-	$(call equiv_job,$(equiv_root)/ipp_port_r13.placed,$(R13_PORT_LAYOUT)/4_place.v,$(ECO_DIR)/synth/ipp_port/ipp_port.files,$(ECO_DIR)/synth/ipp_port/stages)
-	$(call equiv_run,$(equiv_root)/ipp_port_r13.placed)
-	grep Verdict $(equiv_root)/ipp_port_r13.placed/run.log
+	$(call equiv_job,$(equiv_root)/$(R13_EQUIV_NAME).placed,$(R13_PORT_LAYOUT)/4_place.v,$(dir $(R13_PORT_NETLIST))ipp_port.files,$(dir $(R13_PORT_NETLIST))stages)
+	$(call equiv_run,$(equiv_root)/$(R13_EQUIV_NAME).placed)
+	grep Verdict $(equiv_root)/$(R13_EQUIV_NAME).placed/run.log

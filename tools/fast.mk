@@ -1,4 +1,5 @@
-# The fast speed grade, release 1.4: the ECO's copy of the RTL synthesized by gatesyn for core_clk at 1.2 GHz,
+# The fast speed grade, release 1.5: release 1.5's copy of the RTL (tools/r15.mk) synthesized by gatesyn for
+# core_clk at 1.2 GHz,
 # and laid out by laypnr with release 1.3.1's rules (tools/r13.mk), given the fast grade's netlists,
 # constraints, settings and build folder.
 
@@ -8,21 +9,21 @@ FAST_TOP_NETLIST := $(FAST_DIR)/synth/shiyan_ipp/shiyan_ipp.v
 fast_variables = R13_DIR=$(FAST_DIR) R13_PORT_NETLIST=$(FAST_PORT_NETLIST) R13_TOP_NETLIST=$(FAST_TOP_NETLIST) \
 	R13_PORT_STEM=constraints/ipp_port_1g2 R13_TOP_STEM=constraints/shiyan_ipp_1g2 \
 	R13_PORT_SETTINGS=flow/fast/ipp_port/settings.tcl R13_TOP_SETTINGS=flow/fast/shiyan_ipp/settings.tcl \
-	R13_EXTRA_INPUTS=flow/fast/common.tcl
+	R13_EXTRA_INPUTS=flow/fast/common.tcl R13_COPY=$(R15_DIR)
 
-# synthesis of the ECO's copy against the fast grade's constraints
+# synthesis of release 1.5's copy against the fast grade's constraints
 fast_synth_sdcs = constraints/ipp_port_1g2.func.sdc constraints/ipp_port_r13.func.sdc constraints/ipp_port.func.sdc
-$(FAST_PORT_NETLIST): tools/synth.tcl tools/synth_fast.tcl $(fast_synth_sdcs) $(ECO_DIR)/copy.done | build/platform/asap7.done
+$(FAST_PORT_NETLIST): tools/synth.tcl tools/synth_fast.tcl $(fast_synth_sdcs) $(R15_DIR)/copy.done | build/platform/asap7.done
 	mkdir -p $(@D)
-	$(rtl_list) $(ECO_DIR)/src/designs/ipp_port.json > $(@D)/ipp_port.files
+	$(rtl_list) $(R15_DIR)/src/designs/ipp_port.json > $(@D)/ipp_port.files
 	gatesyn tools/synth_fast.tcl top=ipp_port files=$(@D)/ipp_port.files sdc=constraints/ipp_port_1g2.func.sdc \
 		platform=$(PLATFORM_DIR) out=$(@D) resets=rst_n > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
 	grep -E "FLOW-040|PROOF-001" $(@D).log
 
 fast_top_synth_sdcs = constraints/shiyan_ipp_1g2.func.sdc constraints/shiyan_ipp_r13.func.sdc constraints/shiyan_ipp.func.sdc
-$(FAST_TOP_NETLIST): tools/synth.tcl tools/synth_fast.tcl $(fast_top_synth_sdcs) $(ECO_DIR)/copy.done | build/platform/asap7.done
+$(FAST_TOP_NETLIST): tools/synth.tcl tools/synth_fast.tcl $(fast_top_synth_sdcs) $(R15_DIR)/copy.done | build/platform/asap7.done
 	mkdir -p $(@D)
-	$(rtl_list) $(ECO_DIR)/src/design.json > $(@D)/shiyan_ipp.files
+	$(rtl_list) $(R15_DIR)/src/design.json > $(@D)/shiyan_ipp.files
 	gatesyn tools/synth_fast.tcl top=shiyan_ipp files=$(@D)/shiyan_ipp.files sdc=constraints/shiyan_ipp_1g2.func.sdc \
 		platform=$(PLATFORM_DIR) out=$(@D) resets=core_rst_n,cfg_rst_n blackbox=ipp_port > $(@D).log 2>&1 \
 		|| { tail -20 $(@D).log; exit 1; }
@@ -39,7 +40,7 @@ fast-%: $(FAST_PORT_NETLIST) $(FAST_TOP_NETLIST)
 fast-check-%: $(FAST_PORT_NETLIST) $(FAST_TOP_NETLIST)
 	$(MAKE) --no-print-directory $*-r13 $(fast_variables)
 
-# eqcheck: the fast grade's partition against the ECO's copy of the RTL, as synthesized and as placed
+# eqcheck: the fast grade's partition against release 1.5's copy of the RTL, as synthesized and as placed
 .PHONY: fast-equiv fast-equiv-placed
 fast_equiv = $(call equiv_job,$(equiv_root)/ipp_port_1g2.$(1),$(2),$(FAST_DIR)/synth/ipp_port/ipp_port.files,$(FAST_DIR)/synth/ipp_port/stages)
 fast-equiv: $(FAST_PORT_NETLIST)

@@ -33,11 +33,11 @@ place-top: $(TOP_LAYOUT)/4_place.odb
 FORCE:
 
 # A stage runs again only when the content of an input changes: each stage depends on a file of its inputs'
-# sums, which is rewritten only when a sum differs.
+# sums, which is rewritten only when a sum differs. The sums go through a file of each make's own, since the two
+# grades' chains of make signoff read the shared stages side by side.
 %.sums: FORCE
 	@mkdir -p $(@D)
-	@md5sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@md5sum $(filter-out FORCE,$^) > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 # $(call layout_stage,level,stage,netlist,sdc,extra lef,extra liberty)
 define layout_stage

@@ -12,6 +12,8 @@ R13_PORT_VIEWS := $(R13_DIR)/handoff/ipp_port
 R13_TOP_VIEWS := $(R13_DIR)/handoff/shiyan_ipp
 R13_PORT_NETLIST := $(ECO_DIR)/synth/ipp_port/ipp_port.v
 R13_TOP_NETLIST := $(ECO_DIR)/synth/shiyan_ipp/shiyan_ipp.v
+# the patched copy that the netlists come from, for the checks that simulate its RTL and testbench
+R13_COPY := $(ECO_DIR)
 # The constraints, settings and netlists of a layout. The fast speed grade runs these rules with its own
 # (tools/fast.mk), and each constraints file may source release 1.3.1's and release 1.2's.
 R13_PORT_STEM := constraints/ipp_port_r13

@@ -161,10 +161,10 @@ COUNTER_WRAP_BENCH ?= tb
 counter_wrap_bench = $(COUNTER_WRAP_BENCH)/ipp_ref_pkg.sv $(COUNTER_WRAP_BENCH)/shiyan_ipp_tb.sv
 core_period = $$($(PYTHON) -c 'import json; print(json.load(open("$(COUNTER_WRAP_DESIGN)"))["clocks"][0]["period_ns"])')
 
-# the ECO copy's source list, for the same run on its RTL and testbench
-$(ECO_DIR)/rtl/shiyan_ipp.files: $(ECO_DIR)/copy.done
+# a patched copy's source list, for the same run on its RTL and testbench
+%/rtl/shiyan_ipp.files: %/copy.done
 	mkdir -p $(@D)
-	$(rtl_list) $(ECO_DIR)/src/design.json > $@
+	$(rtl_list) $*/src/design.json > $@
 
 # $(call counter_wrap,log,rtl file list,top and its files)
 define counter_wrap
