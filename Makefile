@@ -51,6 +51,7 @@ build/rtl/shiyan_ipp.files: design.json
 
 # tool steps
 -include eco/eco.mk
+include r15/r15.mk
 include $(wildcard tools/*.mk)
 include scripts/recovery.mk
 include scripts/partition_means.mk
@@ -74,6 +75,14 @@ bench-port:
 	signoff run signoff/ipp_port.toml --only $(BENCH_CHECKS) --out build/signoff/ipp_port.bench -j 4
 bench-top:
 	signoff run signoff/shiyan_ipp.toml --only $(BENCH_CHECKS) --out build/signoff/shiyan_ipp.bench -j 4
+
+# release 1.5's copy, as both grades build it, in the standard grade's configurations
+.PHONY: bench-r15 bench-port-r15 bench-top-r15
+bench-r15: bench-port-r15 bench-top-r15
+bench-port-r15: $(R15_DIR)/copy.done
+	signoff run signoff/ipp_port_r15.toml --only $(BENCH_CHECKS) --out build/signoff/ipp_port_r15.bench -j 4
+bench-top-r15: $(R15_DIR)/copy.done
+	signoff run signoff/shiyan_ipp_r15.toml --only $(BENCH_CHECKS) --out build/signoff/shiyan_ipp_r15.bench -j 4
 
 # the ECO's configurations on the patched copy
 ECO_BENCH_CHECKS ?= lock,design,bench
@@ -128,12 +137,12 @@ r13_check_variables = CHECK_PORT_LAYOUT=$(R13_PORT_LAYOUT) CHECK_TOP_LAYOUT=$(R1
 	FLOORPLAN_PORT_LEF=$(R13_PORT_LAYOUT)/ipp_port.lef FLOORPLAN_FLOW_DIR=flow/r13 \
 	FLOORPLAN_PORT_STAGES="$(r13_port_stage_scripts)" FLOORPLAN_TOP_STAGES="$(r13_top_stage_scripts)" \
 	PORT_SYNTH_NETLIST=$(R13_PORT_NETLIST) TOP_SYNTH_NETLIST=$(R13_TOP_NETLIST) \
-	COUNTER_WRAP_DESIGN=$(ECO_DIR)/src/design.json COUNTER_WRAP_FILES=$(ECO_DIR)/rtl/shiyan_ipp.files \
-	COUNTER_WRAP_BENCH=$(ECO_DIR)/src/tb CHECKS=$(r13_check_dir)/route VERIFY_DIR=$(r13_check_dir)/verify \
+	COUNTER_WRAP_DESIGN=$(R13_COPY)/src/design.json COUNTER_WRAP_FILES=$(R13_COPY)/rtl/shiyan_ipp.files \
+	COUNTER_WRAP_BENCH=$(R13_COPY)/src/tb CHECKS=$(r13_check_dir)/route VERIFY_DIR=$(r13_check_dir)/verify \
 	HOLD_PORT_MAX=$(R13_PORT_HOLD_MAX) HOLD_TOP_MAX=$(R13_TOP_HOLD_MAX) CHECK_PORT_SDC=$(R13_PORT_STEM) \
 	CHECK_TOP_SDC=$(R13_TOP_STEM)
-.PHONY: $(addsuffix -r13,$(R13_CHECKS))
-$(addsuffix -r13,$(R13_CHECKS)): %-r13:
+.PHONY: $(addsuffix -r13,$(R13_CHECKS) check-floorplan-port)
+$(addsuffix -r13,$(R13_CHECKS) check-floorplan-port): %-r13:
 	$(MAKE) --no-print-directory $* $(r13_check_variables)
 
 r13_verdicts = $(signoff_dir)/own_checks_r13.txt
@@ -157,12 +166,27 @@ signoff-r13-levels:
 signoff-r13-checks:
 	@$(call own_checks,$(R13_SIGNOFF_CHECKS),$(r13_verdicts))
 
-# Release 1.4, the fast speed grade, which `make signoff` signs off: release 1.3.1's build, sign-off and own
-# checks, run on the fast grade's netlists, constraints, settings and layouts (tools/fast.mk) with its two
-# configurations, ipp_port_1g2 first.
+# Release 1.5, which `make signoff` signs off: both speed grades of release 1.5's copy, each by release 1.3.1's
+# build, sign-off and own checks. The standard grade (ipp_port_r15, shiyan_ipp_r15) is laid out by release
+# 1.3.1's rules at 1.0625 GHz, the fast grade (ipp_port_1g2, shiyan_ipp_1g2) by the fast grade's (tools/fast.mk)
+# at 1.2 GHz. What both read is built first, then the two grades go on side by side, each with a log folder of
+# its own; the own checks' failing cases test the checks on the frozen levels, so they run once, with the
+# standard grade, as do the egress cases on the design before the mend.
+R15_SHARED_BUILD := platform synth place-port route-port handoff-port place-top route-top handoff-top eco-synth \
+	r15-synth fast-synth
+.PHONY: signoff signoff-standard signoff-fast
 signoff:
-	$(MAKE) --no-print-directory signoff-1.3.1 signoff_target=signoff $(fast_variables) \
-		R13_SIGNOFF_LEVELS="ipp_port_1g2 shiyan_ipp_1g2"
+	$(MAKE) --no-print-directory steps STEPS="$(R15_SHARED_BUILD)"
+	@$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-standard signoff-fast \
+		|| { echo "FAIL make signoff: a grade failed, as its lines above say"; exit 1; }
+	@echo "make signoff: no sign-off run failed and every own check passed, at both grades"
+signoff-standard:
+	@$(MAKE) --no-print-directory signoff-1.3.1 signoff_target=signoff-standard $(r15_variables) \
+		R13_SIGNOFF_LEVELS="ipp_port_r15 shiyan_ipp_r15" signoff_dir=build/signoff/standard \
+		R13_FAILING_CASES="$(R13_FAILING_CASES) $(R15_FAILING_CASES)"
+signoff-fast:
+	@$(MAKE) --no-print-directory signoff-1.3.1 signoff_target=signoff-fast $(fast_variables) \
+		R13_SIGNOFF_LEVELS="ipp_port_1g2 shiyan_ipp_1g2" signoff_dir=build/signoff/fast R13_FAILING_CASES=
 
 # Releases 1.1 and 1.2: every level is built to GDS, then signed off whole, the partition first because the top's
 # levels check reads its run. The frozen levels and the ECO's then go on side by side, each chain at -j 4: the ECO is built on the
@@ -257,13 +281,28 @@ early-top: $(TOP_EARLY)
 r13-early-port: $(R13_PORT_LAYOUT)/4_place.def
 	signoff run signoff/ipp_port_r13.toml --early $(R13_PORT_LAYOUT)/4_place.def --out build/signoff/ipp_port_r13.early -j 4
 
+# each grade of release 1.5: the partition on its placed DEF, the top on its netlist
+# $(call early_levels,partition configuration,placed DEF,top configuration,top netlist)
+early_levels = signoff run signoff/$(1).toml --early $(2) --out build/signoff/$(1).early -j 4 && \
+	signoff run signoff/$(3).toml --early $(4) --out build/signoff/$(3).early -j 4
+.PHONY: r15-early fast-early
+r15-early: $(R15_TOP_NETLIST)
+	$(MAKE) --no-print-directory r15-place-port
+	$(call early_levels,ipp_port_r15,$(R15_DIR)/layout/ipp_port/4_place.def,shiyan_ipp_r15,$(R15_TOP_NETLIST))
+fast-early: $(FAST_TOP_NETLIST)
+	$(MAKE) --no-print-directory fast-place-port
+	$(call early_levels,ipp_port_1g2,$(FAST_DIR)/layout/ipp_port/4_place.def,shiyan_ipp_1g2,$(FAST_TOP_NETLIST))
+
 # continuous integration
-# The benches of both levels and of the ECO's run beside the flow, each run on at most 4 threads. The flow
-# takes release 1.3's partition through placement, its equivalence and its early sign-off too.
+# The benches of release 1.5's copy at both levels run beside the flow, each run on at most 4 threads. The flow
+# takes the partition of each grade of release 1.5 through placement, proves it equal to the RTL, holds it to
+# the floorplan targets and runs the early sign-off of both levels; the failing cases of the equivalence and
+# floorplan checks run on release 1.1's partition.
 CI_CHECKS ?= lock validate check-platform check-platform-fails
-CI_FLOW ?= synth equiv-fails $(CI_LAYOUT) equiv-placed early $(CI_LAYOUT_CHECKS) eco-synth r13-place-port r13-equiv-placed \
-	r13-early-port
-CI_BENCHES ?= bench-port bench-top bench-port-eco bench-top-eco
+CI_FLOW ?= synth equiv-fails $(CI_LAYOUT) $(CI_LAYOUT_CHECKS) r15-synth r15-place-port r15-equiv-placed r15-early \
+	r15-check-check-floorplan-port fast-synth fast-place-port fast-equiv-placed fast-early \
+	fast-check-check-floorplan-port
+CI_BENCHES ?= bench-port-r15 bench-top-r15
 CI_JOBS ?= 3
 ci:
 	$(MAKE) --no-print-directory steps STEPS="$(CI_CHECKS)"

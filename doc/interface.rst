@@ -171,7 +171,8 @@ is returned within three cycles of the beat read that frees it, and at most one 
 held in the buffer at the reset return no credits.
 
 A link that sends beats beyond the credits it holds on a VL overruns the region. The data of later packets on
-that VL is then undefined until the next core reset, and other VLs and ports are not affected.
+that VL, and the credits returned on it, are then undefined until the next core reset. The port never waits for
+that VL's beats, so other VLs keep every rule of section Crossbar egress, and other ports are not affected.
 
 Crossbar egress (north edge)
 ----------------------------

@@ -2,9 +2,10 @@
 """Make the ECO's copy of the design: the frozen RTL, testbench and design descriptions under a build folder,
 with the ECO's patches applied and the descriptions pointed at the copy.
 
-usage: eco_copy.py OUT    (for example build/eco)
+usage: eco_copy.py OUT [PATCH ...]    (for example build/eco/src, or build/r15/src r15/rtl.patch r15/tb.patch)
 
-OUT/rtl, OUT/tb       the frozen sources with eco/rtl.patch and eco/tb.patch applied (patch -p1)
+OUT/rtl, OUT/tb       the frozen sources with eco/rtl.patch and eco/tb.patch applied (patch -p1), then each
+                      PATCH in turn
 OUT/design.json       the top's description, OUT/designs/ipp_port.json the partition's, with every RTL and
                       bench path under OUT and the bench runs of eco/bench.json added
 """
@@ -19,9 +20,10 @@ DESCRIPTIONS = ["design.json", "designs/ipp_port.json"]
 
 
 def main():
-    if len(sys.argv) != 2:
+    if len(sys.argv) < 2:
         sys.exit(__doc__)
     out = sys.argv[1].rstrip("/")
+    patches = PATCHES + sys.argv[2:]
     if os.path.isabs(out):
         sys.exit("eco_copy: give OUT relative to the project's root, as sign-off reads the paths from there")
     if os.path.exists(out):
@@ -29,7 +31,7 @@ def main():
     os.makedirs(out)
     for folder in ["rtl", "tb"]:
         shutil.copytree(folder, os.path.join(out, folder))
-    for patch in PATCHES:
+    for patch in patches:
         if not os.path.exists(patch):
             sys.exit(f"eco_copy: {patch} is missing")
         with open(patch) as stream:
@@ -57,7 +59,7 @@ def main():
         with open(target, "w") as stream:
             json.dump(design, stream, indent=2)
             stream.write("\n")
-    print(f"eco_copy: {out} holds the frozen design with {', '.join(PATCHES)} applied")
+    print(f"eco_copy: {out} holds the frozen design with {', '.join(patches)} applied")
 
 
 if __name__ == "__main__":

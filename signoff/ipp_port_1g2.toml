@@ -1,9 +1,8 @@
 include = ["signoff/ipp_port_1g2.limits.toml", "signoff/ipp_port.common.toml"]
-design = "build/eco/src/designs/ipp_port.json"
+design = "build/r15/src/designs/ipp_port.json"
 
-
-# Release 1.4, the fast speed grade: release 1.2's RTL (the ECO's copy) synthesized and laid out for core_clk at
-# 1.2 GHz, in release 1.3.1's outline and pins
+# Release 1.5, the fast speed grade: release 1.2's RTL with the egress mended (release 1.5's copy) synthesized
+# and laid out for core_clk at 1.2 GHz, in release 1.3.1's outline and pins
 [files]
 synth = "build/fast/synth/ipp_port/ipp_port.v"
 def = "build/fast/layout/ipp_port/final.def"

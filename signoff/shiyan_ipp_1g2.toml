@@ -1,11 +1,12 @@
 include = ["signoff/shiyan_ipp_1g2.limits.toml", "signoff/shiyan_ipp.common.toml", "signoff/shiyan_ipp_1g2.budgets.toml", "signoff/shiyan_ipp.power.toml"]
-design = "build/eco/src/design.json"
+design = "build/r15/src/design.json"
 
 # the chip's divider makes cfg_clk from core_clk, so the two keep a fixed phase
 related_clocks = [["core_clk", "cfg_clk"]]
 
-# Release 1.4, the fast speed grade: release 1.2's RTL (the ECO's copy) synthesized and laid out for core_clk at
-# 1.2 GHz and cfg_clk at 600 MHz, with the fast grade's partition in all four instances
+# Release 1.5, the fast speed grade: release 1.2's RTL with the egress mended (release 1.5's copy) synthesized
+# and laid out for core_clk at 1.2 GHz and cfg_clk at 600 MHz, with the fast grade's partition in all four
+# instances
 [files]
 synth = "build/fast/synth/shiyan_ipp/shiyan_ipp.v"
 def = "build/fast/layout/shiyan_ipp/final.def"

@@ -11,3 +11,9 @@ source [file join $fast_dir common.tcl]
 # corner than at the slow one, which offsets the top's trunk to the partitions, a fifth to a quarter wire delay
 # that does not speed up at the fast corner (the specification, Fast speed grade).
 set clock_root_levels 3
+
+# The flow times the port paths against one register for both corners, which lies 23 ps after the mean clock
+# arrival at the slow corner and 12 ps before it at the fast corner, where sign-off takes the mean at each. A
+# hold cell on a short path from xbr_ready thus looks 23 ps dearer in setup than it is, and the floor is lowered
+# to let the hold repair place it.
+set hold_setup_floor 8
