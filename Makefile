@@ -60,6 +60,7 @@ include scripts/partition_means.mk
 # the ECO's case rules call the model cases' copy function as they are read
 -include eco/cases.mk
 -include tests/cases/bench_cases/cases.mk
+include r15/cases.mk
 
 # sign-off
 lock:

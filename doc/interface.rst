@@ -210,7 +210,8 @@ and ``xbrN_abort`` unchanged until the beat transfers. Packets leave one at a ti
 next starts, in the order of arrival within a VL. The port chooses among the VLs that have a packet to send
 round-robin, a packet at a time, and sends back to back without idle cycles while packets are waiting and
 their beats have arrived. The beats of a dropped packet and a pause of the link inside a packet leave idle
-cycles on ``xbrN_valid``, inside a packet in the second case.
+cycles on ``xbrN_valid``, inside a packet in the second case, but a dropped packet's beats read while the
+crossbar stalls leave none.
 
 A forwarded packet leaves as it arrived, with these changes:
 
