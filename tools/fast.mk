@@ -4,12 +4,18 @@
 # constraints, settings and build folder.
 
 FAST_DIR ?= build/fast
+# The tree builder balances each partition by its views at the registers' mean insertion plus this margin, so
+# that it leaves the partitions early and the trim's delay chain brings them to the top's mean. With release
+# 1.5's partition and release 1.3.1's 12 ps the builder left them 27 to 32 ps late, with no chain to take out
+# (trial f2); at 50 ps it made the top's own tree 35 ps longer and a scan input's hold into cfg_clk's registers
+# failed by 123 ps (trial f4); at 30 ps the trim brings them within 4 ps (trial f5).
+FAST_TREE_MARGIN := 30
 FAST_PORT_NETLIST := $(FAST_DIR)/synth/ipp_port/ipp_port.v
 FAST_TOP_NETLIST := $(FAST_DIR)/synth/shiyan_ipp/shiyan_ipp.v
 fast_variables = R13_DIR=$(FAST_DIR) R13_PORT_NETLIST=$(FAST_PORT_NETLIST) R13_TOP_NETLIST=$(FAST_TOP_NETLIST) \
 	R13_PORT_STEM=constraints/ipp_port_1g2 R13_TOP_STEM=constraints/shiyan_ipp_1g2 \
 	R13_PORT_SETTINGS=flow/fast/ipp_port/settings.tcl R13_TOP_SETTINGS=flow/fast/shiyan_ipp/settings.tcl \
-	R13_EXTRA_INPUTS=flow/fast/common.tcl R13_COPY=$(R15_DIR)
+	R13_EXTRA_INPUTS=flow/fast/common.tcl R13_COPY=$(R15_DIR) R13_TREE_MARGIN=$(FAST_TREE_MARGIN)
 
 # synthesis of release 1.5's copy against the fast grade's constraints
 fast_synth_sdcs = constraints/ipp_port_1g2.func.sdc constraints/ipp_port_r13.func.sdc constraints/ipp_port.func.sdc

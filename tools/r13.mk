@@ -166,7 +166,12 @@ R13_TREE_MARGIN := 12
 r13_top_cts_env = FLOW_SETTINGS=$(R13_TOP_SETTINGS) EXTRA_LEF=$(R13_PORT_LAYOUT)/ipp_port.lef EXTRA_LIBERTY=$(R13_PORT_LAYOUT)/ipp_port_slow.tree.lib \
 	EXTRA_LIBERTY_FAST=$(R13_PORT_LAYOUT)/ipp_port_fast.tree.lib EXTRA_GDS=$(R13_PORT_LAYOUT)/final.gds \
 	PORT_CLOCK_INSERTION=$(R13_PORT_LAYOUT)/clock_insertion.txt
-$(R13_PORT_LAYOUT)/ipp_port_%.tree.lib: $(R13_PORT_VIEWS)/ipp_port_%.lib $(R13_PORT_LAYOUT)/clock_insertion.txt scripts/tree_view.py
+# the margin, kept in a file that changes only with it, so that a new margin makes the views again
+$(R13_PORT_LAYOUT)/tree_margin.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(R13_TREE_MARGIN) > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+$(R13_PORT_LAYOUT)/ipp_port_%.tree.lib: $(R13_PORT_VIEWS)/ipp_port_%.lib $(R13_PORT_LAYOUT)/clock_insertion.txt scripts/tree_view.py \
+		$(R13_PORT_LAYOUT)/tree_margin.txt
 	$(PYTHON) scripts/tree_view.py --lib $< --insertion $(R13_PORT_LAYOUT)/clock_insertion.txt --corner $* \
 		--margin $(R13_TREE_MARGIN) > $@
 r13_top_place_stage = $(call r13_stage,shiyan_ipp,$(1),$(2),$(R13_TOP_NETLIST),$(R13_TOP_SDC),$(r13_top_place_env))
