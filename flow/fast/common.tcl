@@ -190,3 +190,85 @@ proc trim_partition_thresholds {clock master} {
     puts "clock: trunk cell [$cell getName] [[$cell getMaster] getName]"
   }
 }
+
+# A partition's insertion delay grows with the slew at its clock pin, by the slope of its views' clock tree
+# paths (0.34 ps for each ps at SS). The partition measures it behind a BUFx16f, about 10 ps of slew, and the
+# top drives the pins at 18 to 31 ps, so the flat means came out 3 to 5 ps later than the trims had left them
+# (trial f5). The partition writes the slew of its measure beside it, and the top reads each pin's insertion at
+# the pin's own slew.
+if {[info commands write_clock_insertion_alone] eq ""} {
+  rename write_clock_insertion write_clock_insertion_alone
+}
+proc write_clock_insertion {clock file} {
+  write_clock_insertion_alone $clock $file
+  set port [get_property [get_clocks $clock] sources]
+  set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  set_driving_cell -lib_cell BUFx16f_ASAP7_75t_L -pin Y $port
+  set out [open [file rootname $file]_slew.txt w]
+  foreach corner {slow fast} {
+    set slew 0.0
+    foreach load $loads {
+      set slew [expr {$slew + [pin_clock_slew [get_full_name $load] $corner] / [llength $loads]}]
+    }
+    puts $out [format "%s %.2f" $corner $slew]
+  }
+  close $out
+  read_constraints
+}
+
+proc pin_clock_slew {pin_name corner} {
+  with_output_to_variable text {report_slews -scene $corner [get_pins $pin_name]}
+  if {![regexp {\^ ([0-9.]+):([0-9.]+)} $text -> early late]} {
+    error "no rising slew at $pin_name: $text"
+  }
+  return $late
+}
+
+# the partition view's longest clock tree path against the slew at its clock pin, {slews values}, in ps
+proc view_tree_path {corner} {
+  set name [expr {$corner eq "slow" ? "EXTRA_LIBERTY" : "EXTRA_LIBERTY_FAST"}]
+  set channel [open $::env($name)]
+  set text [read $channel]
+  close $channel
+  if {![regexp {lu_table_template\(template_2\)\s*\{[^\}]*index_1\("([^"]+)"\)} $text -> slews] ||
+      ![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(template_2\) \{\s*values\("([^"]+)"\)} $text -> values]} {
+    error "$::env($name): no clock tree path table"
+  }
+  return [list [split $slews ,] [split $values ,]]
+}
+
+proc table_at {table slew} {
+  lassign $table slews values
+  foreach low [lrange $slews 0 end-1] high [lrange $slews 1 end] low_value [lrange $values 0 end-1] \
+      high_value [lrange $values 1 end] {
+    if {$slew >= $low && $slew <= $high} {
+      return [expr {$low_value + ($high_value - $low_value) * ($slew - $low) / ($high - $low)}]
+    }
+  }
+  error "slew $slew ps outside the view's table"
+}
+
+if {[info commands partition_clock_offsets_at_measured_slew] eq ""} {
+  rename partition_clock_offsets partition_clock_offsets_at_measured_slew
+}
+proc partition_clock_offsets {clock master {corner slow}} {
+  set offsets [partition_clock_offsets_at_measured_slew $clock $master $corner]
+  set file [file rootname $::env(PORT_CLOCK_INSERTION)]_slew.txt
+  if {![file exists $file]} {
+    error "$file is missing: the partition's recovery stage writes it beside its insertion delay"
+  }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line "^$corner (\[0-9.\]+)\$" $text -> measured]} {
+    error "$file gives no $corner slew"
+  }
+  set table [view_tree_path $corner]
+  set moved {}
+  dict for {name entry} $offsets {
+    lassign $entry offset arrival insertion
+    set extra [expr {[table_at $table [pin_clock_slew $name/$clock $corner]] - [table_at $table $measured]}]
+    dict set moved $name [list [expr {$offset + $extra}] $arrival [expr {$insertion + $extra}]]
+  }
+  return $moved
+}
