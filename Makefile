@@ -321,8 +321,8 @@ clean:
 	rm -rf build/synth build/rtl build/equiv build/signoff/*.early build/signoff/*.bench
 
 # committed pictures of the routed levels and of the partition's clock nets, drawn from their final DEF; the
-# pictures in doc/ show the current release, 1.4 (make pictures), those named _1.3.1 release 1.3.1 (make
-# pictures-1.3.1), and those of 1.1 come from make pictures-1.1
+# pictures in doc/ show the current release, 1.5 at the fast grade (make pictures), those named _1.3.1 release
+# 1.3.1 (make pictures-1.3.1), and those of 1.1 come from make pictures-1.1
 PICTURE_LAYOUT ?= $(FAST_DIR)/layout
 PICTURE_SUFFIX ?=
 .PHONY: pictures pictures-1.1 pictures-1.3.1
