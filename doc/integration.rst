@@ -244,6 +244,18 @@ What is said above holds, with these differences:
 * Each port looks up 400 M headers/s and carries 307.2 Gb/s at 1.2 GHz, with a lookup latency of 9 cycles
   (7.5 ns).
 
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 mends the port's egress (Shiyan-IPP interface, sections Crossbar egress and Credit return) and
+comes at both speed grades, each in the slot of the grade before it: ``make r15-handoff-port r15-handoff-top``
+write the standard grade's views into ``build/r15/handoff/LEVEL/``, and ``make fast-handoff-port
+fast-handoff-top`` the fast grade's into ``build/fast/handoff/LEVEL/`` (both run by ``make signoff``). The
+outline, pins, pin order, supply pins, M7 rule, routing layers, clocks and port budgets of each grade are those
+of releases 1.3.1 and 1.4. The netlists are synthesized and laid out anew, so every arc of the timing views
+differs from the release before, and a chip tree must be built from release 1.5's views. A chip that kept a
+release before 1.5 carries the two defects that the run record "Release 1.5" describes.
+
 Outline and pins
 ----------------
 

@@ -124,3 +124,15 @@ record-1.4,57d83bd,both,signoff,25.3,0,6.8,0,0,,,--record runs of ipp_port_1g2 (
 signoff-1.2-14,5bb07db,both,signoff,,,,,,,,make signoff-1.2 on a clean clone: no sign-off run failed and every own check passed (127 min)
 signoff-1.3.1-14,5bb07db,both,signoff,,,,,,,,make signoff-1.3.1 on a clean clone: no sign-off run failed and every own check passed (110 min)
 release-1.4,07d43d1,both,signoff,25.3,0,6.8,0,0,3865.4,,make signoff SIGNOFF_FLAGS=--release (115 min): ipp_port_1g2 SIGNOFF PASS; shiyan_ipp_1g2 SIGNOFF FAIL on record alone (three grade figures not recorded); 26 own checks PASS
+r15-s1,67eb761+,both,signoff-slack,28.2,0,-1.4,0,0,3963.3,26146,standard grade with release 1.3.1's settings: partition +28.2/+5.8 ps; top +27.4 ps setup and -1.4 ps hold on five cfg_clk to core_clk endpoints (flow 5.9); partition power 115.35 mW and clock 2.306 mW over release 1.3's goals (run --only power)
+r15-s2,a5fd2ec,both,signoff-slack,27.4,0,5.8,0,0,3963.3,26146,crossings repaired to 8 ps over the top's margin: top +27.4/+7.8 ps; flat +21.2/+7.8 ps; partition means +6.4 ps (limit 5); model check: partition view 5.6 ps optimistic on xbr_ready setup fall at SS; release layout of the standard grade
+r15-s3,a5fd2ec+,shiyan_ipp,route,,,,,,,,tree view margin 30 ps at the standard grade: u_port1 +8.1 ps by the flow after the trim; stopped
+r15-f1,67eb761+,both,route,0,0,-15.6,0,0,4007.0,26610,fast grade with release 1.4's settings: two skid pointers behind xbr_ready left without hold cells (setup would fall to 10.1 and 11.7 ps under the 20 ps floor); top hold -11.4 ps at xbr_ready pins
+r15-f2,a5fd2ec,both,signoff-slack,12.3,0,5.1,0,0,4007.2,26612,partition hold floor 8 ps: partition +15.3/+6.4 ps; top +12.3/+5.1 ps; flat -21.2 ps (xbr_ready) and -18.4 ps (scan inputs) at SS; partitions 27 to 32 ps after the top's registers
+r15-f3,a5fd2ec+,ipp_port,route,0,0,-15.6,0,0,,,port paths' hold margin moved by the reference register's offset: offset 0.0/-0.1 ps at the repair; no change; taken out
+r15-f4,a5fd2ec+,shiyan_ipp,route,21.7,0,-122.9,0,0,2095.2,17976,tree view margin 50 ps: the top's tree 35 ps longer; scan input hold into cfg_clk's registers -122.9 ps
+r15-f5,802e739,both,signoff-slack,14.3,0,8.5,0,0,2121.8,18056,tree view margin 30 ps: partitions within 4 ps after the trim by the flow; flat +5.3 ps at SS; partition means +5.7 and +7.1 ps at SS (limit 5)
+r15-f6,74600bc,both,signoff-slack,10.0,0,7.9,0,0,2141.0,17949,trims read the partition insertion at each pin's slew: partition means -3.9..+0.8 ps SS and +0.8..+4.1 ps FF; flat +12.8 ps at SS; release layout of the fast grade
+egress-cases-15,69e1d51,both,bench,,,,,,,,make egress-cases egress-cases-fail: each of cases 30 to 33 passes alone on release 1.5's copy and fails alone on the ECO's RTL
+ci-1.5,501bda4,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside two sign-off runs at a lower priority: passed in 2061 s (bench and coverage of both levels 18 to 25 minutes each)
+record-1.5-fast,74600bc,both,signoff,10.0,0,6.4,0,0,3899.9,,signoff run --record of ipp_port_1g2 (SIGNOFF PASS: setup +15.3 ps and hold +6.4 ps; 130.32 mW; 67 min) then shiyan_ipp_1g2 (SIGNOFF PASS: setup +10.0 ps and hold +7.9 ps; 538.57 mW; 94 min) in the working build; own checks all PASS with their failing cases

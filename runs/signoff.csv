@@ -27,18 +27,18 @@ ipp_port_1g2,bench_lookup_mlps,354.17
 ipp_port_1g2,bench_one_vl_gbps,272
 ipp_port_1g2,bench_window_end_ns,13648
 ipp_port_1g2,bench_window_start_ns,122
-ipp_port_1g2,cell_area_um2,3865.36
+ipp_port_1g2,cell_area_um2,3899.92
 ipp_port_1g2,core_area_um2,18428.2
 ipp_port_1g2,die_area_um2,19050.6
 ipp_port_1g2,excepted_endpoints,0
 ipp_port_1g2,exceptions,2
-ipp_port_1g2,hold_slack_ns,0.006762
+ipp_port_1g2,hold_slack_ns,0.006449
 ipp_port_1g2,period_ns,0.83333
-ipp_port_1g2,power_mw,130.187
-ipp_port_1g2,setup_slack_ns,0.025309
-ipp_port_1g2,synth_cells,17344
-ipp_port_1g2,timed_endpoints,28822
-ipp_port_1g2,wire_length_um,289677
+ipp_port_1g2,power_mw,130.321
+ipp_port_1g2,setup_slack_ns,0.0153
+ipp_port_1g2,synth_cells,17466
+ipp_port_1g2,timed_endpoints,28834
+ipp_port_1g2,wire_length_um,287021
 ipp_port_eco,bench_capacity_pct,100
 ipp_port_eco,bench_data_gbps,272
 ipp_port_eco,bench_inserts,150
@@ -79,6 +79,26 @@ ipp_port_r13,setup_slack_ns,0.02945
 ipp_port_r13,synth_cells,17093
 ipp_port_r13,timed_endpoints,28822
 ipp_port_r13,wire_length_um,281111
+ipp_port_r15,bench_capacity_pct,100
+ipp_port_r15,bench_data_gbps,272
+ipp_port_r15,bench_inserts,150
+ipp_port_r15,bench_latency_max_cycles,9
+ipp_port_r15,bench_lookup_mlps,354.17
+ipp_port_r15,bench_one_vl_gbps,272
+ipp_port_r15,bench_window_end_ns,13648
+ipp_port_r15,bench_window_start_ns,122
+ipp_port_r15,cell_area_um2,3856.02
+ipp_port_r15,core_area_um2,18428.2
+ipp_port_r15,die_area_um2,19050.6
+ipp_port_r15,excepted_endpoints,0
+ipp_port_r15,exceptions,2
+ipp_port_r15,hold_slack_ns,0.005784
+ipp_port_r15,period_ns,0.941176
+ipp_port_r15,power_mw,115.345
+ipp_port_r15,setup_slack_ns,0.028238
+ipp_port_r15,synth_cells,17585
+ipp_port_r15,timed_endpoints,28834
+ipp_port_r15,wire_length_um,283434
 shiyan_ipp,bench_capacity_pct,100
 shiyan_ipp,bench_data_gbps,272
 shiyan_ipp,bench_inserts,150
@@ -107,7 +127,7 @@ shiyan_ipp_1g2,bench_lookup_mlps,354.17
 shiyan_ipp_1g2,bench_one_vl_gbps,272
 shiyan_ipp_1g2,bench_window_end_ns,13648
 shiyan_ipp_1g2,bench_window_start_ns,122
-shiyan_ipp_1g2,cell_area_um2,1999.63
+shiyan_ipp_1g2,cell_area_um2,2067.39
 shiyan_ipp_1g2,core_area_um2,101677
 shiyan_ipp_1g2,die_area_um2,103196
 shiyan_ipp_1g2,excepted_endpoints,0
@@ -115,13 +135,13 @@ shiyan_ipp_1g2,exceptions,4
 shiyan_ipp_1g2,grade_data_gbps,307.2
 shiyan_ipp_1g2,grade_lookup_mlps,400.004
 shiyan_ipp_1g2,grade_one_vl_gbps,307.2
-shiyan_ipp_1g2,hold_slack_ns,0.007481
+shiyan_ipp_1g2,hold_slack_ns,0.007908
 shiyan_ipp_1g2,period_ns,0.83333
-shiyan_ipp_1g2,power_mw,537.315
-shiyan_ipp_1g2,setup_slack_ns,0.032916
+shiyan_ipp_1g2,power_mw,538.571
+shiyan_ipp_1g2,setup_slack_ns,0.010045
 shiyan_ipp_1g2,synth_cells,11403
 shiyan_ipp_1g2,timed_endpoints,17532
-shiyan_ipp_1g2,wire_length_um,185769
+shiyan_ipp_1g2,wire_length_um,186900
 shiyan_ipp_eco,bench_capacity_pct,100
 shiyan_ipp_eco,bench_data_gbps,272
 shiyan_ipp_eco,bench_inserts,150
