@@ -135,7 +135,10 @@ release commit. The tops read their partition's run.
      rebuilt, levels, faults, record
            fail power_mw: 115.35 (at most 115.27)
            fail clock_power_mw: 2.3055 (at most 2.25)
-   shiyan_ipp_r15: the --record run had not ended
+   SIGNOFF FAIL shiyan_ipp_r15 (not signed off): 27 passed; failed: levels, goals; not applicable: frozen,
+     antenna, rebuilt, faults, record
+           fail ipp_port: build/signoff/ipp_port_r15/report.json says FAIL
+           fail power_mw: 476.14 (at most 476)
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +155,7 @@ release commit. The tops read their partition's run.
      - +15.3 / +6.4 ps
    * - top setup at SS / hold at FF
      - +36.7 / +7.4 ps
-     - not measured
+     - +27.4 / +7.8 ps
      - +32.9 / +7.5 ps
      - +10.0 / +7.9 ps
    * - flat setup at SS / hold at FF
@@ -167,7 +170,7 @@ release commit. The tops read their partition's run.
      - 130.32 mW (2.498, 2.357)
    * - block power
      - 475.45 mW
-     - not measured
+     - 476.14 mW
      - 537.32 mW
      - 538.57 mW
    * - partition cell area

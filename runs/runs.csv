@@ -136,3 +136,4 @@ r15-f6,74600bc,both,signoff-slack,10.0,0,7.9,0,0,2141.0,17949,trims read the par
 egress-cases-15,69e1d51,both,bench,,,,,,,,make egress-cases egress-cases-fail: each of cases 30 to 33 passes alone on release 1.5's copy and fails alone on the ECO's RTL
 ci-1.5,501bda4,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside two sign-off runs at a lower priority: passed in 2061 s (bench and coverage of both levels 18 to 25 minutes each)
 record-1.5-fast,74600bc,both,signoff,10.0,0,6.4,0,0,3899.9,,signoff run --record of ipp_port_1g2 (SIGNOFF PASS: setup +15.3 ps and hold +6.4 ps; 130.32 mW; 67 min) then shiyan_ipp_1g2 (SIGNOFF PASS: setup +10.0 ps and hold +7.9 ps; 538.57 mW; 94 min) in the working build; own checks all PASS with their failing cases
+record-1.5-standard,501bda4,both,signoff,27.4,0,5.8,0,0,3856.0,,signoff run --record of ipp_port_r15 (SIGNOFF FAIL on goals: 115.35 mW and clock 2.306 mW over release 1.3's; setup +28.2 ps and hold +5.8 ps) then shiyan_ipp_r15 (SIGNOFF FAIL on levels and goals: 476.14 mW; setup +27.4 ps and hold +7.8 ps) in a clean clone; own checks: model check and partition means FAIL

@@ -182,3 +182,23 @@ shiyan_ipp_r13,setup_slack_ns,0.03672
 shiyan_ipp_r13,synth_cells,11200
 shiyan_ipp_r13,timed_endpoints,17532
 shiyan_ipp_r13,wire_length_um,190967
+shiyan_ipp_r15,bench_capacity_pct,100
+shiyan_ipp_r15,bench_data_gbps,272
+shiyan_ipp_r15,bench_inserts,150
+shiyan_ipp_r15,bench_latency_max_cycles,9
+shiyan_ipp_r15,bench_lookup_mlps,354.17
+shiyan_ipp_r15,bench_one_vl_gbps,272
+shiyan_ipp_r15,bench_window_end_ns,13648
+shiyan_ipp_r15,bench_window_start_ns,122
+shiyan_ipp_r15,cell_area_um2,1991.16
+shiyan_ipp_r15,core_area_um2,101677
+shiyan_ipp_r15,die_area_um2,103196
+shiyan_ipp_r15,excepted_endpoints,0
+shiyan_ipp_r15,exceptions,4
+shiyan_ipp_r15,hold_slack_ns,0.007799
+shiyan_ipp_r15,period_ns,0.941176
+shiyan_ipp_r15,power_mw,476.141
+shiyan_ipp_r15,setup_slack_ns,0.027374
+shiyan_ipp_r15,synth_cells,11200
+shiyan_ipp_r15,timed_endpoints,17532
+shiyan_ipp_r15,wire_length_um,188931
