@@ -197,8 +197,9 @@ undefined, and ``overrun[select_vl]`` stuck at 1 in the packet end, which shows 
 Not run or not met
 ------------------
 
-No release run was made (``make signoff SIGNOFF_FLAGS=--release`` on the commit that holds the recorded
-figures), for lack of time after the ``--record`` runs, which took 67 to 94 minutes each on the loaded
+``make signoff`` has not run as a whole: each grade's chain ran in a clean clone through its build, and its
+sign-off step refused ``--release`` together with ``--record``. No release run was made (``make signoff
+SIGNOFF_FLAGS=--release`` on the commit that holds the recorded figures), for lack of time after the ``--record`` runs, which took 67 to 94 minutes each on the loaded
 machine. The standard grade misses release 1.3's power goals, its partition means check and its model check
 (rows in ``signoff/pending``). The fast grade's own checks ran in the working build on the record layouts, the
 standard grade's in the clean clone of 501bda4 until they were stopped to free the machine for the record runs,
