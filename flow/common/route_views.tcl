@@ -27,6 +27,74 @@ read_spef $::env(SPEF_FILE)
 
 report_clock_latency -digits 1
 write_timing_model -library_name $view_name -cell_name $design $view_dir/$view_name.lib
+
+# The writer leaves out the library's timing groups that start at an output pin, such as the full adder's arc
+# from its carry to its sum output (FAx1 CON to SN), so a port path through one is shorter in the view than in
+# the timer (xbr_ready's setup at the slow corner, 5.6 ps, release 1.5). Each port is timed again from zero
+# port delays, clock uncertainty and source latency, as the view's arcs count, and the tables that lie under the
+# timer's figure are raised to it. Setup and hold keep the derates, the clock-to-output delays drop them.
+set clock_of_pin {}
+foreach clock [all_clocks] {
+  dict set clock_of_pin [get_full_name [get_property $clock sources]] $clock
+}
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
+foreach clock [all_clocks] {
+  set_clock_latency -source 0 $clock
+}
+set view_ports {}
+foreach line [split [exec python3 $flow_dir/view_mend.py ports $view_dir/$view_name.lib 2>@ stderr] \n] {
+  lassign $line name direction pin
+  set port [get_ports $name]
+  foreach clock [all_clocks] {
+    if {$direction eq "input"} {
+      unset_input_delay -clock $clock $port
+    } else {
+      unset_output_delay -clock $clock $port
+    }
+  }
+  if {$direction eq "input"} {
+    set_input_delay 0 -clock [dict get $clock_of_pin $pin] $port
+  } else {
+    set_output_delay 0 -clock [dict get $clock_of_pin $pin] $port
+  }
+  lappend view_ports $port $direction [get_property [dict get $clock_of_pin $pin] period]
+  lappend port_names($direction) $port
+}
+# paths from an input straight to an output are combinational arcs of the view, not setup or clock-to-output
+if {[info exists port_names(input)] && [info exists port_names(output)]} {
+  set_false_path -from $port_names(input) -to $port_names(output)
+}
+set timer_figures [open $view_dir/$view_name.timer.txt w]
+foreach wanted {input output} {
+  if {$wanted eq "output"} {
+    unset_timing_derate
+  }
+  foreach {port direction period} $view_ports {
+    if {$direction ne $wanted} {
+      continue
+    }
+    foreach edge {rise fall} {
+      set late [get_property $port slack_max_$edge]
+      set early [get_property $port slack_min_$edge]
+      # a port held by case analysis or without a timed path reads exactly zero both ways
+      if {$late == 0 && $early == 0} {
+        continue
+      }
+      if {$direction eq "input"} {
+        puts $timer_figures "[get_full_name $port] setup $edge [expr {$period - $late}]"
+        puts $timer_figures "[get_full_name $port] hold $edge [expr {-$early}]"
+      } else {
+        puts $timer_figures "[get_full_name $port] late $edge [expr {$period - $late}]"
+        puts $timer_figures "[get_full_name $port] early $edge $early"
+      }
+    }
+  }
+}
+close $timer_figures
+puts [exec python3 $flow_dir/view_mend.py mend $view_dir/$view_name.lib $view_dir/$view_name.timer.txt $::env(SDC_FILE)]
+file delete $view_dir/$view_name.timer.txt
+
 if {$mode ne "func" || $corner ne "slow"} {
   exit
 }
