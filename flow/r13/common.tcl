@@ -245,20 +245,35 @@ proc advance_memory_clocks {clock advance fast_advance slew_limit tap_cells reac
 # The first tree buffer is faster behind a sharper edge, so the port is driven here as the top's tree drives the
 # pin, by a BUFx16f: behind the constraints' BUFx4 the insertion read 2.7 ps more at SS, and the flat hierarchy
 # found the partitions that much earlier than the flow did (trial v15).
+# The slew at those loads is written beside it (FILE_slew.txt), for a top that reads the insertion at the slew
+# with which it drives each pin.
 proc write_clock_insertion {clock file} {
   set port [get_property [get_clocks $clock] sources]
   set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
   set_driving_cell -lib_cell BUFx16f_ASAP7_75t_L -pin Y $port
   set out [open $file w]
+  set slews [open [file rootname $file]_slew.txt w]
   foreach corner {slow fast} {
     set source 0.0
+    set slew 0.0
     foreach load $loads {
       set source [expr {$source + [clock_midpoint [get_full_name $load] $corner] / [llength $loads]}]
+      set slew [expr {$slew + [pin_clock_slew [get_full_name $load] $corner] / [llength $loads]}]
     }
     puts $out [format "%s %.2f" $corner [expr {[mean_clock_arrival $clock $corner] - $source}]]
+    puts $slews [format "%s %.2f" $corner $slew]
   }
   close $out
+  close $slews
   read_constraints
+}
+
+proc pin_clock_slew {pin_name corner} {
+  with_output_to_variable text {report_slews -scene $corner [get_pins $pin_name]}
+  if {![regexp {\^ ([0-9.]+):([0-9.]+)} $text -> early late]} {
+    error "no rising slew at $pin_name: $text"
+  }
+  return $late
 }
 
 # cells on clock nets, which keep their threshold voltage
@@ -446,15 +461,65 @@ proc partition_insertion {corner} {
   return $value
 }
 
+# With the setting partition_insertion_at_pin_slew, each pin's insertion is read at the slew with which the
+# top drives it. A partition's insertion delay grows with that slew, by the slope of its views' clock tree paths
+# (0.34 ps for each ps at SS), and the partition measures it behind a BUFx16f at about 9 ps, where the top drives
+# the pins at 18 to 31 ps, so the flat means came out 3 to 5 ps later than the trims had left them (release 1.5).
 proc partition_clock_offsets {clock master {corner slow}} {
   set mean [mean_clock_arrival $clock $corner]
   set offsets {}
   foreach inst [get_cells -filter "ref_name == $master" *] {
     set arrival [clock_midpoint [get_full_name $inst]/$clock $corner]
     set insertion [partition_insertion $corner]
-    dict set offsets [get_full_name $inst] [list [expr {$arrival + $insertion - $mean}] $arrival $insertion]
+    set offset [expr {$arrival + $insertion - $mean}]
+    if {[info exists ::partition_insertion_at_pin_slew] && $::partition_insertion_at_pin_slew} {
+      lassign [partition_tree_slope $corner] table measured
+      set extra [expr {[table_at $table [pin_clock_slew [get_full_name $inst]/$clock $corner]] - [table_at $table $measured]}]
+      set offset [expr {$offset + $extra}]
+      set insertion [expr {$insertion + $extra}]
+    }
+    dict set offsets [get_full_name $inst] [list $offset $arrival $insertion]
   }
   return $offsets
+}
+
+# the partition view's longest clock tree path against the slew at its clock pin, {slews values} in ps, and the
+# slew at which the partition measured its insertion, read once a session
+proc partition_tree_slope {corner} {
+  if {[info exists ::partition_tree_slopes] && [dict exists $::partition_tree_slopes $corner]} {
+    return [dict get $::partition_tree_slopes $corner]
+  }
+  set name [expr {$corner eq "slow" ? "EXTRA_LIBERTY" : "EXTRA_LIBERTY_FAST"}]
+  set channel [open $::env($name)]
+  set text [read $channel]
+  close $channel
+  if {![regexp {lu_table_template\(template_2\)\s*\{[^\}]*index_1\("([^"]+)"\)} $text -> slews] ||
+      ![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(template_2\) \{\s*values\("([^"]+)"\)} $text -> values]} {
+    error "$::env($name): no clock tree path table"
+  }
+  set file [file rootname $::env(PORT_CLOCK_INSERTION)]_slew.txt
+  if {![file exists $file]} {
+    error "$file is missing: the partition's recovery stage writes it beside its insertion delay"
+  }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line "^$corner (\[0-9.\]+)\$" $text -> measured]} {
+    error "$file gives no $corner slew"
+  }
+  dict set ::partition_tree_slopes $corner [list [list [split $slews ,] [split $values ,]] $measured]
+  return [dict get $::partition_tree_slopes $corner]
+}
+
+proc table_at {table slew} {
+  lassign $table slews values
+  foreach low [lrange $slews 0 end-1] high [lrange $slews 1 end] low_value [lrange $values 0 end-1] \
+      high_value [lrange $values 1 end] {
+    if {$slew >= $low && $slew <= $high} {
+      return [expr {$low_value + ($high_value - $low_value) * ($slew - $low) / ($high - $low)}]
+    }
+  }
+  error "slew $slew ps outside the view's table"
 }
 
 # each partition's registers against the top's mean at both corners, in place of release 1.2's report by the
