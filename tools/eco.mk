@@ -78,7 +78,7 @@ $(ECO_PORT_VIEWS)/views.sdc: constraints/ipp_port.func.sdc
 $(ECO_PORT_VIEWS)/views_shift.sdc: constraints/ipp_port.shift.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
-eco_view_inputs := flow/common/route_views.tcl flow/common/setup.tcl build/platform/asap7.done
+eco_view_inputs := flow/common/route_views.tcl flow/common/view_mend.py flow/common/setup.tcl build/platform/asap7.done
 $(ECO_PORT_VIEWS)/views.sums: $(eco_view_inputs) flow/common/abstract_lef.py $(ECO_PORT_LAYOUT)/final.odb \
 	$(ECO_PORT_LAYOUT)/final.spef $(ECO_PORT_VIEWS)/views.sdc
 $(ECO_PORT_VIEWS)/views_shift.sums: $(eco_view_inputs) $(ECO_PORT_LAYOUT)/final.odb $(ECO_PORT_LAYOUT)/final.spef \

@@ -95,7 +95,8 @@ $(R13_PORT_LAYOUT)/5_cts.odb $(R13_PORT_LAYOUT)/5_cts.v &: $(R13_PORT_LAYOUT)/5_
 	$(call r13_port_stage,flow/ipp_port/cts.tcl,cts)
 $(R13_PORT_LAYOUT)/6_1_groute.odb $(R13_PORT_LAYOUT)/6_2_droute.odb &: $(R13_PORT_LAYOUT)/6_route.sums
 	$(call r13_port_stage,flow/ipp_port/route.tcl,route)
-$(R13_PORT_LAYOUT)/6_2_route.odb $(R13_PORT_LAYOUT)/clock_insertion.txt &: $(R13_PORT_LAYOUT)/6_3_recover.sums
+$(R13_PORT_LAYOUT)/6_2_route.odb $(R13_PORT_LAYOUT)/clock_insertion.txt $(R13_PORT_LAYOUT)/clock_insertion_slew.txt &: \
+		$(R13_PORT_LAYOUT)/6_3_recover.sums
 	$(call r13_port_stage,flow/r13/recover.tcl,recover)
 $(R13_PORT_LAYOUT)/final.odb $(R13_PORT_LAYOUT)/final.def $(R13_PORT_LAYOUT)/final.v $(R13_PORT_LAYOUT)/final.spef \
 		$(R13_PORT_LAYOUT)/final.gds &: $(R13_PORT_LAYOUT)/final.sums
@@ -122,7 +123,7 @@ $(R13_PORT_VIEWS)/views.sdc: $(r13_port_sdcs)
 $(R13_PORT_VIEWS)/views_shift.sdc: $(r13_port_sdcs)
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/inline_sdc.py --drop set_driving_cell $(R13_PORT_STEM).shift.sdc > $@
-r13_view_inputs := flow/common/route_views.tcl flow/common/setup.tcl build/platform/asap7.done
+r13_view_inputs := flow/common/route_views.tcl flow/common/view_mend.py flow/common/setup.tcl build/platform/asap7.done
 $(R13_PORT_VIEWS)/views.sums: $(r13_view_inputs) flow/common/abstract_lef.py $(R13_PORT_LAYOUT)/final.odb \
 	$(R13_PORT_LAYOUT)/final.spef $(R13_PORT_VIEWS)/views.sdc
 $(R13_PORT_VIEWS)/views_shift.sums: $(r13_view_inputs) $(R13_PORT_LAYOUT)/final.odb $(R13_PORT_LAYOUT)/final.spef \
@@ -157,7 +158,7 @@ r13_top_env = FLOW_SETTINGS=$(R13_TOP_SETTINGS) EXTRA_LEF=$(R13_PORT_LAYOUT)/ipp
 r13_top_inputs = $(r13_common) flow/shiyan_ipp/settings.tcl $(R13_TOP_NETLIST) $(r13_top_sdcs) $(R13_PORT_LAYOUT)/ipp_port.lef \
 	$(R13_PORT_LAYOUT)/ipp_port_slow.lib $(filter-out $(R13_TOP_SETTINGS),flow/r13/shiyan_ipp/settings.tcl) $(R13_EXTRA_INPUTS)
 r13_top_route_inputs = $(r13_top_inputs) $(R13_TOP_SETTINGS) $(R13_PORT_VIEWS)/ipp_port_slow.lib \
-	$(R13_PORT_VIEWS)/ipp_port_fast.lib $(R13_PORT_LAYOUT)/clock_insertion.txt
+	$(R13_PORT_VIEWS)/ipp_port_fast.lib $(R13_PORT_LAYOUT)/clock_insertion.txt $(R13_PORT_LAYOUT)/clock_insertion_slew.txt
 # The tree builder balances each partition by the clock tree paths of these copies of its views, which give the
 # registers' mean insertion delay and a margin. The builder's balance of the partitions' pins missed by up to
 # 29 ps either way (trials v3 to v10); with the margin a partition comes out early, and the trim's delay cells,

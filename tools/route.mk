@@ -53,7 +53,7 @@ views_sdc = grep -v '^set_driving_cell' $< > $@
 $(PORT_VIEWS)/views.sdc: constraints/ipp_port.func.sdc
 	@mkdir -p $(@D)
 	$(views_sdc)
-$(PORT_VIEWS)/views.sums: flow/common/route_views.tcl flow/common/abstract_lef.py $(route_common) $(PORT_LAYOUT)/final.odb \
+$(PORT_VIEWS)/views.sums: flow/common/route_views.tcl flow/common/view_mend.py flow/common/abstract_lef.py $(route_common) $(PORT_LAYOUT)/final.odb \
 	$(PORT_LAYOUT)/final.spef $(PORT_VIEWS)/views.sdc
 $(PORT_VIEWS)/ipp_port.lef $(PORT_VIEWS)/ipp_port_slow.lib $(PORT_VIEWS)/ipp_port_typical.lib \
 		$(PORT_VIEWS)/ipp_port_fast.lib &: $(PORT_VIEWS)/views.sums
@@ -68,7 +68,7 @@ $(PORT_VIEWS)/ipp_port.lef $(PORT_VIEWS)/ipp_port_slow.lib $(PORT_VIEWS)/ipp_por
 $(PORT_VIEWS)/views_shift.sdc: constraints/ipp_port.shift.sdc
 	@mkdir -p $(@D)
 	$(views_sdc)
-$(PORT_VIEWS)/views_shift.sums: flow/common/route_views.tcl $(route_common) $(PORT_LAYOUT)/final.odb $(PORT_LAYOUT)/final.spef \
+$(PORT_VIEWS)/views_shift.sums: flow/common/route_views.tcl flow/common/view_mend.py $(route_common) $(PORT_LAYOUT)/final.odb $(PORT_LAYOUT)/final.spef \
 	$(PORT_VIEWS)/views_shift.sdc
 $(PORT_VIEWS)/ipp_port_shift_slow.lib $(PORT_VIEWS)/ipp_port_shift_fast.lib &: $(PORT_VIEWS)/views_shift.sums
 	for corner in slow fast; do \
@@ -99,7 +99,7 @@ $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v $(TOP_LAYO
 $(TOP_VIEWS)/views.sdc: constraints/shiyan_ipp.func.sdc
 	@mkdir -p $(@D)
 	$(views_sdc)
-$(TOP_VIEWS)/views.sums: flow/common/route_views.tcl flow/common/abstract_lef.py $(route_common) $(TOP_LAYOUT)/final.odb \
+$(TOP_VIEWS)/views.sums: flow/common/route_views.tcl flow/common/view_mend.py flow/common/abstract_lef.py $(route_common) $(TOP_LAYOUT)/final.odb \
 	$(TOP_LAYOUT)/final.spef $(TOP_VIEWS)/views.sdc $(PORT_VIEWS)/ipp_port_typical.lib
 $(TOP_VIEWS)/shiyan_ipp.lef $(TOP_VIEWS)/shiyan_ipp_slow.lib $(TOP_VIEWS)/shiyan_ipp_typical.lib \
 		$(TOP_VIEWS)/shiyan_ipp_fast.lib &: $(TOP_VIEWS)/views.sums
@@ -114,7 +114,7 @@ $(TOP_VIEWS)/shiyan_ipp.lef $(TOP_VIEWS)/shiyan_ipp_slow.lib $(TOP_VIEWS)/shiyan
 $(TOP_VIEWS)/views_shift.sdc: constraints/shiyan_ipp.shift.sdc
 	@mkdir -p $(@D)
 	$(views_sdc)
-$(TOP_VIEWS)/views_shift.sums: flow/common/route_views.tcl $(route_common) $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.spef \
+$(TOP_VIEWS)/views_shift.sums: flow/common/route_views.tcl flow/common/view_mend.py $(route_common) $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.spef \
 	$(TOP_VIEWS)/views_shift.sdc $(PORT_VIEWS)/ipp_port_shift_slow.lib $(PORT_VIEWS)/ipp_port_shift_fast.lib
 $(TOP_VIEWS)/shiyan_ipp_shift_slow.lib $(TOP_VIEWS)/shiyan_ipp_shift_fast.lib &: $(TOP_VIEWS)/views_shift.sums
 	for corner in slow fast; do \
