@@ -119,6 +119,69 @@ later than the flow's trims at SS, by the slew at each pin (by ``sta`` on the fl
 against 207.6 and 243.2 ps measured behind a BUFx16f). The standard grade keeps release 1.3.1's reading, and
 its partition means check fails (below).
 
+Standard grade mended
+---------------------
+
+The first build of the standard grade missed its partition's power goals and failed two own checks. The model
+check's arc, ``xbr_ready`` setup (falling) at SS, was traced in the view's own session: the timer gives 99.57 ps
+(sign-off's 99.62 ps) through a full adder's carry output into its sum output (``_27574_``, FAx1 CON to SN),
+and with that one arc disabled exactly the view's 94.04 ps. The view writer leaves out the library's timing
+groups that start at an output pin. The partition means miss had the cause that trial f6 found at the fast
+grade. The trials below were judged by the flow's reports, ``signoff run --only power`` on each partition
+(runs try_t2 to try_tF, with the activity of the workload run) and ``--only slack`` on the top, and the own
+checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - result
+   * - m1
+     - every view session times each port again from zero port delays and raises a table that lies more than
+       1 ps under the timer's figure
+     - one table moves, the partition's ``xbr_ready`` setup (fall) at SS in both modes, +5.53 ps; the fast
+       grade's views are unchanged byte for byte; model check PASS on every view of both levels
+   * - m2
+     - the standard top's trims read each partition's insertion at its pin's slew (the procedures move into
+       release 1.3.1's file; the fast grade rebuilds byte for byte)
+     - the partitions +13.0, +9.1, +6.0 and +5.8 ps after the top's mean after the trim, no delay chain to take
+       out
+   * - m3
+     - m2 with the tree view margin at 30 ps
+     - partition means +2.6, +3.5, +1.7 and +3.1 ps at SS and -1.9, -4.5, -0.1 and -1.8 ps at FF; flat
+       +21.2 ps setup at SS, +7.8 ps hold at FF; top +35.7 ps setup, +4.5 ps hold by ``--only slack``; top
+       cell area 2,043.8 um2 (goal 2,060); the release layout
+   * - p1
+     - partition: each memory tap the smallest cell that meets the advance window and slew limit
+     - 115.33 mW, clock 2.284 mW (goals 115.27 and 2.25); 15 taps, 5 of them BUFx6f; with m3's top, partition
+       means ``u_port1`` +6.4 ps at SS (fails)
+   * - p2
+     - partition: leaf clusters of up to 40 registers within 50 um
+     - 115.35 mW, clock 2.200 mW; 283 buffers against 291; three memories stay on their leaves, whose data
+       inputs take 677 hold buffers against 64 (+0.14 mW)
+   * - p3
+     - p1 and p2
+     - 115.32 mW, clock 2.187 mW; the partition's insertion 230.5 ps against 207.6 ps; with m3's top the
+       partitions 23 to 35 ps late after the trim; at a 55 ps margin partition means pass (+0.6 to +2.6 ps at
+       SS) but the top's cell area is 2,104.7 um2 (goal 2,060), with 821 hold cells against 544
+   * - p4
+     - p3 with the power recovery on the global routes at 6 ps instead of 12 ps
+     - 115.32 mW, clock 2.187 mW; no change
+   * - p5
+     - p2 with taps allowed to load a feed net to 66 ps (the taps' own outputs at 60 ps)
+     - 115.33 mW, clock 2.192 mW; two memories still on their leaves, 468 hold buffers
+   * - p6
+     - p3 with a 66 ps limit on the taps' outputs too
+     - stopped at the tree stage: taps at 88 ps, over the 75 ps clock-path limit
+
+The partition's power outside its clock tree is release 1.3.1's (113.04 mW against 113.05 mW), and its tree is
+larger than release 1.3.1's because the builder made 276 leaf buffers for 6,059 clock pins where release
+1.3.1 made 245. Larger leaf clusters (p2, p3, p5) bring the tree within its goal, but the hold buffers of the
+memories that no tap then serves take the saving back, and the longer tree costs the top its area goal (p3).
+No tree tried brings the total under 115.27 mW, so the release keeps the partition of the first build (s2) and
+its power misses stand in ``signoff/pending``.
+
 Sign-off
 --------
 

@@ -137,3 +137,13 @@ egress-cases-15,69e1d51,both,bench,,,,,,,,make egress-cases egress-cases-fail: e
 ci-1.5,501bda4,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside two sign-off runs at a lower priority: passed in 2061 s (bench and coverage of both levels 18 to 25 minutes each)
 record-1.5-fast,74600bc,both,signoff,10.0,0,6.4,0,0,3899.9,,signoff run --record of ipp_port_1g2 (SIGNOFF PASS: setup +15.3 ps and hold +6.4 ps; 130.32 mW; 67 min) then shiyan_ipp_1g2 (SIGNOFF PASS: setup +10.0 ps and hold +7.9 ps; 538.57 mW; 94 min) in the working build; own checks all PASS with their failing cases
 record-1.5-standard,501bda4,both,signoff,27.4,0,5.8,0,0,3856.0,,signoff run --record of ipp_port_r15 (SIGNOFF FAIL on goals: 115.35 mW and clock 2.306 mW over release 1.3's; setup +28.2 ps and hold +5.8 ps) then shiyan_ipp_r15 (SIGNOFF FAIL on levels and goals: 476.14 mW; setup +27.4 ps and hold +7.8 ps) in a clean clone; own checks: model check and partition means FAIL
+r15-m1,dc9343e,ipp_port,views,,,,,,,,view sessions raise port arcs under the timer's figure by more than 1 ps: only xbr_ready setup (fall) at SS moves (+5.53 ps) in both modes; fast grade's views unchanged; model check PASS on every view
+r15-m2,e2fa50a,shiyan_ipp,cts,,,,,,,,standard top's trims at each pin's slew with a 12 ps tree view margin: partitions +5.8 to +13.0 ps late after the trim with no delay chain
+r15-m3,bd5e801,shiyan_ipp,signoff-slack,35.7,0,4.5,0,0,2043.8,17379,tree view margin 30 ps: partition means +1.7..+3.5 ps SS and -4.5..-0.1 ps FF; flat +21.2 ps setup SS and +7.8 ps hold FF; release layout of the standard top
+r15-p1,78c1778,ipp_port,signoff-power,,,,,,,,memory taps by the smallest fitting cell (run try_tA): 115.33 mW and clock 2.284 mW; with m3's top u_port1 +6.4 ps at SS in the flat means; trial settings on the working tree, not committed
+r15-p2,78c1778,ipp_port,signoff-power,,,,,,,,leaf clusters of up to 40 registers within 50 um (run try_t2): 115.35 mW and clock 2.200 mW; 677 hold buffers at memory inputs against 64; trial settings on the working tree, not committed
+r15-p3,78c1778,ipp_port,signoff-power,,,,,,,,p1 and p2 (run try_tC): 115.32 mW and clock 2.187 mW; insertion +23 ps; top at a 55 ps margin 2104.7 um2 against its 2060 goal; trial settings on the working tree, not committed
+r15-p4,78c1778,ipp_port,signoff-power,,,,,,,,p3 with power recovery at 6 ps on the global routes (run try_tD): 115.32 mW and clock 2.187 mW; trial settings on the working tree, not committed
+r15-p5,78c1778,ipp_port,signoff-power,,,,,,,,p2 with taps allowed to load their feed net to 66 ps (run try_tF): 115.33 mW and clock 2.192 mW; trial settings on the working tree, not committed
+r15-p6,78c1778,ipp_port,cts,,,,,,,,p3 with a 66 ps limit on the taps' outputs: stopped at the tree stage with taps at 88 ps over the 75 ps limit; trial settings on the working tree, not committed
+record-1.5-top,ea3dfc2,shiyan_ipp,signoff,35.7,0,4.5,0,0,1970.2,,signoff run --record of shiyan_ipp_r15 on the m3 layout with the partition of record-1.5 (SIGNOFF FAIL: 25 passed; power and ir could not run without the partition's report of this GDS; setup +35.7 ps and hold +4.5 ps); then --record --only power,levels with that report and the partition's GDS of record-1.5 (the same layout by gds_digest): 476.12 mW with the top's clock 0.582 mW

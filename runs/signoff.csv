@@ -190,15 +190,15 @@ shiyan_ipp_r15,bench_lookup_mlps,354.17
 shiyan_ipp_r15,bench_one_vl_gbps,272
 shiyan_ipp_r15,bench_window_end_ns,13648
 shiyan_ipp_r15,bench_window_start_ns,122
-shiyan_ipp_r15,cell_area_um2,1991.16
+shiyan_ipp_r15,cell_area_um2,1970.2
 shiyan_ipp_r15,core_area_um2,101677
 shiyan_ipp_r15,die_area_um2,103196
 shiyan_ipp_r15,excepted_endpoints,0
 shiyan_ipp_r15,exceptions,4
-shiyan_ipp_r15,hold_slack_ns,0.007799
+shiyan_ipp_r15,hold_slack_ns,0.004498
 shiyan_ipp_r15,period_ns,0.941176
-shiyan_ipp_r15,power_mw,476.141
-shiyan_ipp_r15,setup_slack_ns,0.027374
+shiyan_ipp_r15,power_mw,476.124
+shiyan_ipp_r15,setup_slack_ns,0.035659
 shiyan_ipp_r15,synth_cells,11200
 shiyan_ipp_r15,timed_endpoints,17532
-shiyan_ipp_r15,wire_length_um,188931
+shiyan_ipp_r15,wire_length_um,189674
