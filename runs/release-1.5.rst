@@ -113,11 +113,11 @@ flat timing and partition means checks.
      - partition means -3.9, -3.3, +0.5 and +0.8 ps at SS and +3.6, +4.1, +0.8 and +1.0 ps at FF, within
        0.3 ps of the flow's; flat +12.8 ps setup at SS; top +10.0 ps setup, +7.9 ps hold
 
-s2 and f6 are the release layouts. Before f6, the flat hierarchy had put the partitions' registers 2.8 to 5.5 ps
-later than the flow's trims at SS, by the slew at each pin (by ``sta`` on the flat layouts of s2 and f5: 18.5 to
-31.2 ps of slew at the partitions' first clock buffer, their insertion 210.4 to 213.1 and 246.3 to 248.2 ps
-against 207.6 and 243.2 ps measured behind a BUFx16f). The standard grade keeps release 1.3.1's reading, and
-its partition means check fails (below).
+Before f6, the flat hierarchy had put the partitions' registers 2.8 to 5.5 ps later than the flow's trims at SS,
+by the slew at each pin (by ``sta`` on the flat layouts of s2 and f5: 18.5 to 31.2 ps of slew at the
+partitions' first clock buffer, their insertion 210.4 to 213.1 and 246.3 to 248.2 ps against 207.6 and
+243.2 ps measured behind a BUFx16f). f6 is the fast grade's release layout. The standard grade took the same
+reading later (trials m2 and m3 below); its release layouts are s2's partition and m3's top.
 
 Standard grade mended
 ---------------------
@@ -185,23 +185,31 @@ its power misses stand in ``signoff/pending``.
 Sign-off
 --------
 
-``signoff run CONFIG --record`` (full runs without the release bars; a run with ``--release`` refuses
-``--record``) on the release layouts: the fast grade's in the working build at 74600bc's inputs, the standard
-grade's in a clean clone of 501bda4 (empty ``build/`` and ``HOME``), whose stage inputs are those of the
-release commit. The tops read their partition's run.
+The figures of ``runs/signoff.csv`` come from ``signoff run CONFIG --record`` on the release layouts (a run
+with ``--release`` refuses ``--record``): run record-1.5 for both fast levels and the standard partition, whose
+layout did not change, and run record-1.5-top for the standard top. That run had no report of the partition's
+run on the same GDS, so its power and IR could not run; power was recorded by ``--record --only power,levels``
+with the partition's report of record-1.5 and that run's GDS, which equals the rebuilt one but for its date
+stamps (``scripts/gds_digest.py``).
+
+Release run release-1.5: ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of 2b595a0 with empty
+``build/`` and ``HOME``, 117 minutes. The rebuilt final DEF of every level equals the working build's.
 
 .. code-block:: text
 
-   SIGNOFF PASS ipp_port_1g2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   SIGNOFF PASS shiyan_ipp_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-   SIGNOFF FAIL ipp_port_r15 (not signed off): 27 passed; failed: goals; not applicable: frozen, antenna,
-     rebuilt, levels, faults, record
+   SIGNOFF PASS ipp_port_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS shiyan_ipp_1g2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL ipp_port_r15 (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna,
+     rebuilt, levels, faults
            fail power_mw: 115.35 (at most 115.27)
            fail clock_power_mw: 2.3055 (at most 2.25)
-   SIGNOFF FAIL shiyan_ipp_r15 (not signed off): 27 passed; failed: levels, goals; not applicable: frozen,
-     antenna, rebuilt, faults, record
+   SIGNOFF FAIL shiyan_ipp_r15 (not signed off): 28 passed; failed: levels, goals; not applicable: frozen,
+     antenna, rebuilt, faults
            fail ipp_port: build/signoff/ipp_port_r15/report.json says FAIL
-           fail power_mw: 476.14 (at most 476)
+           fail power_mw: 476.12 (at most 476)
+   FAIL make signoff: a grade failed, as its lines above say
+
+Every own check passed at both grades, with its failing case, and the egress cases with theirs.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +226,7 @@ release commit. The tops read their partition's run.
      - +15.3 / +6.4 ps
    * - top setup at SS / hold at FF
      - +36.7 / +7.4 ps
-     - +27.4 / +7.8 ps
+     - +35.7 / +4.5 ps
      - +32.9 / +7.5 ps
      - +10.0 / +7.9 ps
    * - flat setup at SS / hold at FF
@@ -231,19 +239,19 @@ release commit. The tops read their partition's run.
      - 115.35 mW (2.306, 2.327)
      - 130.19 mW (2.534, 2.336)
      - 130.32 mW (2.498, 2.357)
-   * - block power
-     - 475.45 mW
-     - 476.14 mW
-     - 537.32 mW
-     - 538.57 mW
-   * - partition cell area
-     - 3,835.0 um2
-     - 3,856.0 um2
-     - 3,865.4 um2
-     - 3,899.9 um2
+   * - block power (the top's own clock)
+     - 475.45 mW (0.543)
+     - 476.12 mW (0.582)
+     - 537.32 mW (0.665)
+     - 538.57 mW (0.761)
+   * - cell area, partition / top
+     - 3,835.0 / 2,003.8 um2
+     - 3,856.0 / 1,970.2 um2
+     - 3,865.4 / 1,999.6 um2
+     - 3,899.9 / 2,067.4 um2
    * - partition means, flat, at SS
      - -3.6 to 0.0 ps
-     - +0.3 to +6.4 ps (fails)
+     - +1.7 to +3.5 ps
      - -0.5 to +1.6 ps
      - -3.9 to +0.8 ps
    * - mutants, partition
@@ -260,12 +268,10 @@ undefined, and ``overrun[select_vl]`` stuck at 1 in the packet end, which shows 
 Not run or not met
 ------------------
 
-``make signoff`` has not run as a whole: each grade's chain ran in a clean clone through its build, and its
-sign-off step refused ``--release`` together with ``--record``. No release run was made (``make signoff
-SIGNOFF_FLAGS=--release`` on the commit that holds the recorded figures), for lack of time after the ``--record`` runs, which took 67 to 94 minutes each on the loaded
-machine. The standard grade misses release 1.3's power goals, its partition means check and its model check
-(rows in ``signoff/pending``). The fast grade's own checks ran in the working build on the record layouts, the
-standard grade's in the clean clone of 501bda4 until they were stopped to free the machine for the record runs,
-after the model check, the hold cells, the partition means and its failing case, the clock stop and flat
-timing failing cases had run; the other failing cases ran once, in the working build, and passed. CI ran on a
-clean clone of 501bda4 (34 minutes, beside two sign-off runs at a lower priority).
+The standard grade misses release 1.3's power goals at both levels, and its top's levels check fails with the
+partition's run (rows in ``signoff/pending``), so release 1.5 is not signed off; the fast grade is. No case
+with a packet of more than 256 beats was written for the surviving mutant. The testbench's runs take 56 to
+57 s in all against the 40 s that sign-off advises. The testbench is among the locked files; a version that
+takes the separate sampling step out of each clock cycle was measured in a clone (runs 26% shorter, every run
+log, figure, coverage and mutant verdict the same at both levels, its bench check at the top about a minute
+shorter) and is not applied.
