@@ -275,3 +275,8 @@ with a packet of more than 256 beats was written for the surviving mutant. The t
 takes the separate sampling step out of each clock cycle was measured in a clone (runs 26% shorter, every run
 log, figure, coverage and mutant verdict the same at both levels, its bench check at the top about a minute
 shorter) and is not applied.
+
+CI (``.ci/run`` on a clean clone of 6215bcd with an empty ``HOME``) passed in 1,389 s on the idle 15-core
+machine (run ci-1.5-idle): the flow's steps took about 250 s, the partition's bench check ended with its
+mutants after 1,002 s and the block's after 1,372 s, each of their bench and coverage checks after 710 s, most
+of which is the simulator's build of the whole chip.

@@ -149,3 +149,4 @@ r15-p6,78c1778,ipp_port,cts,,,,,,,,p3 with a 66 ps limit on the taps' outputs: s
 record-1.5-top,ea3dfc2,shiyan_ipp,signoff,35.7,0,4.5,0,0,1970.2,,signoff run --record of shiyan_ipp_r15 on the m3 layout with the partition of record-1.5 (SIGNOFF FAIL: 25 passed; power and ir could not run without the partition's report of this GDS; setup +35.7 ps and hold +4.5 ps); then --record --only power,levels with that report and the partition's GDS of record-1.5 (the same layout by gds_digest): 476.12 mW with the top's clock 0.582 mW
 release-1.5,2b595a0,both,signoff,10.0,0,4.5,0,0,,,make signoff SIGNOFF_FLAGS=--release on a clean clone (117 min): ipp_port_1g2 and shiyan_ipp_1g2 SIGNOFF PASS; ipp_port_r15 FAIL on its power goals (115.35 and 2.306 mW); shiyan_ipp_r15 FAIL on levels and its power goal (476.12 mW; setup +35.7 ps and hold +4.5 ps); every own check PASS with its failing case; final DEFs equal to the working build's
 ci-1.5b,2b595a0,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME at a lower priority beside the release run's build: passed in 1412 s (the block's bench check with mutants 1394 s)
+ci-1.5-idle,6215bcd,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME on the idle 15-core machine: passed in 1389 s (flow steps about 250 s; the block's bench check 713 s and its mutants 1372 s; the partition's mutants 1002 s)
