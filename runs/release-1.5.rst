@@ -151,7 +151,7 @@ checks.
      - m2 with the tree view margin at 30 ps
      - partition means +2.6, +3.5, +1.7 and +3.1 ps at SS and -1.9, -4.5, -0.1 and -1.8 ps at FF; flat
        +21.2 ps setup at SS, +7.8 ps hold at FF; top +35.7 ps setup, +4.5 ps hold by ``--only slack``; top
-       cell area 2,043.8 um2 (goal 2,060); the release layout
+       cell area 2,043.8 um2 by the flow (sign-off's count: 1,970.2, goal 2,060); the release layout
    * - p1
      - partition: each memory tap the smallest cell that meets the advance window and slew limit
      - 115.33 mW, clock 2.284 mW (goals 115.27 and 2.25); 15 taps, 5 of them BUFx6f; with m3's top, partition
@@ -164,7 +164,7 @@ checks.
      - p1 and p2
      - 115.32 mW, clock 2.187 mW; the partition's insertion 230.5 ps against 207.6 ps; with m3's top the
        partitions 23 to 35 ps late after the trim; at a 55 ps margin partition means pass (+0.6 to +2.6 ps at
-       SS) but the top's cell area is 2,104.7 um2 (goal 2,060), with 821 hold cells against 544
+       SS), with 821 hold cells against 544 and a cell area of 2,104.7 um2 by the flow; not signed off
    * - p4
      - p3 with the power recovery on the global routes at 6 ps instead of 12 ps
      - 115.32 mW, clock 2.187 mW; no change
@@ -178,7 +178,8 @@ checks.
 The partition's power outside its clock tree is release 1.3.1's (113.04 mW against 113.05 mW), and its tree is
 larger than release 1.3.1's because the builder made 276 leaf buffers for 6,059 clock pins where release
 1.3.1 made 245. Larger leaf clusters (p2, p3, p5) bring the tree within its goal, but the hold buffers of the
-memories that no tap then serves take the saving back, and the longer tree costs the top its area goal (p3).
+memories that no tap then serves take the saving back, and the longer tree costs the top 277 hold cells
+(p3).
 No tree tried brings the total under 115.27 mW, so the release keeps the partition of the first build (s2) and
 its power misses stand in ``signoff/pending``.
 

@@ -142,7 +142,7 @@ r15-m2,e2fa50a,shiyan_ipp,cts,,,,,,,,standard top's trims at each pin's slew wit
 r15-m3,bd5e801,shiyan_ipp,signoff-slack,35.7,0,4.5,0,0,2043.8,17379,tree view margin 30 ps: partition means +1.7..+3.5 ps SS and -4.5..-0.1 ps FF; flat +21.2 ps setup SS and +7.8 ps hold FF; release layout of the standard top
 r15-p1,78c1778,ipp_port,signoff-power,,,,,,,,memory taps by the smallest fitting cell (run try_tA): 115.33 mW and clock 2.284 mW; with m3's top u_port1 +6.4 ps at SS in the flat means; trial settings on the working tree, not committed
 r15-p2,78c1778,ipp_port,signoff-power,,,,,,,,leaf clusters of up to 40 registers within 50 um (run try_t2): 115.35 mW and clock 2.200 mW; 677 hold buffers at memory inputs against 64; trial settings on the working tree, not committed
-r15-p3,78c1778,ipp_port,signoff-power,,,,,,,,p1 and p2 (run try_tC): 115.32 mW and clock 2.187 mW; insertion +23 ps; top at a 55 ps margin 2104.7 um2 against its 2060 goal; trial settings on the working tree, not committed
+r15-p3,78c1778,ipp_port,signoff-power,,,,,,,,p1 and p2 (run try_tC): 115.32 mW and clock 2.187 mW; insertion +23 ps; top at a 55 ps margin: 821 hold cells against 544 and 2104.7 um2 by the flow (release top 2043.8 by the flow and 1970.2 by sign-off; goal 2060); that top not signed off; trial settings on the working tree, not committed
 r15-p4,78c1778,ipp_port,signoff-power,,,,,,,,p3 with power recovery at 6 ps on the global routes (run try_tD): 115.32 mW and clock 2.187 mW; trial settings on the working tree, not committed
 r15-p5,78c1778,ipp_port,signoff-power,,,,,,,,p2 with taps allowed to load their feed net to 66 ps (run try_tF): 115.33 mW and clock 2.192 mW; trial settings on the working tree, not committed
 r15-p6,78c1778,ipp_port,cts,,,,,,,,p3 with a 66 ps limit on the taps' outputs: stopped at the tree stage with taps at 88 ps over the 75 ps limit; trial settings on the working tree, not committed
